@@ -1,0 +1,47 @@
+{
+  "top": "mortirolo_bpc",
+  "files": [
+    "rtl/bpc_pkg.sv",
+    "rtl/bpc_sync.sv",
+    "rtl/bpc_reset_sync.sv",
+    "rtl/bpc_clock_gate.sv",
+    "rtl/bpc_sram_1p512x64.sv",
+    "rtl/bpc_sram_1p512x32.sv",
+    "rtl/bpc_sram_2p256x16.sv",
+    "rtl/bpc_regs.sv",
+    "rtl/bpc_core_regs.sv",
+    "rtl/bpc_mask_prop.sv",
+    "rtl/bpc_scaler.sv",
+    "rtl/bpc_mq_coder.sv",
+    "rtl/bpc_lane.sv",
+    "rtl/bpc_merge.sv",
+    "rtl/mortirolo_bpc.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 8.333, "target_ns": 8.333},
+    {"port": "pclk", "period_ns": 25.0, "target_ns": 25.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "bench": {
+    "top": "mortirolo_bpc_tb",
+    "files": ["tb/mortirolo_bpc_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 20,
+    "plusargs": ["+test=workload"],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/bpc_model.py",
+  "macros": [
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "RM_IHPSG13_1P_512x32_c2_bm_bist",
+    "RM_IHPSG13_2P_256x16_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/func.sdc"]},
+  "goal": {"figure": "bench_cycles_per_coefficient", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,16 @@
+// Integrated clock gate of the kit. test_mode holds the clock open for scan.
+module bpc_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_mode,
+  output logic gated_clk
+);
+
+  sg13g2_slgcp_1 u_icg (
+    .CLK  (clk),
+    .GATE (enable),
+    .SCE  (test_mode),
+    .GCLK (gated_clk)
+  );
+
+endmodule
