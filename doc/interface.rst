@@ -287,7 +287,8 @@ Code-block style bits:
      - reserved, stored and reported, no effect on coding
    * - 3
      - vertically causal context
-     - reserved, stored and reported, no effect on coding
+     - reserved, stored and reported, no effect on coding (takes effect in
+       the metal-only respin)
    * - 4
      - predictable termination
      - reserved, stored and reported, no effect on coding
@@ -410,7 +411,8 @@ described under resets.
      - RW1C
      - 0
      - bit 0 ``SATURATED``, bit 1 ``COEF_FRAME``, bit 2 ``MASK_FRAME``
-       (sticky, cleared by writing 1); bit 8 ``BUSY``, read-only, high while
+       (sticky, cleared by writing 1); bit 3 reserved for the respin's
+       shift-underrun flag, reads 0; bit 8 ``BUSY``, read-only, high while
        any block is held in the core
    * - 0x010
      - ``TILE_COUNT``

@@ -1,0 +1,186 @@
+Mortirolo-BPC design review
+===========================
+
+The plan was reviewed before any design work by reviewers who had no part
+in it and worked from the requirements and the plan alone. Each finding
+comes with a case that fails. R1 to R12 are the findings of the first
+review. S1 to S4 are the cases of a second review of the same plan, read
+against the requirements without running anything. The fixes are part of
+the specification. A finding counts as closed only when the run in the
+last column has passed.
+
+Bench runs are named by their ``+test`` name (workload, stalls, resets,
+config, corners, framing, dwt_order, deep_flat, r2, idle).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 27 23 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Run and passed
+   * - R1
+     - A 32 x 32 block with -8, +8, +8, +8 in column 0 of stripe 0 and +4
+       at row 0 of column 1. After the top plane, column 0 is all
+       significant and SP skips it, so the sign of (0, 1) is coded without
+       its negative left neighbour and the decoder rebuilds -4.
+     - serious
+     - A column with nothing to code is still read, without decisions,
+       when a horizontal neighbour is visited. The register array holds
+       significance and sign of the top and bottom row of every stripe.
+     - corners (this block), workload and stalls (every block checked
+       against the model)
+     - not yet run
+   * - R2
+     - The state SRAM's tag repeats. After a reset one word in 64 matches
+       by chance, and a block can read the coded-in-SP flags that another
+       block left two blocks earlier, so cleanup leaves coefficients
+       uncoded.
+     - serious
+     - The first coded plane (cleanup only, every column) writes every
+       word of the block with clear flags. The tag is the plane number
+       only.
+     - r2 (a 32 x 32 block, an all-zero block and a 32 x 32 block in one
+       lane), the bench on the netlist
+     - not yet run
+   * - R3
+     - With ``s`` = 10 for tile N and 12 written for tile N+1, a lane still
+       coding a tile-N block used the new shift. A pure-background block
+       got ``s - 1`` planes, and an all-zero block got passes.
+     - serious
+     - A descriptor per block and SRAM half carries ``s``, the style and
+       the top plane. Each term of the top-plane maximum is taken only
+       when its OR is nonzero.
+     - config, corners (all-zero and pure-background blocks at ``s`` = 10)
+     - not yet run
+   * - R4
+     - About 1.7 mm2 of placeable area needs 170 to 250 cluster sites to
+       keep every cell within 60 um. Seven-cell clusters then make 3.7% to
+       5.4% of the instances, and at 3% the farthest cell is 67 to 76 um
+       away.
+     - serious
+     - A hexagonal lattice of about 100 um sets the sites from the
+       distance, and clusters of about five cells make 3%.
+     - the floorplan check on the placed database (largest distance and
+       spare share)
+     - not yet run
+   * - R5
+     - Respin change 2 needed 32 to 49 gates with only the 14-bit
+       background OR kept. A new flop on a clock leaf that already drives
+       8 sinks breaks the fanout limit of 8.
+     - serious
+     - ``bg_msb`` and ``bg_nonzero`` are kept as registers (about 15
+       gates). Spare flops are connected in the base to the nearest
+       ungated leaf and counted within its fanout.
+     - the trial ECO on the first routed database (gate count,
+       equivalence, sign-off)
+     - not yet run
+   * - R6
+     - After ``s`` = 5 is written and the core alone is reset, the core
+       copy returns to 0 while the register reads 5, and every later tile
+       is coded with shift 0. APB reads of core status completed during a
+       core reset.
+     - serious
+     - The core asks for a reload on leaving reset and takes no beat until
+       it arrives. The APB side resends after its own reset. Core-register
+       accesses during a core reset end with PSLVERR.
+     - resets (each reset alone in mid-traffic, an access in the first
+       cycle after each reset ends)
+     - not yet run
+   * - R7
+     - A wavelet engine that emits HL1 block 0 after about 66 lines stalls
+       on ``coef_ready`` while the scaler waits for the whole mask, which
+       never completes. A slow block of tile N can still be in a lane when
+       tile N+2 enters with the same tile bit.
+     - serious
+     - A block is admitted once the mask lines that it needs are written.
+       The first block of tile ``n`` waits until tile ``n - 2`` has left
+       the merger.
+     - dwt_order, deep_flat (a 29-plane block followed by two flat tiles)
+     - not yet run
+   * - R8
+     - The input budget of 4.8 ns ignored setup and the capture clock's
+       derate.
+     - minor
+     - 4.3 ns for the south ports and 3.9 ns for ``cs_ready``, which is
+       registered at the north pins.
+     - placed timing of the port paths at the slow corner
+     - not yet run
+   * - R9
+     - A fixed cost of 1,024 cycles a block held only for 32 x 32 blocks.
+     - minor
+     - Per tile, 245,760 - 229,376 - 4,096 cycles leave 646 a block.
+     - workload (``cycles_per_coefficient`` over whole tiles)
+     - not yet run
+   * - R10
+     - A clock gate opened only for held work lets an idle scaler accept a
+       beat on a stopped clock.
+     - minor
+     - The enable is "holds work or is offered work", formed in ungated
+       logic.
+     - idle (long gaps before each interface's first beat)
+     - not yet run
+   * - R11
+     - With ``scan_en`` free in ``scan_capture``, a synchronizer's first
+       stage that feeds another flop's scan input fails the crossing
+       check.
+     - minor
+     - A synchronizer's stages are stitched one after the other.
+     - sign-off crossing check in every mode
+     - not yet run
+   * - R12
+     - The cell-area estimate of 0.51 mm2 was below what the planned
+       registers alone need, and the die did not follow the formula.
+     - minor
+     - 0.64 mm2 of cells, a 2.73 mm2 core and a die of about 2,925 x
+       975 um, replaced by the first synthesis.
+     - the first synthesis record in runs/ (cells and area)
+     - not yet run
+   * - S1
+     - ``s`` changes from 12 to 14 while a tile's ninth block loads. The
+       tile can signal only one shift, so an ROI magnitude of 100 coded
+       with 12 and decoded with 14 comes back as 25. An APB reset in
+       mid-tile does the same.
+     - serious
+     - ``s`` and the style are captured at the first beat of a tile's
+       first block and used for all 19 blocks, also across an APB reset.
+     - config (a write in mid-tile), resets (an APB reset in mid-tile)
+     - not yet run
+   * - S2
+     - The upper LH1 and HH1 blocks need mask line 65, one more than the
+       wavelet needs for them. A source that stops taking pixels and mask
+       while those blocks stall never sends line 65, and ``coef_ready``
+       stays low for good.
+     - serious
+     - The interface requires the mask one line ahead of the coefficients
+       and lists the mask lines each block needs.
+     - dwt_order, with the mask coupled to the coefficients as the rule
+       allows
+     - not yet run
+   * - S3
+     - In a plane where rows 0 and 2 of every column are significant,
+       cleanup has nothing to code but two summary bits cannot show it.
+       256 reads without a decision idle the MQ coder for about 240
+       cycles, and four such planes exceed a 32 x 32 block's 768 spare
+       cycles.
+     - serious
+     - A third summary bit a column, cleared by the SP scan when cleanup
+       has nothing left there. It costs 768 flops.
+     - workload (``cycles_per_coefficient``)
+     - not yet run
+   * - S4
+     - ``presetn`` falls at the ``clk`` edge that captures the held
+       configuration word (``s`` = 12), so the core takes a mixed or
+       metastable value and codes with a shift nobody wrote. A core reset
+       does the same to a status snapshot.
+     - serious
+     - Held crossing data has no reset in either direction. Only the
+       requests and acknowledges are reset, and the reset values are
+       loaded after release, before the new request rises.
+     - resets, and sign-off crossing check. Zero-delay simulation cannot
+       show the corrupt capture, so the fix also rests on the RTL having
+       no reset on those registers.
+     - not yet run

@@ -1,0 +1,828 @@
+Mortirolo-BPC specification
+===========================
+
+Mortirolo-BPC sits in the Earth-observation image compressor between the
+wavelet (DWT) engine and the packetizer. It takes the wavelet coefficients
+and the pixel ROI mask of one 128 x 128 tile at a time, raises the ROI
+coefficients above the background by the max-shift method, and codes every
+code-block with the JPEG 2000 bit-plane coder (ITU-T T.800, Annexes C and
+D). Code bytes and pass lengths leave on one 32-bit link, each word tagged
+with its code-block.
+
+The block is built flat as one level, ``mortirolo_bpc``, in IHP SG13G2 at
+120 MHz (8.333 ns). It has about 32,000 cells and 8 SRAMs. We keep it flat
+because that size is small for the flow, timing stays in one database, and
+the metal-only respin becomes a single edit. Flat timing across a hierarchy
+therefore does not apply to this block.
+
+What the block shows at its ports and registers is specified in the
+*Mortirolo-BPC interface* document. This document covers how the block
+works inside and how it is laid out.
+
+Units and data flow
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 46 28
+
+   * - Module
+     - Count
+     - Job
+     - Storage
+   * - ``bpc_mask_prop``
+     - 1
+     - dilates the pixel mask through three levels of 5/3 support and
+       writes the per-level masks of a tile
+     - 2 mask SRAMs (512 x 32), one per tile, alternating
+   * - ``bpc_scaler``
+     - 1
+     - flags ROI coefficients, finds each block's top plane, loads the
+       block into a free lane half
+     - none
+   * - ``bpc_lane``
+     - ``NUM_LANES`` = 3
+     - pass scans, context formation, MQ coder and byte packing for one
+       block at a time
+     - 1 lane SRAM (512 x 64), 1 state SRAM (256 x 16, two-port)
+   * - ``bpc_merge``
+     - 1
+     - merges the lanes' words onto ``cs_*``, round-robin
+     - none
+   * - ``bpc_regs``, ``bpc_core_regs``
+     - 1 each
+     - APB3 register file on ``pclk`` and its core-side copy on ``clk``
+     - none
+
+SRAMs, clock gates and synchronizers sit behind wrappers
+(``bpc_sram_1p512x64``, ``bpc_sram_1p512x32``, ``bpc_sram_2p256x16``,
+``bpc_clock_gate`` on ``sg13g2_slgcp_1``, ``bpc_sync`` and
+``bpc_reset_sync``). The SRAMs' BIST ports are tied off.
+
+A tile passes through the block like this. The mask streams into the
+propagator, which fills the tile's mask SRAM level by level. The
+coefficients of a code-block stream into the scaler, which looks up each
+coefficient's ROI bit, packs four coefficients into one lane SRAM word and
+finds the block's top plane on the way. When the block's last word is
+written, the scaler dispatches a descriptor to the lane. The lane codes the
+block from its top plane down while the next block loads into the other
+half of its SRAM. Its words go through the merger to the packetizer.
+
+``NUM_LANES`` can be 2 to 4. The SRAM count is 2 + 2 x ``NUM_LANES``. Two
+lanes cannot meet the throughput target (see `Throughput budget`_). After
+the first synthesis we keep 3 unless another value comes nearer the pair
+of 32,000 cells and 8 SRAMs, by the sum of the relative errors, and still
+meets the target. With 4 lanes the SRAM count alone is 25% over, so in
+practice the value stays at 3.
+
+Tiles and code-blocks
+---------------------
+
+Three DWT levels give 19 code-blocks a tile. Twelve are 32 x 32 at level 1
+and three are 32 x 32 at level 2. The four level-3 subbands are only
+16 x 16, so their blocks are 16 x 16 too. Every lane handles both sizes.
+The numbering and the stripe-column order of the beats are given in the
+interface document.
+
+The ROI shift ``s`` (0 to 15) and the code-block style are captured once a
+tile, at the first beat of the tile's first block, and used for all 19
+blocks. JPEG 2000 signals one shift and one style per tile-component, so a
+tile coded with two shifts could not be decoded. A register write during a
+tile, or an APB reset, takes effect at the next tile.
+
+Mask propagator
+---------------
+
+The mask arrives 8 pixels a beat in line order, 16 beats a line and 2048
+beats a tile. Each line is split into its horizontal low and high halves by
+the support rule, and the result is ORed into three row accumulators per
+level, so that a vertical low row completes on every odd line and a
+vertical high row one line later. The level-1 LL row feeds level 2 the same
+way, and the level-2 LL row feeds level 3. The line buffers are 128, 64 and
+32 bits wide.
+
+The support rule follows from the inverse 5/3 lifting steps. In one
+dimension a masked even sample ``2m`` marks low-pass ``m`` and high-pass
+``m-1`` and ``m``. A masked odd sample ``2m+1`` marks low-pass ``m`` and
+``m+1`` and high-pass ``m-1``, ``m`` and ``m+1``. Indices outside the tile
+reflect onto coefficients that the same sample already marks, so they can
+simply be dropped.
+
+Finished rows wait in one holding register per level until they are
+written into the tile's mask SRAM. The propagator accepts a beat every
+cycle while a mask SRAM is free, and it publishes for each buffer how many
+lines of the tile are complete. Its writes (at most one every four beats)
+share the SRAM's single port with the scaler's reads. A write goes first,
+and a read in the same cycle waits one cycle.
+
+The mask of a coefficient depends on one more pixel line than the
+coefficient does. A level-1 high-pass row ``n`` needs mask line ``2n + 3``
+while the wavelet needs only line ``2n + 2``. The scaler therefore admits a
+block only once the lines that it needs are complete, and the source must
+deliver the mask one line ahead of the coefficients it has computed. If the
+source stopped taking pixels and mask while a coefficient was stalled, the
+block would never be admitted. This ordering rule is part of the interface
+and of the integration notes.
+
+Scaler
+------
+
+Coefficients pass a skid buffer at the port, so ``coef_ready`` is a flop
+and every input is registered. A block is admitted when its tile may start,
+its mask rows are in the mask SRAM and a lane half is free. Its beats then
+pass a two-stage pipeline. The first stage looks up the ROI bit in a
+two-stripe mask buffer that is fetched ahead of the beats. The second
+stage saturates the magnitude to 14 bits and packs four beats into one lane
+SRAM word. A block goes to the lowest-numbered lane with a free half, lower
+half first. With no half free, ``coef_ready`` is low.
+
+Each coefficient is stored as sign, ROI flag and 14-bit magnitude. The
+shifted magnitude is never stored, so a stripe column fits one 64-bit word
+for any ``s``. While the block streams in, the scaler ORs the background
+magnitudes (``B``) and the ROI magnitudes (``R``) separately and keeps
+``bg_msb`` = msb(``B``) and ``bg_nonzero`` as registers. The top plane is
+the larger of msb(``B``) and msb(``R``) + ``s``, each term taken only when
+its OR is nonzero. It is at most 13 + 15 = 28, so a block has at most 29
+planes and 3 x 28 + 1 = 85 passes. A block whose ORs are both zero has no
+passes.
+
+After the last word the scaler sends the block's descriptor: index, tile
+sequence bit, ``s``, the six style bits, top plane, a coded flag and the
+block size. The lane keeps one descriptor per SRAM half and never reads the
+live configuration.
+
+At most two tiles are in flight between the scaler and the merger's
+output. The first block of tile ``n`` waits until every block of tile
+``n - 2`` has left the merger, so the tile bit in ``cs_block`` never names
+two tiles at once. A mask SRAM is released when
+the scaler has read the mask of its tile's last block.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 20 42
+
+   * - Macro
+     - Count
+     - Used as
+     - One word holds
+   * - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
+     - 2
+     - mask SRAM, one tile each
+     - one subband mask row, or half of a level-1 row
+   * - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - 3
+     - lane SRAM, two blocks
+     - one stripe column of four coefficients
+   * - ``RM_IHPSG13_2P_256x16_c2_bm_bist``
+     - 3
+     - state SRAM, coding state of the block being coded
+     - the coded-in-SP flags of one stripe column, tagged with the plane
+       number
+
+A tile's masks are the HL, LH and HH masks of levels 1 and 2 and all four
+level-3 masks, 12,288 + 3,072 + 1,024 = 16,384 bits. That is exactly one
+512 x 32 SRAM. The word map is below. Bit ``i`` of a word is subband column
+``i``, or column ``32 + i`` in the upper half of a level-1 row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Subband
+     - Word address
+     - Bits
+   * - HL1
+     - 2 x row + half
+     - 31:0
+   * - LH1
+     - 128 + 2 x row + half
+     - 31:0
+   * - HH1
+     - 256 + 2 x row + half
+     - 31:0
+   * - HL2
+     - 384 + row
+     - 31:0
+   * - LH2
+     - 416 + row
+     - 31:0
+   * - HH2
+     - 448 + row
+     - 31:0
+   * - LL3
+     - 480 + row
+     - 15:0
+   * - HL3
+     - 480 + row
+     - 31:16
+   * - LH3
+     - 496 + row
+     - 15:0
+   * - HH3
+     - 496 + row
+     - 31:16
+
+In a lane SRAM word, row ``r`` of the stripe column (0 to 3) sits in bits
+``16r + 15`` down to ``16r`` as sign (bit 15), ROI flag (bit 14) and
+magnitude (bits 13:0). Half ``h`` of the SRAM holds one block at addresses
+``256h + stripe x W + column``, with ``W`` = 32 or 16. A 32 x 32 block
+takes 256 words and a 16 x 16 block 64.
+
+Coding lane
+-----------
+
+Pass order
+~~~~~~~~~~
+
+A lane codes one block while the next loads into the other half of its
+SRAM. Loads have priority on the single port and delay the lane's reads.
+Coding starts in the cycle after the last load write. For each plane from
+the top one down, the lane runs the significance propagation (SP),
+magnitude refinement (MR) and cleanup (CU) scans in the standard's order.
+The top plane has a cleanup pass only. A single MQ coder then sees the
+decisions in exactly the order a standard decoder expects.
+
+Context formation
+~~~~~~~~~~~~~~~~~
+
+The context unit takes one stripe column a cycle and evaluates all three
+passes for its four coefficients at once. It sees the column, its left and
+right neighbours, the rows above and below the stripe, and the column's
+coded-in-SP flags. It emits the decisions of the current scan (zero coding,
+sign coding, refinement and run-length, with their contexts) into a
+decision FIFO of 16 entries.
+
+Significance at the start of a plane follows from the coded magnitude
+(``m << s`` for an ROI coefficient). A coefficient is significant in plane
+``p`` when its coded magnitude has a bit set above ``p``. Within the plane,
+the only new state is whether SP coded a coefficient. The state SRAM holds
+that flag for each coefficient, written with the plane number as a tag, so
+a word that the SP scan skipped in this plane reads as clear. The block's first coded plane is
+cleanup only and visits every column, and its scan writes every word of the
+block (64 or 256) with clear flags while the write port is otherwise idle.
+Contents left by a reset or an earlier block are therefore never read.
+
+A register array in each lane holds significance and sign of the top row of
+stripes 1 to 7 and of the bottom row of stripes 0 to 6, 448 coefficients
+of 2 bits each. It is updated as those coefficients become significant and
+gives the rows above and below a stripe without a second SRAM read, for
+skipped columns too. The row below reaches every use (zero coding, sign
+coding and the run-length test) through one named point, ``below_sig``
+and ``below_sign``, which the respin needs.
+
+Style bit 1 returns every context to its initial state after each pass.
+Style bit 5 codes the segmentation symbols 1, 0, 1, 0 in the uniform
+context after each cleanup pass. Bits 0, 2, 3 and 4 are stored and
+reported but have no effect in this revision.
+
+Skipping columns
+~~~~~~~~~~~~~~~~
+
+Each scan skips the stripe columns that have nothing to code in its pass.
+Three summary bits a column, held in registers and updated as the scans go,
+tell the lane where the work is:
+
+- none of the four is significant,
+- all four are significant,
+- cleanup still has a coefficient to code.
+
+The third bit is set at the start of a plane for every column that is not
+all significant, and the SP scan clears it once every insignificant
+coefficient of the column has been coded in SP. Cleanup then skips such a
+column without reading it.
+
+Sign and significance contexts need the horizontal neighbours, including
+their signs, which the summary bits do not hold. A column with nothing to
+code is therefore still read, without decisions, when the column before or
+after it is visited. Only runs of columns with nothing to code and no
+visited neighbour are skipped, and a scan then costs about one cycle per
+decision.
+
+MQ coder
+~~~~~~~~
+
+The coder takes one decision a cycle, back to back in the same context
+too. Stage 1 reads the context's state index and MPS from 19 context
+registers, with a bypass when the previous decision used the same context.
+Stage 2 updates the interval and code registers and renormalizes by a
+leading-zero count. The loop that must close in one cycle is state index,
+Qe table, ``A - Qe``, exchange test, next index, context register. A
+byte-out stage after it propagates carries, stuffs bits and can emit two
+bytes in one cycle. Each block ends with the standard flush, and one
+code-word segment covers the whole block.
+
+For every non-final pass the lane reports ``T_p = N_p + 3``, where ``N_p``
+counts the bytes placed after the pass's last decision, the byte in the
+coder's ``B`` register included. The three extra bytes cover the bits still
+held in the ``C`` register, so a decoder given ``T_p`` bytes decodes every
+decision of the pass. Near the end of a block ``T_p`` can run past the
+flushed length ``L``, so the packetizer takes ``min(T_p, L)``. The final
+pass reports ``L``.
+
+Bytes are packed into 32-bit words in a 4-word output FIFO. The header is
+sent when coding starts, and a block with no passes sends only its header.
+
+Throughput budget
+-----------------
+
+The target is one coefficient every 5 cycles, sustained, at an average of
+20 coded planes and 14 MQ decisions a coefficient. Per tile:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Cycles a tile
+   * - coefficients, 128 x 128
+     - 16,384
+   * - lane cycles, 16,384 x 5 x 3 lanes
+     - 245,760
+   * - MQ decisions, 16,384 x 14
+     - 229,376
+   * - load writes stealing SRAM cycles, 16,384 / 4
+     - 4,096
+   * - left for fixed costs
+     - 12,288, or 646 a block over 19 blocks
+
+The fixed costs are pass and plane turnarounds, the flush, context set-up
+and the neighbour reads of skipped columns. They are not spread evenly. A
+32 x 32 block has 15 x 1024 - 14 x 1024 - 256 = 768 cycles to spare, and a
+16 x 16 block only 15 x 256 - 14 x 256 - 64 = 192. A block with 20 planes
+has 58 passes, which leaves a 16 x 16 block about 3 cycles a pass.
+Turnarounds must therefore overlap the MQ coder's work through the decision
+FIFO rather than stop it.
+
+Two lanes would need (229,376 + 4,096) / 16,384 / 2 = 7.1 cycles a
+coefficient before any fixed cost, so they cannot meet the target.
+
+The third summary bit is what keeps cleanup inside this budget. Take a
+plane in which rows 0 and 2 of every stripe column are already significant.
+SP codes rows 1 and 3 and MR codes rows 0 and 2, so cleanup has nothing
+left. With only the first two bits every column is mixed and must be read,
+which is 256 reads without a decision in a 32 x 32 block. The FIFO hides
+16 of them, so the MQ coder idles for about 240 cycles, and four such
+planes (960 cycles) use up more than the block's 768. Columns stay mixed
+from the top plane of their first coefficient to that of their last, which
+is commonly several planes and longer at ROI edges. With the third bit the
+cleanup scan of such a plane reads no column at all. The bit costs 256
+flops a lane, 768 in the block.
+
+The testbench's workload run prints ``FIGURE cycles_per_coefficient``,
+``FIGURE coded_planes_per_coefficient`` and
+``FIGURE mq_decisions_per_coefficient``. The limits hold them to at most
+5, at least 20 and at least 14.
+
+Output merger
+-------------
+
+Each lane's words land in a two-entry input buffer at the merger, so the
+lane-to-merger buses are registered at both ends. A round-robin arbiter
+moves one word a cycle into a skid buffer that drives ``cs_*`` from flops.
+``cs_ready`` is registered at the north pins and enables only the ``cs_*``
+and skid flops. Words of different blocks interleave, and the order within
+a block is the one given in the interface document. The merger reports
+each block whose last word has left, and each tile whose 19 blocks have
+left, to the scaler and the status counters.
+
+Registers
+---------
+
+The registers are specified in the interface document (section
+Registers). In summary:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 14 56
+
+   * - Offset
+     - Register
+     - Lives in
+     - Holds
+   * - 0x000
+     - ``CTRL``
+     - ``pclk``
+     - ``ENABLE``
+   * - 0x004
+     - ``ROI_SHIFT``
+     - ``pclk``
+     - ``s``
+   * - 0x008
+     - ``CB_STYLE``
+     - ``pclk``
+     - the six style bits, all stored and read back
+   * - 0x00C
+     - ``STATUS``
+     - ``clk``
+     - sticky ``SATURATED``, ``COEF_FRAME``, ``MASK_FRAME`` (write 1 to
+       clear) and ``BUSY``
+   * - 0x010, 0x014
+     - ``TILE_COUNT``, ``BLOCK_COUNT``
+     - ``clk``
+     - tiles and blocks that have left on ``cs_*``
+
+The first version of the control register also had a soft-flush bit. We
+dropped it because a core reset alone already does everything a flush
+would have to do (empty the lanes, the mask rooms, the tile state and the
+tile bit), while the APB registers keep their values and are reloaded. A
+flush would be a second route into the same state with its own crossing
+and its own tests.
+
+Clocks, resets and crossings
+----------------------------
+
+``clk`` (core, 120 MHz) and ``pclk`` (APB, 40 MHz) are asynchronous. There
+is no divided or generated clock. Each reset is asserted asynchronously and
+released through a two-flop synchronizer (``bpc_reset_sync``) in its own
+domain.
+
+Configuration goes to the core as one held word with a four-phase request
+and acknowledge. The APB side sends it again after every write to
+``CTRL``, ``ROI_SHIFT`` or ``CB_STYLE``, after its own reset, and when the
+core asks for a reload. ``STATUS`` and the counters live in the core. An
+APB access to them raises a snapshot request that carries the clear mask
+of a ``STATUS`` write, and completes with wait states once the snapshot
+has crossed back.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 20 54
+
+   * - Signal
+     - Direction
+     - Crossing
+   * - ``cfg_req``, ``snap_req``
+     - ``pclk`` to ``clk``
+     - two-flop synchronizer
+   * - ``cfg_ack``, ``snap_ack``, ``reload_req``
+     - ``clk`` to ``pclk``
+     - two-flop synchronizer
+   * - ``cfg_data``, ``snap_clear``
+     - ``pclk`` to ``clk``
+     - held data, stable while the request is up, no reset
+   * - ``snap_data``
+     - ``clk`` to ``pclk``
+     - held data, stable while the acknowledge is up, no reset
+
+The held data registers have no reset, in either direction, and only their
+requests and acknowledges are reset. An asynchronous reset on the held
+word would change it at any moment. For example, with ``s`` = 12 (1100)
+held and the request already through its synchronizer, ``presetn`` could
+fall at the very ``clk`` edge that captures the word, and the core could
+take 1000, 0100 or a metastable value. After release the reset values are
+loaded into the held register one cycle before the new request rises.
+
+A core reset alone clears all core state and drops every ready. On release
+the core raises ``reload_req`` and takes no beat until a configuration word
+sent in answer has arrived. While the core is in reset, APB accesses to
+core registers end with ``apb_pslverr``. An APB reset alone returns the
+registers to their reset values, holds ``apb_pready`` low, and sends the
+reset values to the core after release, so ``ENABLE`` is 0 there from then
+on. Blocks already admitted finish, and the tile in progress keeps its
+captured shift and style. The interface document (section Resets) gives
+the full table.
+
+Clock gating
+~~~~~~~~~~~~
+
+The scaler and every lane sit behind their own clock gate. The enable is
+formed in ungated logic as "holds work or is offered work". Holds work is
+the unit's ``active`` flop. Offered work is a beat for the scaler, and a
+claim, a load word or a dispatch for a lane. An enable from held work
+alone would let an idle scaler accept a beat on a stopped clock. The mask propagator, the merger and the register files run
+on the ungated clocks. ``test_mode`` forces every gate open.
+
+Modes and scan
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - ``clk``
+     - ``pclk``
+   * - ``func``
+     - 0
+     - 0
+     - 8.333 ns
+     - 25 ns
+   * - ``scan_shift``
+     - 1
+     - 1
+     - 40 ns
+     - 40 ns
+   * - ``scan_capture``
+     - 1
+     - free
+     - 40 ns
+     - 40 ns
+
+Uncertainty is 250 ps for setup and 50 ps for hold on every clock in every
+mode, with 5% OCV. Setup is timed at the slow corner (1.08 V, 125 C) and
+hold at the slow and fast corners.
+
+There are 8 scan chains. Chains 0 to 6 are on ``clk`` and balanced, chain
+7 is on ``pclk``. They are stitched by location after the first global
+placement, one clock domain a chain. A synchronizer's stages are stitched
+one after the other, so its first stage feeds only its second stage in
+every mode, and no chain ends on a first stage. Under ``test_mode`` the
+resets bypass their synchronizers.
+
+Timing budgets
+--------------
+
+The SRAMs set the tightest paths. Every SRAM input is driven straight from
+a register, and every SRAM output goes straight into a register placed at
+the macro's pin edge. The bus from the scaler to the lanes and the bus from
+the lanes to the merger are registered at both ends, so no path crosses the
+die in one cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 52
+
+   * - Path
+     - Budget
+     - Derivation
+   * - south inputs to their first register
+     - 4.3 ns
+     - 8.333 - 3.3 outside - 0.25 uncertainty = 4.78 ns, less about
+       0.45 ns for setup and the early derate on the capturing clock
+   * - ``cs_ready`` to its pin register
+     - 3.9 ns
+     - 8.333 - 3.75 - 0.25 = 4.33 ns, less the same 0.45 ns
+   * - APB inputs and outputs
+     - 12.75 ns
+     - 25 - 12 - 0.25, before setup and derate
+   * - 512 x 64 and 512 x 32 read data to register
+     - 1.15 ns
+     - 8.333 - 6.6 x 1.05 clock to output - 0.25, for wire, setup and skew
+   * - 256 x 16 read data to register
+     - 2.52 ns
+     - 8.333 - 5.3 x 1.05 - 0.25
+   * - crossings and asynchronous resets
+     - 8.333 ns
+     - bounded by a maximum delay of one core period, hold not timed
+
+The outside delays are taken at the mean arrival of the clock at the port
+registers. The SRAM clock-to-output figures are read from the kit's
+slow-corner Liberty files, near the top of their slew and load range. The
+SRAMs' input hold is large, so their input registers need hold margin at
+the fast corner.
+
+Before the RTL is frozen, placed timing at the slow corner with scan flops,
+clock gates, OCV and uncertainty must be within 5% of the period, that is
+a setup WNS no worse than -0.42 ns in ``func``.
+
+Floorplan
+---------
+
+Outline and area
+~~~~~~~~~~~~~~~~
+
+The outline is a 3:1 rectangle between the DWT engine (south) and the
+packetizer (north). The core area is (standard-cell area + macro area) /
+0.52, measured on the scan-inserted netlist before the clock tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 56
+
+   * - Item
+     - Estimate
+   * - lane SRAMs, 3 x 784.48 x 191.34 um
+     - 0.450 mm2
+   * - mask SRAMs, 2 x 416.64 x 191.34 um
+     - 0.159 mm2
+   * - state SRAMs, 3 x 419.95 x 136.97 um
+     - 0.173 mm2
+   * - macros in all
+     - 0.782 mm2
+   * - about 6,000 scan flops at about 63 um2
+     - 0.38 mm2
+   * - about 26,000 other cells at about 10 um2
+     - 0.26 mm2
+   * - core, (0.64 + 0.782) / 0.52
+     - 2.73 mm2
+   * - core at 3:1 within a 3:1 die with a 15 um margin
+     - 2,895 x 945 um
+   * - die
+     - 2,925 x 975 um
+
+These figures are an estimate made before any synthesis. They leave out the
+768 flops of the third summary bit (about 0.05 mm2). The scan flop with
+reset, ``sg13g2_sdfrbp_1``, is also 68.9 um2 rather than 63, which adds
+about 0.04 mm2. With both, the core would be about 2.9 mm2. The first
+synthesis replaces the whole estimate, the outline is set from it by the
+same formula, and the outline is frozen with the RTL.
+
+The die follows from the core area ``A`` and the margin. With height ``H``
+and width ``3H``, (3H - 30)(H - 30) = ``A``, so H = 20 + sqrt(100 + A / 3)
+in um.
+
+Macro placement
+~~~~~~~~~~~~~~~
+
+The macros are placed from the data flow. Coefficients and mask enter at
+the south, the lanes' words leave at the north, and each lane's context
+unit sits between its two memories.
+
+::
+
+    north  cs_* pins in the channel between lane 0 and lane 1
+      +--------------------------------------------------------------------------------+
+      | [ lane 0  512x64  R0 ]  ch  [ lane 1  512x64  R0 ]  ch  [ lane 2  512x64  R0 ] |
+      |    lane 0 logic        merge      lane 1 logic              lane 2 logic       |
+    W |   [ lane 0 2P  MX ]             [ lane 1 2P  MX ]           [ lane 2 2P  MX ]  |
+      |  regs  [ mask 0 MX ]      mask prop, scaler       [ mask 1 MX ]                |
+      +--------------------------------------------------------------------------------+
+    south  coef_* and mask_* pins in the middle third
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 16 50
+
+   * - Macros
+     - Orientation
+     - Pins face
+     - Place
+   * - lane SRAMs
+     - R0
+     - south
+     - a strip along the north edge, one above each lane's logic
+   * - state SRAMs
+     - MX
+     - north
+     - below each lane's logic
+   * - mask SRAMs
+     - MX
+     - north
+     - at the south edge, either side of the port field, facing the
+       propagator and the scaler
+
+The three lane SRAMs take 2,353 um of the 2,895 um core width, which leaves
+about 540 um for the two channels between them and the two ends. The
+tallest stack (a lane SRAM, a state SRAM and a mask SRAM in one column,
+each with its halos) takes about 580 um of the 945 um core height.
+
+Channels and halos
+~~~~~~~~~~~~~~~~~~
+
+Over every SRAM, Metal1 to Metal4 are blocked and only Metal5
+(horizontal) crosses. Every north-south route, the coefficient bus to the
+lanes and the mask reads included, therefore goes through the channels.
+Channels are at least 60 um wide and keep standard-cell rows for
+repeaters. A partial placement blockage at their mouths keeps logic from
+filling them. Halos are 10 um.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 10 30
+
+   * - Edge
+     - Ports
+     - Pins
+     - Position
+   * - south
+     - ``coef_*``, ``mask_*``
+     - 35
+     - middle third of the edge
+   * - north
+     - ``cs_*``
+     - 43
+     - in the channel between lane 0 and lane 1
+   * - west
+     - ``apb_*``, ``clk``, ``rst_n``, ``pclk``, ``presetn``,
+       ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - 103
+     - next to the register file
+   * - top
+     - ``VDD``, ``VSS``
+     -
+     - TopMetal1 straps
+
+Signal pins are on Metal2 and Metal3. The 43 north pins need about 43 um
+of the 60 um channel at a 1 um spacing.
+
+Power grid
+----------
+
+The grid uses Metal1 rails along the rows, Metal5 horizontal straps over
+the whole core, and TopMetal1 vertical straps that are the block's supply
+pins. The Metal5 straps run over the SRAMs too and reach their Metal4
+supply pins (``VDD!``, ``VDDARRAY!`` and ``VSS!``). TopMetal2 belongs to
+the chip. Signals use Metal1 to Metal5.
+
+Static IR drop must stay within 3% on each rail, which is 36 mV at the
+typical 1.2 V supply. That is the block's own share. It is measured from
+the feed points given in the integration notes, where the chip's assumed
+TopMetal2 straps meet the block's TopMetal1 straps. The chip's drop to
+those points adds to it and comes out of the chip's share.
+
+Spare cells
+-----------
+
+Every placed cell must lie within 60 um of a spare cluster, and the spares
+make up 3% of the standard-cell instances. We set the lattice from the
+distance first. On a hexagonal lattice of pitch ``d`` the farthest point
+from any site is ``d / sqrt(3)``, so ``d`` = 100 um gives 57.7 um and
+leaves a little room for the cluster's own width. Each site serves
+sqrt(3) / 2 x 100^2 = 8,660 um2. The core less the macros and their halos
+is about 1.8 mm2 of logic area and channels, which takes about 210 sites.
+A square lattice would need an 84.9 um pitch and about 250 sites.
+
+3% of about 32,000 cells is about 960 spares, so a cluster holds about
+five cells, for example ``sg13g2_nand2_1``, ``sg13g2_nor2_1``,
+``sg13g2_a21o_1``, ``sg13g2_mux2_1`` and a scan flop with reset
+(``sg13g2_sdfrbp_1``). Clusters are placed and fixed before global
+placement. Spare inputs are tied. A spare flop's data, scan, scan-enable
+and reset pins are tied inactive, and spares are in no scan chain. Its
+clock pin is connected in the base to the nearest ungated leaf of the
+clock that its region uses (``pclk`` beside the register file, ``clk``
+elsewhere) and counted within that leaf's fanout of 8. The clock tree is frozen for the respin, so this is the
+only way a new flop can get a clock without breaking the fanout limit.
+
+Metal-only respin
+-----------------
+
+The base revision ships to the first flight lot and the respin to later
+lots. The respin changes Metal1 and up and their vias only. No cell is
+added or moved, every gate and flop comes from a spare cluster, and each
+change is at most 30 gates. Both changes are patches on the frozen RTL,
+implemented with spares on the routed base database, proven equal to the
+patched RTL, and signed off with the base's placement, base layers and
+clock tree frozen. The layers below Metal1 are checked against the base by
+GDS XOR.
+
+1. Vertically causal context. With style bit 3 set, each lane treats the
+   row below as insignificant for the bottom row of every stripe, in every
+   context and in the run-length test. The change ANDs ``below_sig`` and
+   ``below_sign`` with the inverse of style bit 3 from the descriptor. In
+   the respin, bit 3 takes effect and is no longer reserved.
+2. Shift underrun. A sticky status bit, set when a background
+   coefficient's magnitude reaches 2^s and cleared by writing 1. Because
+   ``bg_msb`` and ``bg_nonzero`` are kept as registers, the test is
+   ``bg_nonzero`` and ``bg_msb >= s``, a 4-bit compare against the tile's
+   shift. The flag is set when the block is dispatched, from that block's
+   ``bg_msb`` and ``bg_nonzero``. We place it at ``STATUS`` bit 3, which
+   reads 0 in the base.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 40
+
+   * - Change
+     - Named points kept in the base
+     - Cost
+   * - 1
+     - ``below_sig`` and ``below_sign`` in each lane, style bit 3 in every
+       descriptor copy of each lane (registers named ``*desc*style*``)
+     - one AND gate per bit of ``below_sig`` and ``below_sign`` a lane,
+       and an inverter a lane
+   * - 2
+     - ``bg_msb`` (4 bits) and ``bg_nonzero`` in the scaler
+     - about 15 gates (compare, set and clear, snapshot and clear-mask
+       bits, read-back gate) and three spare flops, two on ``clk`` near
+       the core registers and one on ``pclk`` beside the register file
+
+Every new flop must be stitched into a scan chain of its own clock domain
+in metal, because the chip's test needs full scan in both revisions. The
+respin therefore splices a used spare flop into the nearest chain of its
+domain and connects its scan-enable pin to ``scan_en``, which needs wires
+only. The respin's scan-shift simulation uses the new chain order.
+
+A trial of both changes runs on the first routed database, so that the
+spare clusters, the named nets and the clock leaves are proven before the
+RTL is frozen.
+
+Decisions after review
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 62
+
+   * - Decision
+     - Reason
+   * - ``s`` and the style captured per tile, not per block
+     - JPEG 2000 signals one shift and one style per tile-component
+   * - the mask must arrive one line ahead of the coefficients
+     - a level-1 high-pass row needs one more pixel line of mask than of
+       coefficients, so a coupled source could deadlock
+   * - a third summary bit per column for cleanup
+     - mixed columns with nothing left for cleanup would use up the fixed
+       cost budget
+   * - held crossing data without reset
+     - a reset of one domain could change the word while the other domain
+       captures it
+   * - no soft-flush bit
+     - a core reset does the same, and the APB registers are reloaded
+   * - new respin flops stitched into scan chains
+     - every flop that a respin adds must join a scan chain in metal, and
+       the spares are in no chain in the base
