@@ -468,10 +468,10 @@ Resets
        release, the core asks for the configuration and takes no beat
        until it has arrived.
      - Registers keep their values and are sent again to the core once it
-       leaves reset. While the core is in reset, a ``STATUS``,
-       ``TILE_COUNT`` or ``BLOCK_COUNT`` access completes at once with
-       ``apb_pslverr`` high and reads 0, and a pending one ends the same
-       way.
+       leaves reset. While the core is in reset, and until the resent
+       configuration has arrived there, a ``STATUS``, ``TILE_COUNT`` or
+       ``BLOCK_COUNT`` access completes at once with ``apb_pslverr`` high
+       and reads 0, and a pending one ends the same way.
    * - ``presetn`` alone
      - The core keeps its copy of the configuration until the reset
        values arrive after release. The tile in progress keeps its

@@ -11,7 +11,7 @@ package bpc_pkg;
     logic [5:0] style;
     logic [4:0] top_plane;
     logic       coded;
-    logic       small;
+    logic       small_block;
   } desc_t;
 
   localparam logic [1:0] KIND_HEADER = 2'd0;
