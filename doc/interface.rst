@@ -304,7 +304,7 @@ Pass lengths
 
 Pass lengths are cumulative byte counts from the start of the block's
 code bytes. For the final pass it is the length ``L`` of the flushed
-block. For every other pass ``p``, the block reports ``T_p = N_p + 3``,
+block. For every other pass ``p``, the block reports ``T_p = N_p + 4``,
 where ``N_p`` is the number of bytes that the coder has placed in the code
 stream after the last decision of pass ``p``, counting the byte still held
 in its byte register ``B``. In the terms of T.800 Annex C, ``N_p = BP -

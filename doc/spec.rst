@@ -313,10 +313,11 @@ byte-out stage after it propagates carries, stuffs bits and can emit two
 bytes in one cycle. Each block ends with the standard flush, and one
 code-word segment covers the whole block.
 
-For every non-final pass the lane reports ``T_p = N_p + 3``, where ``N_p``
+For every non-final pass the lane reports ``T_p = N_p + 4``, where ``N_p``
 counts the bytes placed after the pass's last decision, the byte in the
-coder's ``B`` register included. The three extra bytes cover the bits still
-held in the ``C`` register, so a decoder given ``T_p`` bytes decodes every
+coder's ``B`` register included. The four extra bytes cover the bits still
+held in the ``C`` register (at most 26, and four bytes carry at least 30
+even with bit stuffing), so a decoder given ``T_p`` bytes decodes every
 decision of the pass. Near the end of a block ``T_p`` can run past the
 flushed length ``L``, so the packetizer takes ``min(T_p, L)``. The final
 pass reports ``L``.
