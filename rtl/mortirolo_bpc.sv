@@ -73,10 +73,9 @@ module mortirolo_bpc
   logic       core_busy;
 
   logic       cfg_req;
-  logic [10:0] cfg_data;
+  logic [11:0] cfg_data;
   logic       cfg_ack;
   logic       reload_req;
-  logic       core_alive;
   logic       snap_req;
   logic [2:0] snap_clear;
   logic       snap_ack;
@@ -97,7 +96,6 @@ module mortirolo_bpc
     .cfg_data    (cfg_data),
     .cfg_ack     (cfg_ack),
     .reload_req  (reload_req),
-    .core_alive  (core_alive),
     .snap_req    (snap_req),
     .snap_clear  (snap_clear),
     .snap_ack    (snap_ack),
@@ -111,7 +109,6 @@ module mortirolo_bpc
     .cfg_data        (cfg_data),
     .cfg_ack         (cfg_ack),
     .reload_req      (reload_req),
-    .core_alive      (core_alive),
     .snap_req        (snap_req),
     .snap_clear      (snap_clear),
     .snap_ack        (snap_ack),
@@ -138,6 +135,7 @@ module mortirolo_bpc
   logic [31:0] mask_rd_data;
   logic        mask_release;
   logic        mask_release_buf;
+  logic        mask_wake;
 
   bpc_mask_prop u_mask_prop (
     .clk            (clk),
@@ -156,6 +154,7 @@ module mortirolo_bpc
     .rd_data        (mask_rd_data),
     .release_valid  (mask_release),
     .release_buf    (mask_release_buf),
+    .scaler_wake    (mask_wake),
     .frame_error    (stat_mask_frame)
   );
 
@@ -203,6 +202,7 @@ module mortirolo_bpc
     .mask_rd_data       (mask_rd_data),
     .mask_release       (mask_release),
     .mask_release_buf   (mask_release_buf),
+    .mask_wake          (mask_wake),
     .lane_half_free     (lane_half_free),
     .lane_claim         (lane_claim),
     .claim_half         (claim_half),
