@@ -12,7 +12,15 @@
     "rtl/bpc_core_regs.sv",
     "rtl/bpc_mask_prop.sv",
     "rtl/bpc_scaler.sv",
+    "rtl/bpc_mq_qe_table.sv",
+    "rtl/bpc_mq_byte_out.sv",
     "rtl/bpc_mq_coder.sv",
+    "rtl/bpc_lane_summary.sv",
+    "rtl/bpc_lane_column.sv",
+    "rtl/bpc_lane_scan.sv",
+    "rtl/bpc_lane_coder.sv",
+    "rtl/bpc_lane_op_fifo.sv",
+    "rtl/bpc_lane_output.sv",
     "rtl/bpc_lane.sv",
     "rtl/bpc_merge.sv",
     "rtl/mortirolo_bpc.sv"
@@ -28,9 +36,14 @@
     "top": "mortirolo_bpc_tb",
     "files": ["tb/mortirolo_bpc_tb.sv"],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": ["tests/cases/workload", "tests/cases/mixed", "tests/cases/framing", "tests/cases/dwt_order",
+             "tests/cases/deep_flat", "tests/cases/r2_sequence", "tests/cases/random_1", "tests/cases/random_2",
+             "tests/cases/random_3"],
     "seconds": 20,
-    "plusargs": ["+test=workload"],
+    "plusargs": ["+test=workload", "+test=stalls +seed=1", "+test=resets +seed=2", "+test=config +seed=3",
+                 "+test=framing +seed=4", "+test=dwt_order +seed=5", "+test=deep_flat +seed=6", "+test=r2 +seed=7",
+                 "+test=idle +seed=8", "+test=random +case=random_1 +seed=9", "+test=random +case=random_2 +seed=10",
+                 "+test=random +case=random_3 +seed=11"],
     "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",

@@ -1,0 +1,132 @@
+// Decision FIFO between the context unit and the MQ coder, up to four ops in, one out.
+// The ops arrive in four fixed slots with a mask and are registered once before they are
+// packed into the entries, which keeps the packing out of the context unit's cycle.
+module bpc_lane_op_fifo #(
+  parameter int DEPTH = 16
+) (
+  input  logic       clk,
+  input  logic       rst_n,
+
+  input  logic [3:0] push_mask,
+  input  logic [3:0][1:0] push_kind,
+  input  logic [3:0][4:0] push_ctx,
+  input  logic [3:0] push_bit,
+  input  logic       push_reset_ctx,
+  output logic       space4,
+
+  output logic       op_valid,
+  input  logic       op_ready,
+  output logic [1:0] op_kind,
+  output logic [4:0] op_ctx,
+  output logic       op_bit,
+  output logic       op_reset_ctx,
+  output logic       not_empty
+);
+
+  localparam int PTR_BITS = $clog2(DEPTH);
+
+  logic [DEPTH-1:0][1:0] entry_kind;
+  logic [DEPTH-1:0][4:0] entry_ctx;
+  logic [DEPTH-1:0]      entry_bit;
+  logic [DEPTH-1:0]      entry_reset_ctx;
+  logic [PTR_BITS-1:0]   write_ptr;
+  logic [PTR_BITS-1:0]   read_ptr;
+  logic [PTR_BITS:0]     count;
+  logic                  pop;
+  logic [3:0]            stage_mask;
+  logic [2:0]            stage_count;
+  logic [3:0][1:0]       packed_slot;
+  logic [3:0][1:0]       stage_kind;
+  logic [3:0][4:0]       stage_ctx;
+  logic [3:0]            stage_bit;
+  logic                  stage_reset_ctx;
+
+  assign pop = op_valid && op_ready;
+  assign op_valid = (count != '0);
+  assign not_empty = op_valid || (stage_mask != 4'h0);
+  // Room for four more ops, from registers alone: the limit for each staged count is
+  // compared with the entry count in parallel.
+  logic [2:0] staged;
+
+  always_comb begin
+    space4 = 1'b0;
+    for (int ops = 0; ops <= 4; ops++) begin
+      if (staged == 3'(ops)) begin
+        space4 = (count <= (PTR_BITS + 1)'(DEPTH - 4 - ops));
+      end
+    end
+  end
+
+  // input stage
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_mask <= '0;
+      staged <= '0;
+      stage_kind <= '0;
+      stage_ctx <= '0;
+      stage_bit <= '0;
+      stage_reset_ctx <= 1'b0;
+    end else begin
+      stage_mask <= push_mask;
+      staged <= 3'(push_mask[0]) + 3'(push_mask[1]) + 3'(push_mask[2]) + 3'(push_mask[3]);
+      stage_kind <= push_kind;
+      stage_ctx <= push_ctx;
+      stage_bit <= push_bit;
+      stage_reset_ctx <= push_reset_ctx;
+    end
+  end
+
+  assign op_kind = entry_kind[read_ptr];
+  assign op_ctx = entry_ctx[read_ptr];
+  assign op_bit = entry_bit[read_ptr];
+  assign op_reset_ctx = entry_reset_ctx[read_ptr];
+
+  // slot of the n-th op in the mask
+  always_comb begin
+    stage_count = 3'd0;
+    packed_slot = '0;
+    for (int slot = 0; slot < 4; slot++) begin
+      if (stage_mask[slot]) begin
+        packed_slot[stage_count[1:0]] = 2'(slot);
+        stage_count = stage_count + 3'd1;
+      end
+    end
+  end
+
+  // write slots
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_kind <= '0;
+      entry_ctx <= '0;
+      entry_bit <= '0;
+      entry_reset_ctx <= '0;
+    end else begin
+      for (int slot = 0; slot < DEPTH; slot++) begin
+        logic [PTR_BITS-1:0] offset;
+        offset = PTR_BITS'(slot) - write_ptr;
+        if (offset < PTR_BITS'(stage_count)) begin
+          entry_kind[slot] <= stage_kind[packed_slot[offset[1:0]]];
+          entry_ctx[slot] <= stage_ctx[packed_slot[offset[1:0]]];
+          entry_bit[slot] <= stage_bit[packed_slot[offset[1:0]]];
+          entry_reset_ctx[slot] <= stage_reset_ctx;
+        end
+      end
+    end
+  end
+
+  // pointers
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_ptr <= '0;
+      read_ptr <= '0;
+      count <= '0;
+    end else begin
+      write_ptr <= write_ptr + PTR_BITS'(stage_count);
+      if (pop) begin
+        read_ptr <= read_ptr + 1'b1;
+      end
+      count <= count + (PTR_BITS + 1)'(stage_count) - (PTR_BITS + 1)'(pop);
+    end
+  end
+
+endmodule
