@@ -371,7 +371,9 @@ bytes follows from the final length.
 
 The tile sequence bit starts at 0 after a core reset and toggles with every
 tile. No block of tile ``n + 2`` starts until every block of tile ``n`` has
-left on ``cs_*``, so the bit never names two tiles at once.
+left on ``cs_*``, so the bit never names two tiles at once. While it waits,
+the scaler's input buffer takes the first two beats of tile ``n + 2`` and
+then holds ``coef_ready`` low.
 
 Registers
 ---------

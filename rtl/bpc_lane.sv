@@ -334,6 +334,13 @@ module bpc_lane
   logic [13:0] roi_above;
   logic [13:0] roi_above_next;
   logic [13:0] roi_bit;
+  logic [13:0][5:0] coded_position;
+
+  always_comb begin
+    for (int position = 0; position < 14; position++) begin
+      coded_position[position] = 6'(position) + 6'(code_desc_shift);
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -345,14 +352,12 @@ module bpc_lane
       roi_bit <= '0;
     end else begin
       for (int position = 0; position < 14; position++) begin
-        logic [5:0] coded_position;
-        coded_position = 6'(position) + 6'(code_desc_shift);
         bg_above[position] <= (6'(position) > 6'(plane));
         bg_above_next[position] <= (6'(position) > 6'(plane) + 6'd1);
         bg_bit[position] <= (6'(position) == 6'(plane));
-        roi_above[position] <= (coded_position > 6'(plane));
-        roi_above_next[position] <= (coded_position > 6'(plane) + 6'd1);
-        roi_bit[position] <= (coded_position == 6'(plane));
+        roi_above[position] <= (coded_position[position] > 6'(plane));
+        roi_above_next[position] <= (coded_position[position] > 6'(plane) + 6'd1);
+        roi_bit[position] <= (coded_position[position] == 6'(plane));
       end
     end
   end

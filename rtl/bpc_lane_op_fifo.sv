@@ -94,6 +94,14 @@ module bpc_lane_op_fifo #(
   end
 
   // write slots
+  logic [DEPTH-1:0][PTR_BITS-1:0] slot_offset;
+
+  always_comb begin
+    for (int slot = 0; slot < DEPTH; slot++) begin
+      slot_offset[slot] = PTR_BITS'(slot) - write_ptr;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       entry_kind <= '0;
@@ -102,12 +110,10 @@ module bpc_lane_op_fifo #(
       entry_reset_ctx <= '0;
     end else begin
       for (int slot = 0; slot < DEPTH; slot++) begin
-        logic [PTR_BITS-1:0] offset;
-        offset = PTR_BITS'(slot) - write_ptr;
-        if (offset < PTR_BITS'(stage_count)) begin
-          entry_kind[slot] <= stage_kind[packed_slot[offset[1:0]]];
-          entry_ctx[slot] <= stage_ctx[packed_slot[offset[1:0]]];
-          entry_bit[slot] <= stage_bit[packed_slot[offset[1:0]]];
+        if (slot_offset[slot] < PTR_BITS'(stage_count)) begin
+          entry_kind[slot] <= stage_kind[packed_slot[slot_offset[slot][1:0]]];
+          entry_ctx[slot] <= stage_ctx[packed_slot[slot_offset[slot][1:0]]];
+          entry_bit[slot] <= stage_bit[packed_slot[slot_offset[slot][1:0]]];
           entry_reset_ctx[slot] <= stage_reset_ctx;
         end
       end

@@ -208,24 +208,28 @@ module bpc_lane_scan (
     end
   end
 
+  logic [31:0] stripe_next;
+  logic [31:0] upper_next;
+
+  always_comb begin
+    stripe_next = stripe_in_flight;
+    upper_next = upper_in_flight;
+    if (done_seen && done_seen_index[7:5] == stripe) begin
+      stripe_next[done_seen_index[4:0]] = 1'b0;
+    end
+    if (done_seen && done_seen_index[7:5] == stripe - 3'd1) begin
+      upper_next[done_seen_index[4:0]] = 1'b0;
+    end
+    if (issue) begin
+      stripe_next = stripe_next | first_column;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stripe_in_flight <= '0;
       upper_in_flight <= '0;
     end else begin
-      logic [31:0] stripe_next;
-      logic [31:0] upper_next;
-      stripe_next = stripe_in_flight;
-      upper_next = upper_in_flight;
-      if (done_seen && done_seen_index[7:5] == stripe) begin
-        stripe_next[done_seen_index[4:0]] = 1'b0;
-      end
-      if (done_seen && done_seen_index[7:5] == stripe - 3'd1) begin
-        upper_next[done_seen_index[4:0]] = 1'b0;
-      end
-      if (issue) begin
-        stripe_next = stripe_next | first_column;
-      end
       if (start) begin
         stripe_in_flight <= '0;
         upper_in_flight <= '0;
