@@ -1,0 +1,93 @@
+# Mortirolo-BPC build: synthesis through placement, checks and sign-off
+
+TOP := mortirolo_bpc
+BUILD := build
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SDC := constraints/func.sdc
+MODES_SDC := constraints/func.sdc constraints/scan_shift.sdc constraints/scan_capture.sdc
+SETTINGS := flow/settings.tcl
+
+include tools/tools.mk
+
+.PHONY: all synth floorplan pdn spares place picture check-floorplan ci-flow eqcheck early signoff clean FORCE
+.DELETE_ON_ERROR:
+
+all: place
+
+# Stages redo when the content of their inputs changes, not their dates. Each stamp holds the
+# hashes of its inputs and of its own sections of the settings, and is rewritten only on a change.
+define stamp
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(filter-out FORCE,$^); for part in $(1); do sed -n "/^# $$part$$/,/^# [a-z]/p" $(SETTINGS); done; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
+endef
+
+LAYOUT_ENV = BUILD_DIR=$(BUILD) NETLIST=$(BUILD)/synth/$(TOP).v
+
+# synthesis
+synth: $(BUILD)/synth/$(TOP).v
+
+$(BUILD)/stamps/synth: $(RTL) $(SDC) design.json tools/synth.tcl tools/tools.mk FORCE
+	$(call stamp)
+
+$(BUILD)/synth/$(TOP).v: $(BUILD)/stamps/synth
+	rm -rf $(BUILD)/synth && mkdir -p $(BUILD)/synth
+	$(SYNTHESIZE) $(BUILD)/synth $(SDC) $(RTL) > $(BUILD)/synth/synth.log 2>&1 || { tail -20 $(BUILD)/synth/synth.log; exit 1; }
+	mkdir -p $(BUILD)/synth/units
+	SYNTH_KEEP_UNITS=1 $(SYNTHESIZE) $(BUILD)/synth/units $(SDC) $(RTL) > $(BUILD)/synth/units/synth.log 2>&1
+	python3 scripts/unit_cells.py $(BUILD)/synth/units/$(TOP).v > $(BUILD)/synth/units.txt
+
+# floorplan, power grid, spares, placement
+floorplan: $(BUILD)/floorplan/$(TOP).def
+pdn: $(BUILD)/pdn/$(TOP).def
+spares: $(BUILD)/spares/$(TOP).def
+place: $(BUILD)/place/$(TOP).def
+
+$(BUILD)/stamps/floorplan: $(BUILD)/synth/$(TOP).v $(SDC) flow/floorplan.tcl flow/scan.tcl FORCE
+	$(call stamp,design kit floorplan scan views)
+
+$(BUILD)/stamps/pdn: $(BUILD)/floorplan/$(TOP).def flow/pdn.tcl FORCE
+	$(call stamp,design kit power views)
+
+$(BUILD)/stamps/spares: $(BUILD)/pdn/$(TOP).def flow/spares.tcl FORCE
+	$(call stamp,design kit floorplan spares views)
+
+$(BUILD)/stamps/place: $(BUILD)/spares/$(TOP).def $(SDC) flow/place.tcl flow/scan.tcl FORCE
+	$(call stamp,design kit scan placement views)
+
+$(BUILD)/%/$(TOP).def: $(BUILD)/stamps/%
+	mkdir -p $(BUILD)/$*
+	$(LAYOUT_ENV) $(LAYOUT) flow/$*.tcl > $(BUILD)/$*/$*.log 2>&1 || { tail -20 $(BUILD)/$*/$*.log; exit 1; }
+
+picture: doc/images/placed.png
+
+doc/images/placed.png: $(BUILD)/place/$(TOP).def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen BUILD_DIR=$(BUILD) STAGE=place IMAGE=$@ openroad -exit -no_splash flow/picture.tcl > $(BUILD)/place/picture.log 2>&1
+
+# checks
+check-floorplan: place
+	python3 scripts/check_floorplan.py --build $(BUILD)
+
+ci-flow: place
+	$(CHECK_LOGS) $(BUILD)/synth/synth.log $(BUILD)/floorplan/floorplan.log $(BUILD)/pdn/pdn.log $(BUILD)/spares/spares.log $(BUILD)/place/place.log
+	@if [ -s $(BUILD)/place/check_setup.txt ]; then echo "unconstrained or unclocked endpoints:"; head -20 $(BUILD)/place/check_setup.txt; exit 1; fi
+	@if [ -s $(BUILD)/place/unpowered.txt ]; then echo "supply pins on no net:"; head -20 $(BUILD)/place/unpowered.txt; exit 1; fi
+	python3 scripts/check_floorplan.py --build $(BUILD)
+
+eqcheck: $(BUILD)/place/$(TOP).def
+	$(EQUIVALENCE) $(BUILD)/eqcheck $(BUILD)/synth/$(TOP).v $(BUILD)/synth/stages $(BUILD)/place/$(TOP).v $(RTL)
+
+early: $(BUILD)/place/$(TOP).def
+	signoff run signoff/$(TOP).toml --early $(BUILD)/place/$(TOP).def --out $(BUILD)/signoff/early
+
+# clock tree, routing, final database, GDS and hand-off views
+-include flow/backend.mk
+
+signoff:
+	@echo "make $@: the whole sign-off run is not wired up yet"; exit 1
+
+clean:
+	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/spares $(BUILD)/place $(BUILD)/cts $(BUILD)/route $(BUILD)/eco $(BUILD)/final $(BUILD)/views \
+	  $(BUILD)/stamps $(BUILD)/eqcheck $(BUILD)/signoff/early
+
+FORCE:

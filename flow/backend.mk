@@ -1,0 +1,103 @@
+# Stages after placement: clock tree, routing, final database, GDS, hand-off views and own checks
+
+include tools/backend.mk tools/fourstate.mk
+
+PYTHON_EXE ?= python3
+KIT := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist
+SRAM_MODELS := $(foreach sram,$(SRAMS),$(SRAM_KIT)/verilog/$(sram).v) \
+	$(SRAM_KIT)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(SRAM_KIT)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
+FINAL := $(BUILD)/final
+VIEW_CORNERS := slow typ fast
+
+# The final stage takes the routed database, or the timing ECO's with ROUTED=eco.
+ROUTED ?= route
+
+.PHONY: cts route eco final gds views routed-picture clock-report scan-shift fourstate backend-checks signoff-timing
+
+cts: $(BUILD)/cts/$(TOP).def
+route: $(BUILD)/route/$(TOP).def
+eco: $(BUILD)/eco/$(TOP).def
+final: $(FINAL)/$(TOP).def
+gds: $(FINAL)/$(TOP).gds
+views: $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/$(TOP).$(corner).lib) $(BUILD)/views/$(TOP).lef $(BUILD)/views/$(TOP).v $(BUILD)/views/$(TOP).sdc $(BUILD)/views/$(TOP).gds
+
+# clock tree
+$(BUILD)/stamps/cts: $(BUILD)/place/$(TOP).def $(MODES_SDC) flow/cts.tcl FORCE
+	$(call stamp,kit placement)
+
+$(BUILD)/cts/$(TOP).def: $(BUILD)/stamps/cts
+	mkdir -p $(BUILD)/cts
+	$(LAYOUT_ENV) $(LAYOUT) flow/cts.tcl > $(BUILD)/cts/cts.log 2>&1 || { tail -20 $(BUILD)/cts/cts.log; exit 1; }
+
+# global and detailed route
+$(BUILD)/stamps/route: $(BUILD)/cts/$(TOP).def $(SDC) flow/route.tcl FORCE
+	$(call stamp,kit placement)
+
+$(BUILD)/route/$(TOP).def: $(BUILD)/stamps/route
+	mkdir -p $(BUILD)/route
+	$(LAYOUT_ENV) $(LAYOUT) flow/route.tcl > $(BUILD)/route/route.log 2>&1 || { tail -20 $(BUILD)/route/route.log; exit 1; }
+
+# timing ECO on the routed database; ECO_PARASITICS may name a sign-off run's parasitics folder
+$(BUILD)/stamps/eco: $(BUILD)/route/$(TOP).def $(MODES_SDC) flow/eco_timing.tcl FORCE
+	$(call stamp,kit placement)
+
+$(BUILD)/eco/$(TOP).def: $(BUILD)/stamps/eco
+	mkdir -p $(BUILD)/eco
+	$(LAYOUT_ENV) $(LAYOUT) flow/eco_timing.tcl > $(BUILD)/eco/eco.log 2>&1 || { tail -20 $(BUILD)/eco/eco.log; exit 1; }
+
+# final database, netlist, LEF, SDC and parasitics
+$(BUILD)/stamps/final: $(BUILD)/$(ROUTED)/$(TOP).def $(MODES_SDC) flow/finish.tcl FORCE
+	$(call stamp,kit)
+
+$(FINAL)/$(TOP).def: $(BUILD)/stamps/final
+	mkdir -p $(FINAL)
+	$(LAYOUT_ENV) ROUTED_STAGE=$(ROUTED) $(LAYOUT) flow/finish.tcl > $(FINAL)/finish.log 2>&1 || { tail -20 $(FINAL)/finish.log; exit 1; }
+
+$(FINAL)/$(TOP).v $(FINAL)/$(TOP).lef $(FINAL)/$(TOP).sdc $(FINAL)/$(TOP).spef: $(FINAL)/$(TOP).def
+
+# GDS, with the kit's cell and SRAM layouts
+$(FINAL)/$(TOP).gds: $(FINAL)/$(TOP).def scripts/merge_gds.py
+	$(PYTHON_EXE) scripts/merge_gds.py --def $< --top $(TOP) --map $(KIT)/sg13g2.map \
+		--lef $(KIT)/lef/sg13g2_tech.lef --lef $(KIT)/lef/sg13g2_stdcell.lef --gds $(KIT)/gds/sg13g2_stdcell.gds \
+		$(foreach sram,$(SRAMS),--lef $(SRAM_KIT)/lef/$(sram).lef --gds $(SRAM_KIT)/gds/$(sram).gds) \
+		--out $@ > $(FINAL)/gds.log 2>&1 || { cat $(FINAL)/gds.log; rm -f $@; exit 1; }
+
+# hand-off views, one corner a session
+$(BUILD)/views/$(TOP).%.lib: $(FINAL)/$(TOP).def $(SDC) flow/views.tcl
+	mkdir -p $(BUILD)/views
+	$(LAYOUT_ENV) VIEW_CORNER=$* $(LAYOUT) flow/views.tcl > $(BUILD)/views/views_$*.log 2>&1 || { tail -20 $(BUILD)/views/views_$*.log; exit 1; }
+
+$(BUILD)/views/$(TOP).lef $(BUILD)/views/$(TOP).v $(BUILD)/views/$(TOP).sdc $(BUILD)/views/$(TOP).gds: $(BUILD)/views/$(TOP).%: $(FINAL)/$(TOP).%
+	mkdir -p $(BUILD)/views
+	cp $< $@
+
+routed-picture: $(FINAL)/routed.png
+
+$(FINAL)/routed.png: $(FINAL)/$(TOP).def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen BUILD_DIR=$(BUILD) STAGE=final IMAGE=$@ openroad -exit -no_splash flow/picture.tcl > $(FINAL)/picture.log 2>&1
+
+# own checks on the final database and netlist
+clock-report: $(FINAL)/$(TOP).def scripts/clock_report.tcl
+	$(LAYOUT_ENV) STAGE=final $(LAYOUT) scripts/clock_report.tcl > $(FINAL)/clock_report.log 2>&1 || { tail -30 $(FINAL)/clock_report.log; exit 1; }
+	sed -n '/^clock /,/^clock_report/p' $(FINAL)/clock_report.log
+
+scan-shift: $(FINAL)/$(TOP).v scripts/scan_shift.py scripts/scan_shift_tb.sv scripts/scan_shift_gate.v
+	python3 scripts/scan_shift.py --chains $(BUILD)/place/scan_chains.txt --netlist $(FINAL)/$(TOP).v \
+		--liberty $(KIT)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(foreach model,$(SRAM_MODELS) scripts/scan_shift_gate.v,--model $(model)) \
+		--work $(FINAL)/scan_shift --simulator "$(SCAN_SHIFT_SIM)"
+
+fourstate: $(FINAL)/$(TOP).v scripts/fourstate_tb.sv
+	$(FOURSTATE_SIM) scripts/fourstate_tb.sv $(FINAL)/$(TOP).v $(CELL_MODELS) $(SRAM_MODELS) > $(FINAL)/fourstate.log 2>&1 || { tail -20 $(FINAL)/fourstate.log; exit 1; }
+	grep '^FOURSTATE' $(FINAL)/fourstate.log | tail -2
+	grep -q '^FOURSTATE PASS' $(FINAL)/fourstate.log
+
+backend-checks: clock-report scan-shift fourstate
+
+# sign-off of timing alone, between layouts
+signoff-timing: $(FINAL)/$(TOP).def $(FINAL)/$(TOP).gds
+	signoff run signoff/$(TOP).toml --only slack,electrical,clocks --out $(BUILD)/signoff/timing

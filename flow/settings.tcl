@@ -1,0 +1,107 @@
+# Layout settings, by stage of the flow
+
+# design
+set top mortirolo_bpc
+set build [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build"}]
+set netlist [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "$build/synth/$top.v"}]
+set sdc_file constraints/func.sdc
+
+# kit
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set lane_sram RM_IHPSG13_1P_512x64_c2_bm_bist
+set state_sram RM_IHPSG13_2P_256x16_c2_bm_bist
+set mask_sram RM_IHPSG13_1P_512x32_c2_bm_bist
+set corner slow_1p08V_125C
+set corner_views {
+  slow {slow_1p08V_125C slow_1p08V_125C}
+  fast {fast_1p32V_m40C fast_1p32V_m55C}
+}
+set signal_layers Metal1-Metal5
+set site CoreSite
+set_thread_count 8
+
+# floorplan
+set utilization 0.52
+set aspect_ratio 3.0
+set core_margin 15.0
+set macro_halo 10.0
+set lane_logic_depth 230.0
+set min_channel 60.0
+set track_x_pitch 0.48
+set track_y_pitch 0.42
+set pin_vertical_layer Metal2
+set pin_horizontal_layer Metal3
+
+# power
+set rail_width 0.44
+set strap_m4_width 2.2
+set strap_m5_width 2.2
+set strap_m5_pitch 50.4
+set strap_m5_offset 12.6
+set strap_tm1_width 5.0
+set strap_tm1_pitch 75.6
+set strap_tm1_offset 18.9
+
+# spares
+set spare_pitch 92.0
+set spare_reach 60.0
+set spare_share 0.03
+set spare_growth 1.15
+set spare_cluster_width 32.0
+set spare_slack 6.0
+set sample_step 5.0
+set spare_cells {sg13g2_sdfrbpq_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_mux2_1 sg13g2_a21o_1}
+set pclk_reach 200.0
+
+# scan
+set clk_chains 7
+set pclk_chain 7
+set scan_twins {
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+  sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+}
+
+# placement
+set place_density 0.55
+set max_fanout 8
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdfbbp_1 sg13g2_ebufn_* sg13g2_einvn_*}
+
+# clock
+set cts_cluster_size 8
+set cts_max_skew 0.2
+set hold_margin 0.1
+set routed_hold_margin 0.05
+
+# routing
+set routing_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+
+# views
+# With both corners, hold is repaired at the fast one while setup keeps the slow one.
+proc read_views {{corners {}}} {
+  global platform_dir sram_dir lane_sram state_sram mask_sram corner corner_views
+  set macros [list $lane_sram $state_sram $mask_sram]
+  read_lef $platform_dir/lef/sg13g2_tech.lef
+  read_lef $platform_dir/lef/sg13g2_stdcell.lef
+  foreach macro $macros { read_lef $sram_dir/lef/$macro.lef }
+  if {$corners eq ""} {
+    read_liberty $platform_dir/lib/sg13g2_stdcell_$corner.lib
+    foreach macro $macros { read_liberty $sram_dir/lib/${macro}_$corner.lib }
+    return
+  }
+  define_corners {*}$corners
+  foreach name $corners {
+    lassign [dict get $corner_views $name] cells memories
+    read_liberty -corner $name $platform_dir/lib/sg13g2_stdcell_$cells.lib
+    foreach macro $macros { read_liberty -corner $name $sram_dir/lib/${macro}_$memories.lib }
+  }
+}
+
+proc save_stage {stage} {
+  global build top
+  file mkdir $build/$stage
+  write_db $build/$stage/$top.odb
+  write_def $build/$stage/$top.def
+}

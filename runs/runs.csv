@@ -1,0 +1,9 @@
+run,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,area_um2,record
+power_grid_rails,power grid,,,,,,,power_grid_rails.rst
+spare_lattice,placement,,,,,,,spare_lattice.rst
+first_synthesis,synthesis,0.11,0,,,,1924206,first_synthesis.rst
+first_placement,placement,0.603,0,-0.688,,,2228414,first_placement.rst
+first_route_trial,detailed route,0.821,0,0.052,0,0,,first_route_trial.rst
+flow_checks_fault,placement,,,,,,,flow_checks_fault.rst
+placement_spread,placement,0.714,0,-0.634,,,,placement_spread.rst
+lane_logic_depth,placement,0.876,0,-0.633,,,,lane_logic_depth.rst

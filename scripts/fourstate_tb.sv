@@ -1,0 +1,104 @@
+// Four-state netlist run from an all-unknown start: both resets are asserted with the clocks
+// running, then released, and the control outputs must be 0 or 1 from the first edge after
+// assertion to the end. +no_reset leaves the resets high, which must fail.
+`timescale 1ns/1ps
+module fourstate_tb;
+
+  localparam real CLK_HALF = 4.1665;
+  localparam real PCLK_HALF = 12.5;
+  localparam int RESET_PCLK_CYCLES = 8;
+  localparam int RUN_CLK_CYCLES = 400;
+
+  logic clk = 1'b0;
+  logic pclk = 1'b0;
+  logic rst_n = 1'b1;
+  logic presetn = 1'b1;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [7:0] scan_in = '0;
+  wire  [7:0] scan_out;
+
+  logic [15:0] coef_data = '0;
+  logic [4:0]  coef_block = '0;
+  logic        coef_last = 1'b0;
+  logic        coef_valid = 1'b0;
+  wire         coef_ready;
+  logic [7:0]  mask_data = '0;
+  logic        mask_last = 1'b0;
+  logic        mask_valid = 1'b0;
+  wire         mask_ready;
+  wire  [31:0] cs_data;
+  wire  [1:0]  cs_kind;
+  wire  [5:0]  cs_block;
+  wire         cs_last;
+  wire         cs_valid;
+  logic        cs_ready = 1'b1;
+  logic [11:0] apb_paddr = '0;
+  logic        apb_psel = 1'b0;
+  logic        apb_penable = 1'b0;
+  logic        apb_pwrite = 1'b0;
+  logic [31:0] apb_pwdata = '0;
+  wire  [31:0] apb_prdata;
+  wire         apb_pready;
+  wire         apb_pslverr;
+
+  mortirolo_bpc dut (.*);
+
+  always #(CLK_HALF) clk = ~clk;
+  always #(PCLK_HALF) pclk = ~pclk;
+
+  bit checking = 1'b0;
+  int core_samples = 0;
+  int apb_samples = 0;
+  int unknown = 0;
+
+  task automatic note_unknown(string name, logic value);
+    if ($isunknown(value)) begin
+      if (unknown < 10) $display("FOURSTATE %0t: %s is %b", $time, name, value);
+      unknown++;
+    end
+  endtask
+
+  always @(negedge clk) if (checking) begin
+    core_samples++;
+    note_unknown("coef_ready", coef_ready);
+    note_unknown("mask_ready", mask_ready);
+    note_unknown("cs_valid", cs_valid);
+  end
+
+  always @(negedge pclk) if (checking) begin
+    apb_samples++;
+    note_unknown("apb_pready", apb_pready);
+    note_unknown("apb_pslverr", apb_pslverr);
+  end
+
+  initial begin
+    bit skip_reset;
+    skip_reset = $test$plusargs("no_reset");
+    repeat (2) @(posedge pclk);
+    if (!skip_reset) begin
+      rst_n = 1'b0;
+      presetn = 1'b0;
+    end
+    @(posedge clk);
+    @(posedge pclk);
+    checking = 1'b1;
+    repeat (RESET_PCLK_CYCLES) @(posedge pclk);
+    rst_n = 1'b1;
+    presetn = 1'b1;
+    repeat (RUN_CLK_CYCLES) @(posedge clk);
+    checking = 1'b0;
+    $display("FOURSTATE %0d core and %0d APB samples, %0d unknown", core_samples, apb_samples, unknown);
+    if (core_samples < RUN_CLK_CYCLES || apb_samples < RUN_CLK_CYCLES / 4 || unknown != 0)
+      $error("FOURSTATE FAIL");
+    else
+      $display("FOURSTATE PASS");
+    $finish;
+  end
+
+  initial begin
+    #100us;
+    $fatal(1, "FOURSTATE watchdog");
+  end
+
+endmodule
