@@ -247,12 +247,24 @@ decisions in exactly the order a standard decoder expects.
 Context formation
 ~~~~~~~~~~~~~~~~~
 
-The context unit takes one stripe column a cycle and evaluates all three
-passes for its four coefficients at once. It sees the column, its left and
-right neighbours, the rows above and below the stripe, and the column's
-coded-in-SP flags. It emits the decisions of the current scan (zero coding,
-sign coding, refinement and run-length, with their contexts) into a
-decision FIFO of 16 entries.
+The plan asked for a context unit that takes one stripe column a cycle and
+evaluates all three passes at once. The lane is built coefficient-serial
+instead, because a whole column in one cycle chains the four rows'
+significance updates through one 8.333 ns stage. The scan fetches only the
+stripe columns that the current pass can code, plus their significant
+neighbours, and the context unit codes in each cycle up to two
+coefficients in SP and CU, a whole refinement column, or a run-length
+group with its position and sign. It sends up to four ops a cycle into a
+decision FIFO of 16 entries, and the MQ coder takes one a cycle. The
+context unit sees the coefficient, its left neighbour as coded in this
+pass, its right neighbour as at the pass start, the rows above and below
+the stripe, and the column's coded-in-SP flags.
+
+On the workload the lane spends about 1.05 cycles for each MQ decision,
+and the block reaches 4.92 cycles a coefficient (the bench's workload run),
+inside the target of 5. Passes do not overlap, and a block starts three to
+four cycles after its dispatch. The decision FIFO hides most of the pass
+turnarounds.
 
 Significance at the start of a plane follows from the coded magnitude
 (``m << s`` for an ROI coefficient). A coefficient is significant in plane
@@ -827,3 +839,15 @@ Decisions after review
    * - new respin flops stitched into scan chains
      - every flop that a respin adds must join a scan chain in metal, and
        the spares are in no chain in the base
+   * - pass length ``T_p = N_p + 4``, not ``N_p + 3``
+     - the model's truncated decodes lost a decision in 2 of 9,765 passes
+       with three bytes, because the coder can hold 26 bits beyond ``B``
+   * - coefficient-serial context unit
+     - a whole column a cycle chains four significance updates in one
+       stage, and the serial unit already reaches about 1.05 cycles a
+       decision
+   * - three lanes with about 23,000 cells each
+     - the summary bits and the stripe-row arrays of each lane take about
+       half of its cells, so the block is about 2.4 times the planned
+       32,000 cells; two lanes would come nearer the planned size but miss
+       the throughput target
