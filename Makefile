@@ -75,7 +75,7 @@ ci-flow: place
 	python3 scripts/check_floorplan.py --build $(BUILD)
 
 eqcheck: $(BUILD)/place/$(TOP).def
-	$(EQUIVALENCE) $(BUILD)/eqcheck $(BUILD)/synth/$(TOP).v $(BUILD)/synth/stages $(BUILD)/place/$(TOP).v $(RTL)
+	$(EQUIVALENCE) $(BUILD)/equivalence $(BUILD)/synth/$(TOP).v $(BUILD)/synth/stages $(BUILD)/place/$(TOP).v $(RTL)
 
 early: $(BUILD)/place/$(TOP).def
 	signoff run signoff/$(TOP).toml --early $(BUILD)/place/$(TOP).def --out $(BUILD)/signoff/early
@@ -88,6 +88,6 @@ signoff:
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/spares $(BUILD)/place $(BUILD)/cts $(BUILD)/route $(BUILD)/eco $(BUILD)/final $(BUILD)/views \
-	  $(BUILD)/stamps $(BUILD)/eqcheck $(BUILD)/signoff/early
+	  $(BUILD)/stamps $(BUILD)/equivalence $(BUILD)/signoff/early
 
 FORCE:

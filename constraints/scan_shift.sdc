@@ -22,6 +22,7 @@ set_case_analysis 1 [get_ports scan_en]
 # drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
+set_load 0.010 [all_inputs]
 
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]

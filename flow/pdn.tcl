@@ -3,6 +3,7 @@ source flow/settings.tcl
 read_views
 read_db $build/floorplan/$top.odb
 
+# supply nets, SRAM pins included
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 add_global_connection -net VDD -pin_pattern {^VDD!$}

@@ -9,7 +9,7 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers
 file mkdir $build/place
 
-# Spare gates and their tie nets stay as built. Spare flops are left free, since the clock tree builder refuses fixed sinks.
+# Spare gates and their tie nets stay as built. Spare flops get no dont_touch, which the clock tree builder refuses on a sink.
 set_dont_touch [get_nets spare_low_*]
 foreach inst [get_cells spare_*] {
   if {[get_property [get_lib_cells -of_objects $inst] name] ne "sg13g2_sdfrbpq_1"} { set_dont_touch $inst }
@@ -34,11 +34,12 @@ report_checks -path_delay min -group_path_count 5 -digits 3 > $build/place/hold_
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/place/drv.txt
 report_design_area > $build/place/area.txt
 set summary [open $build/place/timing.txt w]
-puts $summary [format "setup_wns %.3f" [sta::worst_slack -max]]
-puts $summary [format "setup_tns %.3f" [sta::total_negative_slack -max]]
-puts $summary [format "hold_wns %.3f" [sta::worst_slack -min]]
+puts $summary [format "setup_wns %.3f" [worst_slack -max]]
+puts $summary [format "setup_tns %.3f" [total_negative_slack -max]]
+puts $summary [format "hold_wns %.3f" [worst_slack -min]]
 close $summary
-# Every endpoint is constrained and every supply pin is on its net.
+
+# CI holds every endpoint constrained and every supply pin on its net.
 check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks > $build/place/check_setup.txt
 set unpowered [open $build/place/unpowered.txt w]
 foreach inst [[ord::get_db_block] getInsts] {
@@ -50,5 +51,6 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 close $unpowered
 
+# the netlist for the equivalence check
 save_stage place
 write_verilog $build/place/$top.v

@@ -115,7 +115,6 @@ proc row_at {x y} {
   return $best
 }
 
-set tie_master [[ord::get_db] findMaster sg13g2_tielo]
 # The register file is placed beside the APB pins, so spare flops within reach of their centre take pclk.
 set clk_net [[$block findBTerm clk] getNet]
 set pclk_net [[$block findBTerm pclk] getNet]
@@ -131,6 +130,9 @@ foreach bterm [$block getBTerms] {
 }
 set apb_centre_x [expr {[tcl::mathop::+ {*}$apb_x] / [llength $apb_x]}]
 set apb_centre_y [expr {[tcl::mathop::+ {*}$apb_y] / [llength $apb_y]}]
+
+# clusters
+set tie_master [[ord::get_db] findMaster sg13g2_tielo]
 set site_width [expr {round($track_x_pitch * $dbu)}]
 set occupied {}
 set cluster 0
@@ -150,6 +152,7 @@ foreach site $sites {
   for {set index 0} {$index < $count} {incr index} {
     set cell [lindex $spare_cells [expr {$index % [llength $spare_cells]}]]
     set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] spare_${cluster}_$index]
+    # Every input is tied low, which also holds a spare flop in reset, so it never toggles.
     foreach iterm [$inst getITerms] {
       if {[$iterm isInputSignal]} { $iterm connect $tie_net }
     }

@@ -20,6 +20,13 @@ which prints, and exits with 1::
   FAIL pin sides and layers: 181 pins; cs_valid on west, wanted north
   check_floorplan: FAIL (1 failed)
 
+A mask SRAM moved onto the other one and off the 5 nm grid
+(``FIXED ( 1000001 15120 )`` in a copy of the placed DEF) gave::
+
+  FAIL macro u_mask_prop.g_sram\[1\].u_sram.u_macro on grid: 5 nm manufacturing grid
+  FAIL macro spacing: u_mask_prop.g_sram\[0\].u_sram.u_macro and u_mask_prop.g_sram\[1\].u_sram.u_macro are -191.3 um apart
+  FAIL keep-outs: 1124 cells within 10 um of a macro, first _068351_
+
 A missing DEF fails too (``FAIL cannot read the inputs``), so the check
 never passes on nothing.
 

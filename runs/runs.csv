@@ -7,3 +7,4 @@ first_route_trial,detailed route,0.821,0,0.052,0,0,,first_route_trial.rst
 flow_checks_fault,placement,,,,,,,flow_checks_fault.rst
 placement_spread,placement,0.714,0,-0.634,,,,placement_spread.rst
 lane_logic_depth,placement,0.876,0,-0.633,,,,lane_logic_depth.rst
+equivalence,placement,0.795,0,-0.639,,,,equivalence.rst
