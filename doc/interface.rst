@@ -429,6 +429,10 @@ described under resets.
      - bits 15:0, blocks whose last word has left on ``cs_*`` since the core
        reset, wrapping
 
+A transfer is decoded in its access phase (``apb_psel`` and
+``apb_penable`` high), so an access to ``CTRL``, ``ROI_SHIFT`` or
+``CB_STYLE`` completes after one wait state.
+
 ``CTRL``, ``ROI_SHIFT`` and ``CB_STYLE`` live in the APB domain and are
 copied to the core. A write reaches the core a few core cycles after the
 APB transfer ends. ``STATUS``, ``TILE_COUNT`` and ``BLOCK_COUNT`` live in
@@ -472,8 +476,9 @@ Resets
      - Registers keep their values and are sent again to the core once it
        leaves reset. While the core is in reset, and until the resent
        configuration has arrived there, a ``STATUS``, ``TILE_COUNT`` or
-       ``BLOCK_COUNT`` access completes at once with ``apb_pslverr`` high
-       and reads 0, and a pending one ends the same way.
+       ``BLOCK_COUNT`` access completes after one wait state with
+       ``apb_pslverr`` high and reads 0, and a pending one ends the same
+       way.
    * - ``presetn`` alone
      - The core keeps its copy of the configuration until the reset
        values arrive after release. The tile in progress keeps its

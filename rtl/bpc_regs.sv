@@ -81,7 +81,7 @@ module bpc_regs (
 
   assign word = paddr[11:2];
   assign core_register = (word == ADDR_STATUS) | (word == ADDR_TILE_COUNT) | (word == ADDR_BLOCK_COUNT);
-  assign start = (state == IDLE) & psel;
+  assign start = (state == IDLE) & psel & penable;
   assign config_write = start & pwrite & ((word == ADDR_CTRL) | (word == ADDR_ROI_SHIFT) | (word == ADDR_CB_STYLE));
 
   // configuration registers

@@ -424,7 +424,7 @@ module bpc_regs_tb;
     rst_n = 1'b0;
     wait_pclk(3);
     apb_read(STATUS);
-    if (!read_error | (read_data != 0) | (read_waits != 0)) begin
+    if (!read_error | (read_data != 0) | (read_waits != 1)) begin
       fail($sformatf("STATUS in core reset: error %0b data 0x%08h waits %0d", read_error, read_data, read_waits));
     end
     apb_read(TILE_COUNT);
