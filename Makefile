@@ -9,7 +9,7 @@ SETTINGS := flow/settings.tcl
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan pdn spares place picture check-floorplan ci-flow eqcheck early signoff clean FORCE
+.PHONY: all synth floorplan pdn spares place picture check-floorplan ci-flow equivalence early signoff clean FORCE ci model-check bench units
 .DELETE_ON_ERROR:
 
 all: place
@@ -74,11 +74,29 @@ ci-flow: place
 	@if [ -s $(BUILD)/place/unpowered.txt ]; then echo "supply pins on no net:"; head -20 $(BUILD)/place/unpowered.txt; exit 1; fi
 	python3 scripts/check_floorplan.py --build $(BUILD)
 
-eqcheck: $(BUILD)/place/$(TOP).def
+equivalence: $(BUILD)/place/$(TOP).def
 	$(EQUIVALENCE) $(BUILD)/equivalence $(BUILD)/synth/$(TOP).v $(BUILD)/synth/stages $(BUILD)/place/$(TOP).v $(RTL)
 
 early: $(BUILD)/place/$(TOP).def
 	signoff run signoff/$(TOP).toml --early $(BUILD)/place/$(TOP).def --out $(BUILD)/signoff/early
+
+# what CI runs on every landing
+ci: model-check bench units ci-flow equivalence early
+
+model-check:
+	python3 model/bpc_model.py check
+	python3 model/selftest.py
+	@mkdir -p $(BUILD)
+	@if python3 model/selftest.py --corrupt > $(BUILD)/selftest_corrupt.log 2>&1; then \
+	  echo "the self-test passed a corrupted stream"; exit 1; fi
+
+bench:
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/bench
+
+units:
+	python3 tb/unit/bpc_mq_run.py --quick --build $(BUILD)/units/mq
+	python3 tb/unit/bpc_lane_run.py --work $(BUILD)/units/lane mixed r2_sequence
+	python3 tb/unit/bpc_scaler_run.py --work $(BUILD)/units/scaler
 
 # clock tree, routing, final database, GDS and hand-off views
 -include flow/backend.mk
