@@ -1,7 +1,7 @@
 Equivalence of the placed netlist
 =================================
 
-``make eqcheck`` has to prove the last netlist of the CI flow, the placed
+``make equivalence`` has to prove the last netlist of the CI flow, the placed
 one with its scan chains, repair buffers and spare cells, equal to the RTL,
 with ``scan_en`` held at 0 and the scan outputs taken off both sides.
 
@@ -47,6 +47,6 @@ placement keeps. A changed gate in the placed netlist (one ``nand2`` made a
      - about 2 s
 
 Both steps passed on a snapshot of the RTL with 79,151 cells, through
-``make ci-flow eqcheck`` in 56 s in all. Glitches on clocks and resets are
+``make ci-flow equivalence`` in 56 s in all. Glitches on clocks and resets are
 not judged, because with two clocks the pulse rule is off; the crossings
 are left to sign-off's crossing check.
