@@ -41,7 +41,7 @@
              "tests/cases/random_3"],
     "seconds": 20,
     "plusargs": ["+test=workload", "+test=stalls +seed=1", "+test=resets +seed=2", "+test=config +seed=3",
-                 "+test=framing +seed=4", "+test=dwt_order +seed=5", "+test=deep_flat +seed=6", "+test=r2 +seed=7",
+                 "+test=framing +seed=4", "+test=dwt_order +seed=5", "+test=deep_flat +seed=6 +replays=2", "+test=r2 +seed=7",
                  "+test=idle +seed=8", "+test=random +case=random_1 +seed=9", "+test=random +case=random_2 +seed=10",
                  "+test=random +case=random_3 +seed=11"],
     "timescale": "1ns/1ps"

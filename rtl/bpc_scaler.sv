@@ -315,7 +315,13 @@ module bpc_scaler
         bg_or <= '0;
         roi_or <= '0;
       end else if (s1_valid) begin
-        ld_data[16*s1_row +: 16] <= s2_word;
+        // Rows are written through constant slices. Synthesis writes a slice at a variable
+        // offset back out as a part-select with a negative base, which the simulator reads at 0.
+        for (int row = 0; row < 4; row++) begin
+          if (s1_row == 2'(row)) begin
+            ld_data[16*row +: 16] <= s2_word;
+          end
+        end
         if (s1_row == 2'd3) begin
           ld_valid[block_lane] <= 1'b1;
           ld_half <= block_half;
