@@ -8,3 +8,4 @@ flow_checks_fault,placement,,,,,,,flow_checks_fault.rst
 placement_spread,placement,0.714,0,-0.634,,,,placement_spread.rst
 lane_logic_depth,placement,0.876,0,-0.633,,,,lane_logic_depth.rst
 equivalence,placement,0.795,0,-0.639,,,,equivalence.rst
+verification_mutants,bench,,,,,,,verification_mutants.rst
