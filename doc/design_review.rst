@@ -10,7 +10,8 @@ the specification. A finding counts as closed only when the run in the
 last column has passed.
 
 Bench runs are named by their ``+test`` name (workload, stalls, resets,
-config, corners, framing, dwt_order, deep_flat, r2, idle).
+config, framing, dwt_order, deep_flat, r2, idle, random), as listed in the
+testbench's README.
 
 .. list-table::
    :header-rows: 1
@@ -31,9 +32,9 @@ config, corners, framing, dwt_order, deep_flat, r2, idle).
      - A column with nothing to code is still read, without decisions,
        when a horizontal neighbour is visited. The register array holds
        significance and sign of the top and bottom row of every stripe.
-     - corners (this block), workload and stalls (every block checked
-       against the model)
-     - not yet run
+     - stalls, config, resets and idle (case mixed holds this block),
+       and every run, which checks every block against the model
+     - passed, sign-off bench
    * - R2
      - The state SRAM's tag repeats. After a reset one word in 64 matches
        by chance, and a block can read the coded-in-SP flags that another
@@ -45,7 +46,7 @@ config, corners, framing, dwt_order, deep_flat, r2, idle).
        only.
      - r2 (a 32 x 32 block, an all-zero block and a 32 x 32 block in one
        lane), the bench on the netlist
-     - not yet run
+     - r2 passed, sign-off bench; the gate-level runs from random memory contents (sign-off gatesim) not yet run
    * - R3
      - With ``s`` = 10 for tile N and 12 written for tile N+1, a lane still
        coding a tile-N block used the new shift. A pure-background block
@@ -54,8 +55,9 @@ config, corners, framing, dwt_order, deep_flat, r2, idle).
      - A descriptor per block and SRAM half carries ``s``, the style and
        the top plane. Each term of the top-plane maximum is taken only
        when its OR is nonzero.
-     - config, corners (all-zero and pure-background blocks at ``s`` = 10)
-     - not yet run
+     - config, stalls (case mixed holds the all-zero and
+       pure-background blocks at ``s`` = 10)
+     - passed, sign-off bench
    * - R4
      - About 1.7 mm2 of placeable area needs 170 to 250 cluster sites to
        keep every cell within 60 um. Seven-cell clusters then make 3.7% to
@@ -66,7 +68,7 @@ config, corners, framing, dwt_order, deep_flat, r2, idle).
        distance, and clusters of about five cells make 3%.
      - the floorplan check on the placed database (largest distance and
        spare share)
-     - not yet run
+     - passed on the placed database (3.06%, 54.7 um)
    * - R5
      - Respin change 2 needed 32 to 49 gates with only the 14-bit
        background OR kept. A new flop on a clock leaf that already drives
@@ -77,7 +79,7 @@ config, corners, framing, dwt_order, deep_flat, r2, idle).
        ungated leaf and counted within its fanout.
      - the trial ECO on the first routed database (gate count,
        equivalence, sign-off)
-     - not yet run
+     - trial in progress
    * - R6
      - After ``s`` = 5 is written and the core alone is reset, the core
        copy returns to 0 while the register reads 5, and every later tile
@@ -89,7 +91,7 @@ config, corners, framing, dwt_order, deep_flat, r2, idle).
        accesses during a core reset end with PSLVERR.
      - resets (each reset alone in mid-traffic, an access in the first
        cycle after each reset ends)
-     - not yet run
+     - passed, sign-off bench
    * - R7
      - A wavelet engine that emits HL1 block 0 after about 66 lines stalls
        on ``coef_ready`` while the scaler waits for the whole mask, which
@@ -100,7 +102,7 @@ config, corners, framing, dwt_order, deep_flat, r2, idle).
        The first block of tile ``n`` waits until tile ``n - 2`` has left
        the merger.
      - dwt_order, deep_flat (a 29-plane block followed by two flat tiles)
-     - not yet run
+     - passed, sign-off bench
    * - R8
      - The input budget of 4.8 ns ignored setup and the capture clock's
        derate.
@@ -108,13 +110,13 @@ config, corners, framing, dwt_order, deep_flat, r2, idle).
      - 4.3 ns for the south ports and 3.9 ns for ``cs_ready``, which is
        registered at the north pins.
      - placed timing of the port paths at the slow corner
-     - not yet run
+     - passed at placement (every port path met, setup WNS +0.60 ns)
    * - R9
      - A fixed cost of 1,024 cycles a block held only for 32 x 32 blocks.
      - minor
      - Per tile, 245,760 - 229,376 - 4,096 cycles leave 646 a block.
      - workload (``cycles_per_coefficient`` over whole tiles)
-     - not yet run
+     - passed (4.916 cycles a coefficient)
    * - R10
      - A clock gate opened only for held work lets an idle scaler accept a
        beat on a stopped clock.
@@ -122,7 +124,7 @@ config, corners, framing, dwt_order, deep_flat, r2, idle).
      - The enable is "holds work or is offered work", formed in ungated
        logic.
      - idle (long gaps before each interface's first beat)
-     - not yet run
+     - passed, sign-off bench
    * - R11
      - With ``scan_en`` free in ``scan_capture``, a synchronizer's first
        stage that feeds another flop's scan input fails the crossing
@@ -130,7 +132,7 @@ config, corners, framing, dwt_order, deep_flat, r2, idle).
      - minor
      - A synchronizer's stages are stitched one after the other.
      - sign-off crossing check in every mode
-     - not yet run
+     - passed on the first routed database
    * - R12
      - The cell-area estimate of 0.51 mm2 was below what the planned
        registers alone need, and the die did not follow the formula.
@@ -138,7 +140,7 @@ config, corners, framing, dwt_order, deep_flat, r2, idle).
      - 0.64 mm2 of cells, a 2.73 mm2 core and a die of about 2,925 x
        975 um, replaced by the first synthesis.
      - the first synthesis record in runs/ (cells and area)
-     - not yet run
+     - done: 76,678 cells, 1.31 mm2 as scan flops (first synthesis)
    * - S1
      - ``s`` changes from 12 to 14 while a tile's ninth block loads. The
        tile can signal only one shift, so an ROI magnitude of 100 coded
@@ -148,7 +150,7 @@ config, corners, framing, dwt_order, deep_flat, r2, idle).
      - ``s`` and the style are captured at the first beat of a tile's
        first block and used for all 19 blocks, also across an APB reset.
      - config (a write in mid-tile), resets (an APB reset in mid-tile)
-     - not yet run
+     - passed, sign-off bench
    * - S2
      - The upper LH1 and HH1 blocks need mask line 65, one more than the
        wavelet needs for them. A source that stops taking pixels and mask
@@ -159,7 +161,7 @@ config, corners, framing, dwt_order, deep_flat, r2, idle).
        and lists the mask lines each block needs.
      - dwt_order, with the mask coupled to the coefficients as the rule
        allows
-     - not yet run
+     - passed, sign-off bench
    * - S3
      - In a plane where rows 0 and 2 of every column are significant,
        cleanup has nothing to code but two summary bits cannot show it.
@@ -170,7 +172,7 @@ config, corners, framing, dwt_order, deep_flat, r2, idle).
      - A third summary bit a column, cleared by the SP scan when cleanup
        has nothing left there. It costs 768 flops.
      - workload (``cycles_per_coefficient``)
-     - not yet run
+     - passed (4.916 cycles a coefficient)
    * - S4
      - ``presetn`` falls at the ``clk`` edge that captures the held
        configuration word (``s`` = 12), so the core takes a mixed or
@@ -183,4 +185,4 @@ config, corners, framing, dwt_order, deep_flat, r2, idle).
      - resets, and sign-off crossing check. Zero-delay simulation cannot
        show the corrupt capture, so the fix also rests on the RTL having
        no reset on those registers.
-     - not yet run
+     - passed, sign-off bench and crossing check
