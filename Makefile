@@ -94,9 +94,9 @@ bench:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/bench
 
 units:
-	python3 tb/unit/bpc_mq_run.py --quick --build $(BUILD)/units/mq
-	python3 tb/unit/bpc_lane_run.py --work $(BUILD)/units/lane mixed r2_sequence
-	python3 tb/unit/bpc_scaler_run.py --work $(BUILD)/units/scaler
+	python3 tb/unit/bpc_mq_run.py --quick --build $(CURDIR)/$(BUILD)/units/mq
+	python3 tb/unit/bpc_lane_run.py --work $(CURDIR)/$(BUILD)/units/lane mixed r2_sequence
+	python3 tb/unit/bpc_scaler_run.py --work $(CURDIR)/$(BUILD)/units/scaler
 
 # clock tree, routing, final database, GDS and hand-off views
 -include flow/backend.mk
