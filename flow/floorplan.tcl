@@ -39,6 +39,13 @@ set core_height [expr {round(($die_height - 2 * $margin) / $row_height) * $row_h
 set die_height [expr {$core_height + 2 * $margin_y}]
 set die_width [expr {round($aspect_ratio * $die_height / $track_x_pitch) * $track_x_pitch}]
 set core_width [expr {$die_width - 2 * $margin_x}]
+puts [format "floorplan: the rule gives a die of %.2f x %.2f um" $die_width $die_height]
+
+if {[info exists frozen_die]} {
+  lassign $frozen_die die_width die_height
+  set core_width [expr {$die_width - 2 * $margin_x}]
+  set core_height [expr {$die_height - 2 * $margin_y}]
+}
 puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.1f x %.1f um, die %.1f x %.1f um, utilization %.3f" \
   $cell_area $macro_area $core_width $core_height $die_width $die_height \
   [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]]

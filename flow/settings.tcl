@@ -23,6 +23,9 @@ set_thread_count 8
 
 # floorplan
 set utilization 0.52
+# Outline frozen with the RTL: the 52% rule on the frozen netlist (1,405,416 um2 of
+# scan cells and 782,309 um2 of macros) gives this 3:1 die.
+set frozen_die {3617.28 1205.82}
 set aspect_ratio 3.0
 set core_margin 15.0
 set macro_halo 10.0
