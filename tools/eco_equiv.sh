@@ -43,7 +43,8 @@ hints: ['in/stages']
 budget_wall_s: 3600
 threads: $threads
 report_json: 'report.json'
-log_file: 'eqcheck.log'
+log_file: 'equivalence.log'
 JOB
 cd "$run"
 taskset -c "$cpus" eqcheck --config job.yaml
+grep -m1 Verdict equivalence.log
