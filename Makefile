@@ -101,11 +101,18 @@ units:
 # clock tree, routing, final database, GDS and hand-off views
 -include flow/backend.mk
 
-signoff:
-	@echo "make $@: the whole sign-off run is not wired up yet"; exit 1
+-include eco/respin.mk
+
+# every level from a clean checkout to GDS, the sign-off command and the project's own checks
+signoff: gds views
+	status=0; \
+	signoff run signoff/$(TOP).toml --out $(BUILD)/signoff/full || status=1; \
+	$(MAKE) backend-checks || status=1; \
+	$(MAKE) respin respin-signoff || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/spares $(BUILD)/place $(BUILD)/cts $(BUILD)/route $(BUILD)/eco $(BUILD)/final $(BUILD)/views \
-	  $(BUILD)/stamps $(BUILD)/equivalence $(BUILD)/signoff/early
+	  $(BUILD)/stamps $(BUILD)/equivalence $(BUILD)/signoff/early $(BUILD)/respin
 
 FORCE:

@@ -17,6 +17,14 @@ source $platform_dir/setRC.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# base timing, extracted the same way as the respin's below
+define_process_corner -ext_model_index 0 nominal
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $respin/base.spef
+read_spef $respin/base.spef
+set base_timing [format "setup_wns %.3f setup_tns %.3f hold_wns %.3f" \
+  [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
+
 proc center {inst} {
   set box [$inst getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -63,6 +71,14 @@ proc nearest {candidates point} {
     if {$distance < $best_distance} { set best $inst; set best_distance $distance }
   }
   return $best
+}
+
+proc loads {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { incr count }
+  }
+  return $count
 }
 
 proc net_named {name} {
@@ -146,8 +162,11 @@ foreach line $lines {
     set iterm [$spare findITerm $pin]
     if {$net_name eq "@low" || $pin eq "CLK"} continue
     if {$net_name eq "@high"} {
-      set tie [nearest $tie_high [center $spare]]
-      reconnect $iterm [[$tie findITerm L_HI] getNet]
+      set ties [lmap tie $tie_high {
+        if {[loads [[$tie findITerm L_HI] getNet]] >= $max_fanout} continue
+        set tie
+      }]
+      reconnect $iterm [[[nearest $ties [center $spare]] findITerm L_HI] getNet]
       continue
     }
     reconnect $iterm [net_named $net_name]
@@ -162,8 +181,7 @@ foreach line $lines {
 
 # scan stitching
 # Each new flop goes into the chain of a flop on its own clock leaf, ahead of the nearest such
-# flop, and takes that flop's scan data and scan enable. Sharing the leaf keeps the shift path
-# free of skew.
+# flop, and takes that flop's scan data. Sharing the leaf keeps the shift path free of skew.
 set chain_lines {}
 set chains [open $chain_file]
 foreach line [split [read $chains] "\n"] {
@@ -196,8 +214,18 @@ foreach entry $used {
   if {$next eq ""} { error "respin: no chain flop of the clock of $name" }
   set scan_data [$next findITerm SCD]
   reconnect [$spare findITerm SCD] [$scan_data getNet]
-  reconnect [$spare findITerm SCE] [[$next findITerm SCE] getNet]
   reconnect $scan_data [[$spare findITerm Q] getNet]
+
+  # Every branch of the scan-enable tree carries the same signal, so the nearest one with a
+  # load to spare serves.
+  set enabled {}
+  foreach line $chain_lines {
+    set inst [$block findInst [lindex $line 3]]
+    if {$inst ne "NULL" && [loads [[$inst findITerm SCE] getNet]] < $max_fanout} { lappend enabled $inst }
+  }
+  set enable_source [nearest $enabled [center $spare]]
+  if {$enable_source eq ""} { error "respin: every scan-enable branch is at the fanout limit" }
+  reconnect [$spare findITerm SCE] [[$enable_source findITerm SCE] getNet]
   set index [lsearch -exact -index 3 $chain_lines [$next getName]]
   if {$index < 0} { error "respin: the chain list does not hold [$next getName]" }
   lassign [lindex $chain_lines $index] chain clock
@@ -232,6 +260,13 @@ check_antennas -report_file $respin/antenna.txt
 drt::check_drc -output_file $respin/drc_check.rpt
 check_placement -verbose
 
+# A net that gained loads must stay within the kit's fanout limit. Tie nets are exempt.
+foreach net [dict values $touched] {
+  set driver [driver_of $net]
+  if {$driver eq "" || [string match sg13g2_tie* [[$driver getMaster] getName]]} continue
+  if {[loads $net] > $max_fanout} { error "respin: [$net getName] drives [loads $net] pins, over $max_fanout" }
+}
+
 set instances_after [llength [$block getInsts]]
 puts "respin: instances before $instances_before, after $instances_after"
 if {$instances_after != $instances_before} { error "respin: the instance count changed" }
@@ -248,7 +283,6 @@ write_def $respin/$top.def
 write_verilog -remove_cells $fill_cells $respin/$top.v
 
 # routed timing, of the whole block and of the paths through the new cells
-define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $respin/$top.spef
 read_spef $respin/$top.spef
@@ -264,6 +298,8 @@ report_checks -path_delay max -group_path_count 10 -digits 3 > $respin/setup_pat
 report_checks -path_delay min -group_path_count 10 -digits 3 > $respin/hold_paths.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $respin/drv.txt
 set summary [open $respin/timing.txt w]
-puts $summary [format "setup_wns %.3f setup_tns %.3f hold_wns %.3f" \
+puts $summary "base $base_timing"
+puts $summary [format "respin setup_wns %.3f setup_tns %.3f hold_wns %.3f" \
   [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
 close $summary
+file delete $respin/base.spef

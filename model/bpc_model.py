@@ -19,9 +19,14 @@ def case_folder(name):
     return name if os.path.isdir(name) else os.path.join(ROOT, "tests", "cases", name)
 
 
+def is_respin(name):
+    """Cases named respin_* expect the respin's behaviour."""
+    return os.path.basename(os.path.normpath(case_folder(name))).startswith("respin_")
+
+
 def load(name):
     coef, masks, configs, expect, meta = casefile.read_case(case_folder(name))
-    return stream.run(coef, masks, configs), expect, meta
+    return stream.run(coef, masks, configs, respin=is_respin(name)), expect, meta
 
 
 def write_trace(result, out):

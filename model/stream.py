@@ -40,6 +40,7 @@ class CaseResult:
     saturated: bool
     coef_frame: bool
     mask_frame: bool
+    underrun: bool = False
 
     def blocks(self):
         for tile in self.tiles:
@@ -87,10 +88,10 @@ def block_words(block, events):
     return words
 
 
-def code(block):
+def code(block, respin=False):
     if block.coded:
         ops = t1.code_block(block.coded_magnitude, block.negative, block.width, block.width,
-                            block.band, block.top_plane, block.style)
+                            block.band, block.top_plane, block.style, respin)
         data, lengths, events = mq.run_ops(ops)
     else:
         ops, data, lengths, events = [], b"", [], []
@@ -137,8 +138,14 @@ def split_masks(beats):
     return tiles, frame_error
 
 
-def run(coef_beats, mask_beats, configs):
-    """Codes a whole case; configs holds (shift, style) for each tile."""
+def underruns(block):
+    """The respin's STATUS bit 3: a background magnitude reaches 2^s."""
+    return block.bg_nonzero and block.bg_msb >= block.shift
+
+
+def run(coef_beats, mask_beats, configs, respin=False):
+    """Codes a whole case; configs holds (shift, style) for each tile. With respin, style
+    bit 3 selects vertically causal contexts and tiles record the underrun flag."""
     blocks, coef_frame = split_coefficients(coef_beats)
     mask_tiles, mask_frame = split_masks(mask_beats)
     if len(blocks) % BLOCKS_PER_TILE:
@@ -149,6 +156,7 @@ def run(coef_beats, mask_beats, configs):
 
     tiles = []
     saturated = False
+    underrun = False
     for number in range(tile_count):
         shift, style = configs[number]
         pixel_mask = mask.pixel_mask_from_beats(mask_tiles[number])
@@ -160,6 +168,8 @@ def run(coef_beats, mask_beats, configs):
                                      mask.block_mask(bands, index))
             block.first_beat = first_beat
             saturated |= block.saturated
-            tile.blocks.append(code(block))
+            if respin:
+                underrun |= underruns(block)
+            tile.blocks.append(code(block, respin))
         tiles.append(tile)
-    return CaseResult(tiles, saturated, coef_frame, mask_frame)
+    return CaseResult(tiles, saturated, coef_frame, mask_frame, underrun)

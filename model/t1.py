@@ -4,6 +4,8 @@ from mq import OP_BLOCK_END, OP_DECISION, OP_PASS_END, OP_START, CTX_RUN, CTX_UN
 
 STYLE_RESET = 1 << 1
 STYLE_SEGMENTATION = 1 << 5
+# Vertically causal context formation, honoured only by the respin (code_block's respin=True).
+STYLE_CAUSAL = 1 << 3
 
 PASS_CLEANUP = "CU"
 PASS_SIGNIFICANCE = "SP"
@@ -77,7 +79,7 @@ def pass_list(top_plane):
 class BlockCoder:
     """Significance state of one block, padded by a ring of insignificant neighbours."""
 
-    def __init__(self, magnitudes, negative, width, height, band):
+    def __init__(self, magnitudes, negative, width, height, band, causal=False):
         self.width = width
         self.height = height
         self.stride = width + 2
@@ -95,6 +97,13 @@ class BlockCoder:
         self.zc = ZC_TABLES[band]
         self.ops = []
 
+        # In causal mode the bottom row of a stripe sees the stripe below as insignificant.
+        self.bottom_row = [0] * size
+        if causal:
+            for y in range(3, height, 4):
+                for x in range(width):
+                    self.bottom_row[(y + 1) * self.stride + x + 1] = 1
+
         # scan order: stripes of four rows, columns, rows
         self.stripe_columns = []
         for stripe in range(0, height, 4):
@@ -106,6 +115,8 @@ class BlockCoder:
         s = self.significant
         w = self.stride
         h = s[i - 1] + s[i + 1]
+        if self.bottom_row[i]:
+            return h, s[i - w], s[i - w - 1] + s[i - w + 1]
         v = s[i - w] + s[i + w]
         d = s[i - w - 1] + s[i - w + 1] + s[i + w - 1] + s[i + w + 1]
         return h, v, d
@@ -119,7 +130,9 @@ class BlockCoder:
         n = self.negative
         w = self.stride
         horizontal = s[i - 1] * (1 - 2 * n[i - 1]) + s[i + 1] * (1 - 2 * n[i + 1])
-        vertical = s[i - w] * (1 - 2 * n[i - w]) + s[i + w] * (1 - 2 * n[i + w])
+        vertical = s[i - w] * (1 - 2 * n[i - w])
+        if not self.bottom_row[i]:
+            vertical += s[i + w] * (1 - 2 * n[i + w])
         horizontal = max(-1, min(1, horizontal))
         vertical = max(-1, min(1, vertical))
         context, xor_bit = SIGN_TABLE[(horizontal + 1) * 3 + vertical + 1]
@@ -189,9 +202,10 @@ class BlockCoder:
                 ops.append((OP_DECISION, CTX_UNIFORM, bit))
 
 
-def code_block(magnitudes, negative, width, height, band, top_plane, style):
+def code_block(magnitudes, negative, width, height, band, top_plane, style, respin=False):
     """Returns the op stream of a block with passes, start to flush."""
-    coder = BlockCoder(magnitudes, negative, width, height, band)
+    coder = BlockCoder(magnitudes, negative, width, height, band,
+                       causal=respin and bool(style & STYLE_CAUSAL))
     coder.ops.append((OP_START,))
     passes = pass_list(top_plane)
     reset = 1 if style & STYLE_RESET else 0

@@ -28,6 +28,13 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
 
+# Synthesis rebuilds the MPS update of the MQ contexts from the bypassed state, so these registers
+# do not match the RTL one by one. The equivalence proof of the whole netlist against the RTL, with
+# registers free, passes (make equivalence).
+[[retimed]]
+registers = ["g_lane*.u_lane.u_mq.ctx_mps*", "g_lane*.u_lane.u_mq.code_mps"]
+reason = "synthesis restructures the MQ coder's MPS update; the full equivalence proof with registers free shows the netlist equal to the RTL"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -1,0 +1,119 @@
+# Metal-only respin: patched RTL, changed logic on spare cells of the routed base database,
+# equivalence, base-layer XOR, testbench and sign-off.
+ifndef RESPIN_MK
+RESPIN_MK := 1
+
+include tools/eco.mk
+
+RESPIN ?= $(BUILD)/respin
+RESPIN_BASE ?= $(BUILD)/final
+RESPIN_RTL_SOURCE ?= rtl
+RESPIN_CHAINS ?= $(BUILD)/place/scan_chains.txt
+RESPIN_PATCHES ?= eco/vcausal.patch eco/underrun.patch
+RESPIN_CHANGES ?= eco/vcausal.eco eco/underrun.eco
+RESPIN_CASES ?= respin_causal respin_underrun respin_workload
+RESPIN_RTL = $(addprefix $(RESPIN)/,$(RTL))
+RESPIN_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+# STATUS is the only register that the random vectors would almost never address
+RESPIN_CHOICES := --choices apb_paddr=0x000,0x004,0x008,0x00c,0x010,0x014,0x10c,0x80c
+RESPIN_KIT_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
+	$(foreach sram,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist \
+	  RM_IHPSG13_1P_core_behavioral_bm_bist RM_IHPSG13_2P_core_behavioral_bm_bist_ideal,\
+	  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/$(sram).v)
+RESPIN_MERGE = $(PYTHON_EXE) scripts/merge_gds.py --top $(TOP) --map $(KIT)/sg13g2.map \
+	--lef $(KIT)/lef/sg13g2_tech.lef --lef $(KIT)/lef/sg13g2_stdcell.lef --gds $(KIT)/gds/sg13g2_stdcell.gds \
+	$(foreach sram,$(SRAMS),--lef $(SRAM_KIT)/lef/$(sram).lef --gds $(SRAM_KIT)/gds/$(sram).gds)
+
+.PHONY: respin respin-rtl respin-synth respin-layout respin-equiv respin-xor respin-bench respin-cases \
+	respin-scan-shift respin-each respin-signoff
+
+respin: respin-equiv respin-xor respin-bench respin-scan-shift
+
+# patched copy of the frozen RTL
+respin-rtl: $(RESPIN)/rtl/.patched
+
+$(RESPIN)/rtl/.patched: $(RESPIN_PATCHES) $(addprefix $(RESPIN_RTL_SOURCE)/,$(notdir $(RTL)))
+	rm -rf $(RESPIN)/rtl && mkdir -p $(RESPIN)/rtl
+	cp $(addprefix $(RESPIN_RTL_SOURCE)/,$(notdir $(RTL))) $(RESPIN)/rtl/
+	for patch in $(RESPIN_PATCHES); do patch -p1 -s --no-backup-if-mismatch -d $(RESPIN) < $$patch || exit 1; done
+	touch $@
+
+# synthesis of the patched RTL, the reference for the changed logic and for equivalence
+respin-synth: $(RESPIN)/synth/$(TOP).v
+
+$(RESPIN)/synth/$(TOP).v: $(RESPIN)/rtl/.patched $(SDC) tools/synth.tcl
+	rm -rf $(RESPIN)/synth && mkdir -p $(RESPIN)/synth
+	$(RESPIN_SYNTHESIZE) $(RESPIN)/synth $(SDC) $(RESPIN_RTL) > $(RESPIN)/synth/synth.log 2>&1 || { tail -20 $(RESPIN)/synth/synth.log; exit 1; }
+
+# The changed logic is listed first: compare points of the patched RTL that the base netlist
+# lacks or computes otherwise. The changes' cells must then make the base equal to it.
+$(RESPIN)/plan.txt: $(RESPIN)/synth/$(TOP).v $(RESPIN_BASE)/$(TOP).v $(RESPIN_CHANGES) eco/netlist_patch.py
+	python3 eco/netlist_patch.py --liberty $(RESPIN_LIBERTY) $(RESPIN_CHOICES) diff $< $(RESPIN_BASE)/$(TOP).v \
+		--report $(RESPIN)/changed.txt > $(RESPIN)/changed.log
+	python3 eco/netlist_patch.py --liberty $(RESPIN_LIBERTY) $(RESPIN_CHOICES) diff $< $(RESPIN_BASE)/$(TOP).v \
+		$(foreach change,$(RESPIN_CHANGES),--patch $(change)) --plan $@.new --report $(RESPIN)/patched.txt \
+		> $(RESPIN)/patch.log 2>&1 || { tail -20 $(RESPIN)/patch.log; exit 1; }
+	mv $@.new $@
+
+# spare cells wired in metal on the routed base database
+respin-layout: $(RESPIN)/respin/$(TOP).gds
+
+$(RESPIN)/respin/$(TOP).def: $(RESPIN)/plan.txt flow/eco_respin.tcl $(RESPIN_BASE)/$(TOP).odb $(RESPIN_CHAINS)
+	mkdir -p $(RESPIN)/respin
+	RESPIN_DIR=$(RESPIN)/respin RESPIN_BASE=$(RESPIN_BASE)/$(TOP).odb RESPIN_PLAN=$< RESPIN_CHAINS=$(RESPIN_CHAINS) \
+		RESPIN_THREADS=4 BUILD_DIR=$(BUILD) $(RESPIN_LAYOUT) flow/eco_respin.tcl > $(RESPIN)/respin/respin.log 2>&1 \
+		|| { tail -20 $(RESPIN)/respin/respin.log; exit 1; }
+
+$(RESPIN)/respin/$(TOP).v: $(RESPIN)/respin/$(TOP).def
+
+$(RESPIN)/respin/$(TOP).gds: $(RESPIN)/respin/$(TOP).def scripts/merge_gds.py
+	$(RESPIN_MERGE) --def $< --out $@ > $(RESPIN)/respin/gds.log 2>&1 || { cat $(RESPIN)/respin/gds.log; rm -f $@; exit 1; }
+
+# equivalence of the respin netlist with the patched RTL
+respin-equiv: $(RESPIN)/equiv/report.json
+
+$(RESPIN)/equiv/report.json: $(RESPIN)/respin/$(TOP).v $(RESPIN)/synth/$(TOP).v tools/eco_equiv.sh
+	$(RESPIN_EQUIV) $(RESPIN)/equiv $< $(RESPIN)/synth/stages $(RESPIN_RTL) > $(RESPIN)/equiv.log 2>&1 \
+		|| { tail -5 $(RESPIN)/equiv.log; exit 1; }
+
+# layers below Metal1 against the base GDS
+respin-xor: $(RESPIN)/xor.txt
+
+$(RESPIN)/xor.txt: $(RESPIN_BASE)/$(TOP).gds $(RESPIN)/respin/$(TOP).gds scripts/gds_xor.py
+	$(PYTHON_EXE) scripts/gds_xor.py $(RESPIN_BASE)/$(TOP).gds $(RESPIN)/respin/$(TOP).gds --top $(TOP) --report $@.new || { rm -f $@.new; exit 1; }
+	mv $@.new $@
+
+# testbench of the patched RTL on the respin cases
+respin-bench: $(RESPIN)/rtl/.patched eco/respin_tb.sv
+	mkdir -p $(RESPIN)/bench
+	printf '%s\n' $(RESPIN_RTL) eco/respin_tb.sv $(RESPIN_KIT_MODELS) > $(RESPIN)/bench/files.f
+	for case in $(RESPIN_CASES); do \
+	  stream=$$(case $$case in *workload) echo +stream;; esac); \
+	  $(RESPIN_SIMULATE) $(RESPIN)/bench/files.f +case=$$case $$stream > $(RESPIN)/bench/$$case.log 2>&1; \
+	  tail -1 $(RESPIN)/bench/$$case.log | grep -q '^BENCH PASS' || { grep -v warning $(RESPIN)/bench/$$case.log | tail -5; exit 1; }; \
+	  echo "$$case: $$(grep -h "^tile\|^FIGURE" $(RESPIN)/bench/$$case.log | tr "\n" " ")BENCH PASS"; \
+	done
+
+# every chain shifted through, with the new flops in place
+respin-scan-shift: $(RESPIN)/respin/$(TOP).v scripts/scan_shift.py
+	python3 scripts/scan_shift.py --chains $(RESPIN)/respin/scan_chains.txt --netlist $< \
+		--liberty $(KIT)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+		$(foreach model,$(SRAM_MODELS) scripts/scan_shift_gate.v,--model $(model)) \
+		--work $(RESPIN)/scan_shift --simulator "$(RESPIN_SCAN_SIM)"
+
+respin-cases:
+	python3 model/gen_respin.py
+	python3 model/bpc_model.py check
+
+# each change alone, on its own copy
+respin-each:
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -f eco/respin.mk RESPIN=$(BUILD)/eco/vcausal \
+		RESPIN_PATCHES=eco/vcausal.patch RESPIN_CHANGES=eco/vcausal.eco respin-equiv respin-xor
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -f eco/respin.mk RESPIN=$(BUILD)/eco/underrun \
+		RESPIN_PATCHES=eco/underrun.patch RESPIN_CHANGES=eco/underrun.eco respin-equiv respin-xor
+
+respin-signoff: respin-layout $(RESPIN)/rtl/.patched
+	signoff run signoff/mortirolo_bpc_respin.toml -D base=$(RESPIN_BASE) --out $(BUILD)/signoff/respin
+
+endif
