@@ -1,29 +1,29 @@
 {
   "top": "mortirolo_bpc",
   "files": [
-    "build/eco/rtl/bpc_pkg.sv",
-    "build/eco/rtl/bpc_sync.sv",
-    "build/eco/rtl/bpc_reset_sync.sv",
-    "build/eco/rtl/bpc_clock_gate.sv",
-    "build/eco/rtl/bpc_sram_1p512x64.sv",
-    "build/eco/rtl/bpc_sram_1p512x32.sv",
-    "build/eco/rtl/bpc_sram_2p256x16.sv",
-    "build/eco/rtl/bpc_regs.sv",
-    "build/eco/rtl/bpc_core_regs.sv",
-    "build/eco/rtl/bpc_mask_prop.sv",
-    "build/eco/rtl/bpc_scaler.sv",
-    "build/eco/rtl/bpc_mq_qe_table.sv",
-    "build/eco/rtl/bpc_mq_byte_out.sv",
-    "build/eco/rtl/bpc_mq_coder.sv",
-    "build/eco/rtl/bpc_lane_summary.sv",
-    "build/eco/rtl/bpc_lane_column.sv",
-    "build/eco/rtl/bpc_lane_scan.sv",
-    "build/eco/rtl/bpc_lane_coder.sv",
-    "build/eco/rtl/bpc_lane_op_fifo.sv",
-    "build/eco/rtl/bpc_lane_output.sv",
-    "build/eco/rtl/bpc_lane.sv",
-    "build/eco/rtl/bpc_merge.sv",
-    "build/eco/rtl/mortirolo_bpc.sv"
+    "build/respin/rtl/bpc_pkg.sv",
+    "build/respin/rtl/bpc_sync.sv",
+    "build/respin/rtl/bpc_reset_sync.sv",
+    "build/respin/rtl/bpc_clock_gate.sv",
+    "build/respin/rtl/bpc_sram_1p512x64.sv",
+    "build/respin/rtl/bpc_sram_1p512x32.sv",
+    "build/respin/rtl/bpc_sram_2p256x16.sv",
+    "build/respin/rtl/bpc_regs.sv",
+    "build/respin/rtl/bpc_core_regs.sv",
+    "build/respin/rtl/bpc_mask_prop.sv",
+    "build/respin/rtl/bpc_scaler.sv",
+    "build/respin/rtl/bpc_mq_qe_table.sv",
+    "build/respin/rtl/bpc_mq_byte_out.sv",
+    "build/respin/rtl/bpc_mq_coder.sv",
+    "build/respin/rtl/bpc_lane_summary.sv",
+    "build/respin/rtl/bpc_lane_column.sv",
+    "build/respin/rtl/bpc_lane_scan.sv",
+    "build/respin/rtl/bpc_lane_coder.sv",
+    "build/respin/rtl/bpc_lane_op_fifo.sv",
+    "build/respin/rtl/bpc_lane_output.sv",
+    "build/respin/rtl/bpc_lane.sv",
+    "build/respin/rtl/bpc_merge.sv",
+    "build/respin/rtl/mortirolo_bpc.sv"
   ],
   "inc": [],
   "clocks": [

@@ -5,7 +5,7 @@ The respin makes two changes to the routed base database with spare cells
 only. Every cell stays where the base put it, the layers below Metal1 stay
 as they are, and only wires and vias on Metal1 and up are new. Both changes
 are patches on the frozen RTL, and ``make respin`` applies them to a copy of
-``rtl/`` under ``build/eco/rtl/``, so ``rtl/`` itself never changes.
+``rtl/`` under ``build/respin/rtl/``, so ``rtl/`` itself never changes.
 
 .. list-table::
    :header-rows: 1

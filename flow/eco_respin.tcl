@@ -1,6 +1,6 @@
 # Metal-only respin on the routed base database
 source flow/settings.tcl
-set respin [expr {[info exists ::env(RESPIN_DIR)] ? $::env(RESPIN_DIR) : "$build/eco/respin"}]
+set respin [expr {[info exists ::env(RESPIN_DIR)] ? $::env(RESPIN_DIR) : "$build/respin/respin"}]
 set base_db [expr {[info exists ::env(RESPIN_BASE)] ? $::env(RESPIN_BASE) : "$build/final/$top.odb"}]
 set plan_file $::env(RESPIN_PLAN)
 set chain_file [expr {[info exists ::env(RESPIN_CHAINS)] ? $::env(RESPIN_CHAINS) : "$build/place/scan_chains.txt"}]

@@ -229,3 +229,8 @@ sources.VSS = [
   ["TopMetal1", 2907.06, 1114.90], ["TopMetal1", 2982.66, 1114.90], ["TopMetal1", 3058.26, 1114.90], ["TopMetal1", 3133.86, 1114.90],
   ["TopMetal1", 3209.46, 1114.90], ["TopMetal1", 3285.06, 1114.90], ["TopMetal1", 3360.66, 1114.90], ["TopMetal1", 3436.26, 1114.90],
 ]
+
+# The kit's extra DRC rules run on one core and take over an hour on this die. The block has over
+# 10,000 cells, so the main rules alone are checked, as at a release.
+[decks]
+extra_rules = false

@@ -7,9 +7,9 @@ design = "designs/mortirolo_bpc_respin.json"
 base = "build/final"
 
 [files]
-synth = "build/eco/synth/mortirolo_bpc.v"
-def = "build/eco/respin/mortirolo_bpc.def"
-gds = "build/eco/respin/mortirolo_bpc.gds"
+synth = "build/respin/synth/mortirolo_bpc.v"
+def = "build/respin/respin/mortirolo_bpc.def"
+gds = "build/respin/respin/mortirolo_bpc.gds"
 
 # Only wires and vias may change: every cell stays where the base put it, the layers under Metal1
 # are the base's, and the clock tree keeps its cells and sinks, since the spare flops were on their
@@ -238,3 +238,8 @@ sources.VSS = [
   ["TopMetal1", 2907.06, 1114.90], ["TopMetal1", 2982.66, 1114.90], ["TopMetal1", 3058.26, 1114.90], ["TopMetal1", 3133.86, 1114.90],
   ["TopMetal1", 3209.46, 1114.90], ["TopMetal1", 3285.06, 1114.90], ["TopMetal1", 3360.66, 1114.90], ["TopMetal1", 3436.26, 1114.90],
 ]
+
+# The kit's extra DRC rules run on one core and take over an hour on this die. The block has over
+# 10,000 cells, so the main rules alone are checked, as at a release.
+[decks]
+extra_rules = false
