@@ -14,8 +14,9 @@ CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_std
 FINAL := $(BUILD)/final
 VIEW_CORNERS := slow typ fast
 
-# The final stage takes the routed database, or the timing ECO's with ROUTED=eco.
-ROUTED ?= route
+# The final stage takes the timing ECO's database, which repairs hold on extracted wires, or the
+# routed one with ROUTED=route.
+ROUTED ?= eco
 
 .PHONY: cts route eco final gds views routed-picture clock-report scan-shift fourstate backend-checks signoff-timing
 
@@ -28,15 +29,15 @@ views: $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/$(TOP).$(corner).lib) $(B
 
 # clock tree
 $(BUILD)/stamps/cts: $(BUILD)/place/$(TOP).def $(MODES_SDC) flow/cts.tcl FORCE
-	$(call stamp,kit placement)
+	$(call stamp,design kit placement clock views)
 
 $(BUILD)/cts/$(TOP).def: $(BUILD)/stamps/cts
 	mkdir -p $(BUILD)/cts
 	$(LAYOUT_ENV) $(LAYOUT) flow/cts.tcl > $(BUILD)/cts/cts.log 2>&1 || { tail -20 $(BUILD)/cts/cts.log; exit 1; }
 
 # global and detailed route
-$(BUILD)/stamps/route: $(BUILD)/cts/$(TOP).def $(SDC) flow/route.tcl FORCE
-	$(call stamp,kit placement)
+$(BUILD)/stamps/route: $(BUILD)/cts/$(TOP).def $(MODES_SDC) flow/route.tcl FORCE
+	$(call stamp,design kit placement clock routing views)
 
 $(BUILD)/route/$(TOP).def: $(BUILD)/stamps/route
 	mkdir -p $(BUILD)/route
@@ -44,7 +45,7 @@ $(BUILD)/route/$(TOP).def: $(BUILD)/stamps/route
 
 # timing ECO on the routed database; ECO_PARASITICS may name a sign-off run's parasitics folder
 $(BUILD)/stamps/eco: $(BUILD)/route/$(TOP).def $(MODES_SDC) flow/eco_timing.tcl FORCE
-	$(call stamp,kit placement)
+	$(call stamp,design kit placement clock routing views)
 
 $(BUILD)/eco/$(TOP).def: $(BUILD)/stamps/eco
 	mkdir -p $(BUILD)/eco
@@ -52,7 +53,7 @@ $(BUILD)/eco/$(TOP).def: $(BUILD)/stamps/eco
 
 # final database, netlist, LEF, SDC and parasitics
 $(BUILD)/stamps/final: $(BUILD)/$(ROUTED)/$(TOP).def $(MODES_SDC) flow/finish.tcl FORCE
-	$(call stamp,kit)
+	$(call stamp,design kit routing views)
 
 $(FINAL)/$(TOP).def: $(BUILD)/stamps/final
 	mkdir -p $(FINAL)

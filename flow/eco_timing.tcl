@@ -34,10 +34,11 @@ foreach inst [$block getInsts] {
   dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
 remove_fillers
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 global_route -start_incremental
 
 repair_timing -setup -skip_pin_swap -skip_gate_cloning
-repair_timing -hold -hold_margin 0.05
+repair_timing -hold -hold_margin $routed_hold_margin
 
 set changed {}
 foreach inst [$block getInsts] {

@@ -25,10 +25,15 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 foreach {layer adjustment} $routing_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+# The congestion report is written only when some edge is over its capacity.
+file delete $build/route/congestion.rpt
 global_route -congestion_report_file $build/route/congestion.rpt -verbose
-set report [open $build/route/congestion.rpt]
-set overflow_edges [regexp -all {violation type} [read $report]]
-close $report
+set overflow_edges 0
+if {[file exists $build/route/congestion.rpt]} {
+  set report [open $build/route/congestion.rpt]
+  set overflow_edges [regexp -all {violation type} [read $report]]
+  close $report
+}
 puts "route: $overflow_edges gcell edges over the adjusted capacity"
 
 # repair on the global routes

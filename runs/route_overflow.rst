@@ -50,11 +50,12 @@ stage. The Metal2 reserve stays at 65%.
 Result
 ------
 
-On the run from a fresh synthesis (79,151 cells) the route stage left 2
-edges one track over the reduced capacity, both with free tracks. Detailed
-routing ended with no violations and the antenna check found nothing.
-Setup and hold were met on the extracted layout (+1.004 ns at the slow
-corner, +0.042 ns hold at the fast one).
+With the annealing in the route stage, the run from a fresh synthesis
+(79,151 cells) left 2 edges one track over the reduced capacity, both with
+free tracks, and the next one (80,125 cells) none. Detailed routing ended
+with no violations and the antenna check found nothing in both.
 
-Still open: the 2 edges. Spreading the scan units at placement (a lower
-local density for that logic) would remove them at the source.
+The annealing does not remove the cause, so the count moves with each
+placement. Spreading the scan units at placement (a lower local density for
+that logic) would remove it at the source. The route stage writes the
+count to ``build/route/summary.txt``.

@@ -46,7 +46,13 @@ the synchronized crossings. The path itself is 16 ns outside and about
 
 Against its own clock at 40 ns the same path meets by about 15 ns. The fix
 belongs to the scan-capture constraints: the crossing bound has to leave
-out paths that start at ``scan_en``.
+out paths that start at ``scan_en``. Starting both bounds at the registers
+of the launching clock (``-from [all_registers -clock pclk]`` and
+``-from [all_registers -clock clk]``) does that. A copy of the
+scan-capture constraints with only that change was run through the slack,
+exceptions and constrained checks on the routed database of the following
+run: every slack item passed (setup +1.011 ns and hold +0.085 ns worst
+over all modes and corners), and both other checks passed.
 
 Run from a fresh synthesis
 --------------------------

@@ -1,7 +1,9 @@
-# Skew, insertion delay and leaf fanout of each clock tree, and each SRAM clock against its capture registers
+# Clock trees, the scan_en tree and SRAM clock balance, measured on a stage database
 source flow/settings.tcl
 set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "final"}]
 set report_file $build/$stage/clock_report.txt
+# An SRAM clock pin may lie as far from the mean of its capture registers as sign-off lets a port
+# register lie from the clock's mean arrival.
 set sram_offset_limit 0.3
 
 if {![file exists $build/$stage/$top.odb]} {
