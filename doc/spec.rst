@@ -636,6 +636,54 @@ The die follows from the core area ``A`` and the margin. With height ``H``
 and width ``3H``, (3H - 30)(H - 30) = ``A``, so H = 20 + sqrt(100 + A / 3)
 in um.
 
+The frozen RTL (commit 7028683) synthesizes to 80,211 cells with 12,938
+flops. As scan flops they take 1.405 mm2, so the core is (1.405 + 0.782) /
+0.52 = 4.21 mm2, and the outline is frozen at a die of 3,617.28 x
+1,205.82 um with a core of 3,586.56 x 1,175.58 um (311 rows). Each lane is
+about 23,500 cells, three times the planned lane, because the per-column
+summary bits and the stripe-row arrays with their read selects take about
+half of it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Unit
+     - Cells
+     - Flops
+     - Area (um2)
+   * - each lane (3)
+     - 23,409 to 23,551
+     - 3,585
+     - 347,385 to 348,278
+   * - mask propagator
+     - 5,009
+     - 1,071
+     - 85,706
+   * - scaler
+     - 2,648
+     - 592
+     - 46,745
+   * - merger
+     - 1,502
+     - 354
+     - 27,290
+   * - register file and core registers
+     - 544
+     - 162
+     - 11,499
+   * - total
+     - 80,211
+     - 12,938
+     - 1,215,614
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 7028683, with the outline above. A later RTL
+change needs a reason from a sign-off report, a review finding or a failing
+test, and the respin's changes stay patches in ``eco/``.
+
 Macro placement
 ~~~~~~~~~~~~~~~
 
