@@ -3,7 +3,7 @@
 
 # Nets of the base netlist, found by their function of ports P() and registers R().
 tap status_write P('apb_pwrite') & P('apb_paddr[2]') & P('apb_paddr[3]') & ~(P('apb_paddr[4]') | P('apb_paddr[5]') | P('apb_paddr[6]') | P('apb_paddr[7]') | P('apb_paddr[8]') | P('apb_paddr[9]') | P('apb_paddr[10]') | P('apb_paddr[11]'))
-tap access_start P('apb_psel') & ~R('u_regs.state[0]') & ~R('u_regs.state[1]')
+tap access_start P('apb_psel') & P('apb_penable') & ~R('u_regs.state[0]') & ~R('u_regs.state[1]')
 tap snap_take    R('u_core_regs.u_snap_req_sync.stage2') & ~R('u_core_regs.snap_ack')
 tap write_bit3   P('apb_pwdata[3]')
 # the STATUS select of the read-back multiplexer, as synthesis built it for BUSY

@@ -9,3 +9,10 @@ placement_spread,placement,0.714,0,-0.634,,,,placement_spread.rst
 lane_logic_depth,placement,0.876,0,-0.633,,,,lane_logic_depth.rst
 equivalence,placement,0.795,0,-0.639,,,,equivalence.rst
 verification_mutants,bench,,,,,,,verification_mutants.rst
+clock_tree_depth,clock tree,0.883,0,0.100,,,2270501,clock_tree_depth.rst
+route_overflow,global route,,,,2,0,,route_overflow.rst
+signoff_timing_routed,sign-off timing,1.019,0,0.029,2,0,2357785,signoff_timing_routed.rst
+signoff_first_whole,sign-off,-19.958,-183900,0.029,2,0,2357785,signoff_first_whole.rst
+timing_eco_trial,timing ECO,1.004,0,0.097,,0,,timing_eco_trial.rst
+backend_checks_fault,detailed route,,,,,,,backend_checks_fault.rst
+release_signoff,sign-off,1.011,0,0.085,0,0,2368793,release_signoff.rst
