@@ -1,0 +1,17 @@
+name,figure,value
+mortirolo_bpc,bench_coded_planes_per_coefficient,21.781
+mortirolo_bpc,bench_cycles_per_coefficient,4.916
+mortirolo_bpc,bench_mq_decisions_per_coefficient,14.302
+mortirolo_bpc,cell_area_um2,1.58648e+06
+mortirolo_bpc,core_area_um2,4.21629e+06
+mortirolo_bpc,die_area_um2,4.36179e+06
+mortirolo_bpc,excepted_endpoints,13172
+mortirolo_bpc,exceptions,19
+mortirolo_bpc,hold_slack_ns,0.08526
+mortirolo_bpc,max_delays_ns,8.333
+mortirolo_bpc,period_ns,8.333
+mortirolo_bpc,power_mw,113.253
+mortirolo_bpc,setup_slack_ns,1.01113
+mortirolo_bpc,synth_cells,80117
+mortirolo_bpc,timed_endpoints,130684
+mortirolo_bpc,wire_length_um,4.78192e+06
