@@ -18,8 +18,21 @@ read_liberty $platform_dir/lib/$cell_library.lib
 foreach macro [list $lane_sram $state_sram $mask_sram] { read_liberty $sram_dir/lib/${macro}_$sram_corner.lib }
 read_db $build/final/$top.odb
 set ::clock_tree_built 1
-read_sdc $sdc_file
 file mkdir $build/views
+
+# The model is written from the constraints without their input drivers: with a driving cell on
+# the clock port, every arc of the model would carry that cell's delay, and a chip-level timing
+# run that reads the model would see hold better than flat timing does. The chip's own drivers
+# come from the chip-level constraints.
+set source_sdc [open $sdc_file]
+set view_sdc_file $build/views/$top.$view_corner.model.sdc
+set view_sdc [open $view_sdc_file w]
+foreach line [split [read $source_sdc] "\n"] {
+  if {![string match "set_driving_cell *" [string trim $line]]} { puts $view_sdc $line }
+}
+close $source_sdc
+close $view_sdc
+read_sdc $view_sdc_file
 
 # The kit has one nominal extraction model. The corner files scale its capacitance by the
 # spread that the sign-off timing applies at the slow and fast corners.
