@@ -2,11 +2,13 @@
 # cleared by a W1C write and read back through the snapshot.
 
 # Nets of the base netlist, found by their function of ports P() and registers R().
-tap status_write P('apb_pwrite') & P('apb_paddr[2]') & P('apb_paddr[3]') & ~(P('apb_paddr[4]') | P('apb_paddr[5]') | P('apb_paddr[6]') | P('apb_paddr[7]') | P('apb_paddr[8]') | P('apb_paddr[9]') | P('apb_paddr[10]') | P('apb_paddr[11]'))
+# the inverse of the STATUS write decode: the base builds the write decode only inverted,
+# and its terms with the access start only with one data bit each
+tap status_write_n ~(P('apb_pwrite') & P('apb_paddr[2]') & P('apb_paddr[3]') & ~(P('apb_paddr[4]') | P('apb_paddr[5]') | P('apb_paddr[6]') | P('apb_paddr[7]') | P('apb_paddr[8]') | P('apb_paddr[9]') | P('apb_paddr[10]') | P('apb_paddr[11]')))
 tap access_start P('apb_psel') & P('apb_penable') & ~R('u_regs.state[0]') & ~R('u_regs.state[1]')
 tap snap_take    R('u_core_regs.u_snap_req_sync.stage2') & ~R('u_core_regs.snap_ack')
 tap write_bit3   P('apb_pwdata[3]')
-# the STATUS select of the read-back multiplexer, as synthesis built it for BUSY
+# the snapshot wait with STATUS addressed and the core up, as synthesis built it for BUSY
 tap status_read  R('u_regs.state[1]') & ~R('u_regs.u_reload_sync.stage2') & P('apb_paddr[2]') & P('apb_paddr[3]') & ~(P('apb_paddr[4]') | P('apb_paddr[5]') | P('apb_paddr[6]') | P('apb_paddr[7]') | P('apb_paddr[8]') | P('apb_paddr[9]') | P('apb_paddr[10]') | P('apb_paddr[11]'))
 
 # bg_msb >= s, least significant bit first: each stage passes the lower bits' answer on
@@ -36,11 +38,13 @@ snap     mux2 new:snap_next S=tap:snap_take A0=new:u_core_regs.snap_data[36] A1=
 snapshot flop new:u_core_regs.snap_data[36] D=new:snap_next RESET_B=high CLK=pin:u_core_regs.snap_data[0]/CLK
 
 # clear mask bit on the APB side, loaded as a transfer starts
-clear    a21o new:clear_data A1=tap:status_write A2=tap:write_bit3 B1=low
+clear    mux2 new:clear_data S=tap:status_write_n A0=tap:write_bit3 A1=low
 hold     mux2 new:clear_next S=tap:access_start A0=new:u_regs.snap_clear[3] A1=new:clear_data
 mask     flop new:u_regs.snap_clear[3] D=new:clear_next RESET_B=high CLK=pin:u_regs.snap_clear[0]/CLK
 
-# read-back: the loaded value of prdata[3] reaches the flop inverted, so the STATUS term
-# clears the inverted value
+# read-back: the flop of prdata[3] holds through an AND with the inverse of its load enable
+# (drv:u_regs.prdata[3]/D/A1). STATUS bit 3 is loaded as 0 in the base, so the new term is ORed
+# into the D pin while the load enable is high in the snapshot wait with STATUS addressed.
 select   nand2 new:read_n A=tap:status_read B=new:u_core_regs.snap_data[36]
-read     a21o drv:u_regs.prdata[3]/D/A2 A1=drv:u_regs.prdata[3]/D/A2 A2=new:read_n B1=low
+load     nor2 new:read_set A=drv:u_regs.prdata[3]/D/A1 B=new:read_n
+read     a21o pin:u_regs.prdata[3]/D A1=new:read_set A2=new:read_set B1=pin:u_regs.prdata[3]/D
