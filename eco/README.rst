@@ -100,6 +100,25 @@ changed loses its wires, and the global and detailed routers run again on
 those nets only. The script stops if the instance count changes or a net
 that gained loads drives more than 8 pins.
 
+Status on the frozen base
+-------------------------
+
+On the final database that ``make signoff`` rebuilt from commit 16344aa,
+``make respin`` with these change files gave: the patched base equal to the
+patched netlist at all 12,941 registers (33 cells), eqcheck EQUIVALENT
+against the patched RTL, an empty XOR on the 11 layers below Metal1, and
+BENCH PASS on ``respin_causal``, ``respin_underrun`` and ``respin_workload``
+(4.916 cycles a coefficient). The shift-underrun change was rewritten for
+the access-phase register decode: it taps the inverted STATUS write decode,
+and its read-back term is ORed into the D pin of ``prdata[3]`` under that
+flop's load enable (``drv:REG/PIN/PIN2/..`` follows the drivers back more
+than one cell). Two nets would have passed the fanout limit of 8 (the
+branch of the core reset at ``status[0]`` and the inverse of the load
+enable), so the new flop takes another branch of the core reset and the
+read-back takes the load enable itself. The cell table below is of the
+trial on the earlier base. The respin's whole sign-off run had not ended
+when this was written, so the respin is not signed off.
+
 Cells
 -----
 

@@ -281,16 +281,19 @@ class Patcher:
         sys.exit("no register " + name)
 
     def location(self, reference):
-        """(instance, pin) for REG/PIN, or for REG/PIN/PIN2: pin PIN2 of the cell driving REG/PIN."""
+        """(instance, pin) for REG/PIN, or for REG/PIN/PIN2: pin PIN2 of the cell driving REG/PIN,
+        and so on back through the drivers for REG/PIN/PIN2/PIN3.."""
         parts = reference.split("/")
-        if len(parts) == 3:
-            instance = self.register(parts[0])
-            net = self.netlist.instances[instance][1][parts[1]]
+        instance, pin = self.register(parts[0]), parts[1]
+        for following in parts[2:]:
+            net = self.netlist.instances[instance][1][pin]
             driver = self.drivers.get(net)
             if driver is None:
                 sys.exit("no cell drives " + reference)
-            return driver[0], parts[2]
-        return self.register(parts[0]), parts[1]
+            instance, pin = driver[0], following
+            if pin not in self.netlist.instances[instance][1]:
+                sys.exit("%s: %s has no pin %s" % (reference, instance, pin))
+        return instance, pin
 
     def source(self, value):
         kind, _, rest = value.partition(":")

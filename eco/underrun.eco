@@ -30,10 +30,11 @@ idle     mux2 new:idle S=q:u_scaler.dsp_valid[2] A0=new:idle01 A1=low
 reached  nand2 new:reached_n A=q:u_scaler.bg_nonzero B=new:compare3
 underrun nor2 new:underrun A=new:idle B=new:reached_n
 
-# sticky flag in the core, cleared by the snapshot that carries a W1C of bit 3
+# sticky flag in the core, cleared by the snapshot that carries a W1C of bit 3; its reset comes
+# from a branch of the core reset with a load to spare (the branch of status[0] has 8)
 keep     nand2 new:keep A=tap:snap_take B=new:u_regs.snap_clear[3]
 next     a21o new:status_next A1=new:u_core_regs.status[3] A2=new:keep B1=new:underrun
-status   flop new:u_core_regs.status[3] D=new:status_next RESET_B=pin:u_core_regs.status[0]/RESET_B CLK=pin:u_core_regs.status[0]/CLK
+status   flop new:u_core_regs.status[3] D=new:status_next RESET_B=pin:u_core_regs.block_count[3]/RESET_B CLK=pin:u_core_regs.status[0]/CLK
 snap     mux2 new:snap_next S=tap:snap_take A0=new:u_core_regs.snap_data[36] A1=new:u_core_regs.status[3]
 snapshot flop new:u_core_regs.snap_data[36] D=new:snap_next RESET_B=high CLK=pin:u_core_regs.snap_data[0]/CLK
 
@@ -42,9 +43,9 @@ clear    mux2 new:clear_data S=tap:status_write_n A0=tap:write_bit3 A1=low
 hold     mux2 new:clear_next S=tap:access_start A0=new:u_regs.snap_clear[3] A1=new:clear_data
 mask     flop new:u_regs.snap_clear[3] D=new:clear_next RESET_B=high CLK=pin:u_regs.snap_clear[0]/CLK
 
-# read-back: the flop of prdata[3] holds through an AND with the inverse of its load enable
-# (drv:u_regs.prdata[3]/D/A1). STATUS bit 3 is loaded as 0 in the base, so the new term is ORed
-# into the D pin while the load enable is high in the snapshot wait with STATUS addressed.
-select   nand2 new:read_n A=tap:status_read B=new:u_core_regs.snap_data[36]
-load     nor2 new:read_set A=drv:u_regs.prdata[3]/D/A1 B=new:read_n
-read     a21o pin:u_regs.prdata[3]/D A1=new:read_set A2=new:read_set B1=pin:u_regs.prdata[3]/D
+# read-back: the flop of prdata[3] holds through an AND with the inverse of its load enable,
+# and the enable itself reaches the loaded value's NAND3 (drv:u_regs.prdata[3]/D/B1/B1/B), which
+# has loads to spare. STATUS bit 3 is loaded as 0 in the base, so the new term is ORed into the
+# D pin while the load enable is high in the snapshot wait with STATUS addressed.
+select   a21o new:read_set A1=tap:status_read A2=new:u_core_regs.snap_data[36] B1=low
+read     a21o pin:u_regs.prdata[3]/D A1=drv:u_regs.prdata[3]/D/B1/B1/B A2=new:read_set B1=pin:u_regs.prdata[3]/D
