@@ -97,7 +97,7 @@ fourstate: $(FINAL)/$(TOP).v scripts/fourstate_tb.sv
 	grep '^FOURSTATE' $(FINAL)/fourstate.log | tail -2
 	grep -q '^FOURSTATE PASS' $(FINAL)/fourstate.log
 
-backend-checks: clock-report scan-shift fourstate
+backend-checks: clock-report scan-shift fourstate check-floorplan
 
 # sign-off of timing alone, between layouts
 signoff-timing: $(FINAL)/$(TOP).def $(FINAL)/$(TOP).gds
