@@ -10,8 +10,11 @@ D). Code bytes and pass lengths leave on one 32-bit link, each word tagged
 with its code-block.
 
 The block is built flat as one level, ``mortirolo_bpc``, in IHP SG13G2 at
-120 MHz (8.333 ns). It has about 32,000 cells and 8 SRAMs. We keep it flat
-because that size is small for the flow, timing stays in one database, and
+120 MHz (8.333 ns). It was planned at about 32,000 cells and has 8 SRAMs.
+The frozen design synthesizes to 80,117 cells with 12,938 flops and places
+96,317 cells with the clock tree, repair buffers and spares (base sign-off
+run of commit 86147d, see `Outline and area`_). We keep it flat because
+even that size is small for the flow, timing stays in one database, and
 the metal-only respin becomes a single edit. Flat timing across a hierarchy
 therefore does not apply to this block.
 
@@ -598,14 +601,21 @@ Outline and area
 
 The outline is a 3:1 rectangle between the DWT engine (south) and the
 packetizer (north). The core area is (standard-cell area + macro area) /
-0.52, measured on the scan-inserted netlist before the clock tree.
+0.52, measured on the scan-inserted netlist before the clock tree. The die
+follows from the core area ``A`` and a 15 um margin. With height ``H`` and
+width ``3H``, (3H - 30)(H - 30) = ``A``, so H = 20 + sqrt(100 + A / 3) in um.
+
+The outline was set by this formula from the synthesis of the frozen RTL
+(commit 7028683, 80,211 cells with 12,938 flops) and is frozen with it. As
+scan flops the flops take 1.405 mm2, so the core is (1.405 + 0.782) / 0.52
+= 4.21 mm2.
 
 .. list-table::
    :header-rows: 1
    :widths: 44 56
 
    * - Item
-     - Estimate
+     - Frozen design
    * - lane SRAMs, 3 x 784.48 x 191.34 um
      - 0.450 mm2
    * - mask SRAMs, 2 x 416.64 x 191.34 um
@@ -614,35 +624,21 @@ packetizer (north). The core area is (standard-cell area + macro area) /
      - 0.173 mm2
    * - macros in all
      - 0.782 mm2
-   * - about 6,000 scan flops at about 63 um2
-     - 0.38 mm2
-   * - about 26,000 other cells at about 10 um2
-     - 0.26 mm2
-   * - core, (0.64 + 0.782) / 0.52
-     - 2.73 mm2
-   * - core at 3:1 within a 3:1 die with a 15 um margin
-     - 2,895 x 945 um
+   * - standard cells with the 12,938 flops as scan flops
+     - 1.405 mm2
+   * - core
+     - 3,586.56 x 1,175.58 um (311 rows), 4.216 mm2
    * - die
-     - 2,925 x 975 um
+     - 3,617.28 x 1,205.82 um, 4.362 mm2
 
-These figures are an estimate made before any synthesis. They leave out the
-768 flops of the third summary bit (about 0.05 mm2). The scan flop with
-reset, ``sg13g2_sdfrbp_1``, is also 68.9 um2 rather than 63, which adds
-about 0.04 mm2. With both, the core would be about 2.9 mm2. The first
-synthesis replaces the whole estimate, the outline is set from it by the
-same formula, and the outline is frozen with the RTL.
-
-The die follows from the core area ``A`` and the margin. With height ``H``
-and width ``3H``, (3H - 30)(H - 30) = ``A``, so H = 20 + sqrt(100 + A / 3)
-in um.
-
-The frozen RTL (commit 7028683) synthesizes to 80,211 cells with 12,938
-flops. As scan flops they take 1.405 mm2, so the core is (1.405 + 0.782) /
-0.52 = 4.21 mm2, and the outline is frozen at a die of 3,617.28 x
-1,205.82 um with a core of 3,586.56 x 1,175.58 um (311 rows). Each lane is
-about 23,500 cells, three times the planned lane, because the per-column
-summary bits and the stripe-row arrays with their read selects take about
-half of it.
+The base sign-off run of commit 86147d measures 80,117 cells at synthesis
+(the freeze synthesis had 80,211), 96,317 placed cells with 1.586 mm2 of
+cell area, and 56.2% utilization after the clock tree, repair and spares. The plan's
+estimate before any synthesis was 32,000 cells (6,000 flops), a core of
+2.73 mm2 and a die of 2,925 x 975 um. Each lane came out at about 23,500
+cells, three times the planned lane, because the per-column summary bits
+and the stripe-row arrays with their read selects take about half of it.
+The cells of each unit at the freeze synthesis are below.
 
 .. list-table::
    :header-rows: 1
@@ -798,7 +794,13 @@ sqrt(3) / 2 x 100^2 = 8,660 um2. The core less the macros and their halos
 is about 1.8 mm2 of logic area and channels, which takes about 210 sites.
 A square lattice would need an 84.9 um pitch and about 250 sites.
 
-3% of about 32,000 cells is about 960 spares, so a cluster holds about
+The share is counted against the placed design, which has 92,499
+standard cells without fill (floorplan check of the base build of commit
+86147d), so about 2,775 spares are needed. The distance rule alone would
+take about 210 sites, so the share decides: the lattice pitch is 92 um
+(covering radius 53 um) and rows that it leaves uncovered get sites of
+their own. The base has 2,850 spares (3.08%) in 594 clusters, with the
+farthest cell 53.3 um from a cluster (same check). A cluster holds four or
 five cells, for example ``sg13g2_nand2_1``, ``sg13g2_nor2_1``,
 ``sg13g2_a21o_1``, ``sg13g2_mux2_1`` and a scan flop with reset
 (``sg13g2_sdfrbp_1``). Clusters are placed and fixed before global
