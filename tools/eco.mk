@@ -13,7 +13,8 @@ RESPIN_LAYOUT = $(ECO_PIN) laypnr -exit -no_splash -threads 4
 RESPIN_EQUIV = ECO_CPUS=$(ECO_CPUS) ECO_THREADS=4 tools/eco_equiv.sh
 
 # respin testbench, four-state, with the kit's models; the SRAM models' timing checks are off
-RESPIN_SIMULATE = $(ECO_PIN) poppy sim --threads 4 +notimingchecks --top respin_tb -f
+ECO_SIM_THREADS ?= 4
+RESPIN_SIMULATE = $(ECO_PIN) poppy sim --threads $(ECO_SIM_THREADS) +notimingchecks --top mortirolo_bpc_tb -f
 
 # scan shift of the respin netlist in its new chain order
 RESPIN_SCAN_SIM = $(ECO_PIN) poppy sim --threads 4 +notimingchecks
