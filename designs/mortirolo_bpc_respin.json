@@ -51,21 +51,41 @@
     }
   ],
   "bench": {
-    "top": "respin_tb",
+    "top": "mortirolo_bpc_tb",
     "files": [
-      "eco/respin_tb.sv"
+      "build/respin/tb/mortirolo_bpc_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "eco"
+    ],
     "data": [
+      "tests/cases/workload",
+      "tests/cases/mixed",
+      "tests/cases/framing",
+      "tests/cases/dwt_order",
+      "tests/cases/deep_flat",
+      "tests/cases/r2_sequence",
+      "tests/cases/random_1",
+      "tests/cases/random_2",
+      "tests/cases/random_3",
       "tests/cases/respin_workload",
       "tests/cases/respin_causal",
       "tests/cases/respin_underrun"
     ],
-    "seconds": 10,
+    "seconds": 30,
     "plusargs": [
-      "+case=respin_workload +stream",
-      "+case=respin_causal",
-      "+case=respin_underrun"
+      "+test=workload",
+      "+test=stalls +seed=1",
+      "+test=resets +seed=2",
+      "+test=config +seed=3",
+      "+test=framing +seed=4 +respin=respin_underrun",
+      "+test=dwt_order +seed=5 +respin=respin_workload +stream",
+      "+test=deep_flat +seed=6 +replays=2",
+      "+test=r2 +seed=7 +respin=respin_causal",
+      "+test=idle +seed=8",
+      "+test=random +case=random_1 +seed=9",
+      "+test=random +case=random_2 +seed=10",
+      "+test=random +case=random_3 +seed=11"
     ],
     "timescale": "1ns/1ps"
   },

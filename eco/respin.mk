@@ -11,7 +11,9 @@ RESPIN_RTL_SOURCE ?= rtl
 RESPIN_CHAINS ?= $(BUILD)/place/scan_chains.txt
 RESPIN_PATCHES ?= eco/vcausal.patch eco/underrun.patch
 RESPIN_CHANGES ?= eco/vcausal.eco eco/underrun.eco
-RESPIN_CASES ?= respin_causal respin_underrun respin_workload
+RESPIN_BENCH_PATCH ?= eco/bench.patch
+RESPIN_DESIGN := designs/mortirolo_bpc_respin.json
+RESPIN_BENCH_LOGS ?= $(RESPIN)/bench
 RESPIN_RTL = $(addprefix $(RESPIN)/,$(RTL))
 RESPIN_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 # STATUS is the only register that the random vectors would almost never address
@@ -30,13 +32,19 @@ RESPIN_MERGE = $(PYTHON_EXE) scripts/merge_gds.py --top $(TOP) --map $(KIT)/sg13
 
 respin: respin-equiv respin-xor respin-bench respin-scan-shift
 
-# patched copy of the frozen RTL
-respin-rtl: $(RESPIN)/rtl/.patched
+# patched copies of the frozen RTL and testbench
+respin-rtl: $(RESPIN)/rtl/.patched $(RESPIN)/tb/.patched
 
 $(RESPIN)/rtl/.patched: $(RESPIN_PATCHES) $(addprefix $(RESPIN_RTL_SOURCE)/,$(notdir $(RTL)))
 	rm -rf $(RESPIN)/rtl && mkdir -p $(RESPIN)/rtl
 	cp $(addprefix $(RESPIN_RTL_SOURCE)/,$(notdir $(RTL))) $(RESPIN)/rtl/
 	for patch in $(RESPIN_PATCHES); do patch -p1 -s --no-backup-if-mismatch -d $(RESPIN) < $$patch || exit 1; done
+	touch $@
+
+$(RESPIN)/tb/.patched: $(RESPIN_BENCH_PATCH) tb/mortirolo_bpc_tb.sv
+	rm -rf $(RESPIN)/tb && mkdir -p $(RESPIN)/tb
+	cp tb/mortirolo_bpc_tb.sv $(RESPIN)/tb/
+	patch -p1 -s --no-backup-if-mismatch -d $(RESPIN) < $(RESPIN_BENCH_PATCH)
 	touch $@
 
 # synthesis of the patched RTL, the reference for the changed logic and for equivalence
@@ -84,16 +92,25 @@ $(RESPIN)/xor.txt: $(RESPIN_BASE)/$(TOP).gds $(RESPIN)/respin/$(TOP).gds scripts
 	$(PYTHON_EXE) scripts/gds_xor.py $(RESPIN_BASE)/$(TOP).gds $(RESPIN)/respin/$(TOP).gds --top $(TOP) --report $@.new || { rm -f $@.new; exit 1; }
 	mv $@.new $@
 
-# testbench of the patched RTL on the respin cases
-respin-bench: $(RESPIN)/rtl/.patched eco/respin_tb.sv
-	mkdir -p $(RESPIN)/bench
-	printf '%s\n' $(RESPIN_RTL) eco/respin_tb.sv $(RESPIN_KIT_MODELS) > $(RESPIN)/bench/files.f
-	for case in $(RESPIN_CASES); do \
-	  stream=$$(case $$case in *workload) echo +stream;; esac); \
-	  $(RESPIN_SIMULATE) $(RESPIN)/bench/files.f +case=$$case $$stream > $(RESPIN)/bench/$$case.log 2>&1; \
-	  tail -1 $(RESPIN)/bench/$$case.log | grep -q '^BENCH PASS' || { grep -v warning $(RESPIN)/bench/$$case.log | tail -5; exit 1; }; \
-	  echo "$$case: $$(grep -h "^tile\|^FIGURE" $(RESPIN)/bench/$$case.log | tr "\n" " ")BENCH PASS"; \
-	done
+# Every run of the respin's bench in its design file, one after the other: the base runs with
+# STATUS bit 3 checked, and the respin cases. The patched bench includes eco/respin_bench.svh.
+respin-bench: $(RESPIN)/rtl/.patched $(RESPIN)/tb/.patched eco/respin_bench.svh $(RESPIN_DESIGN)
+	mkdir -p $(RESPIN_BENCH_LOGS)
+	printf '%s\n' $(RESPIN_RTL) +incdir+eco $(RESPIN)/tb/mortirolo_bpc_tb.sv $(RESPIN_KIT_MODELS) > $(RESPIN_BENCH_LOGS)/files.f
+	python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(RESPIN_DESIGN) \
+		> $(RESPIN_BENCH_LOGS)/runs.txt
+	failed=0; \
+	while read -r run; do \
+	  name=$$(echo "$$run" | sed 's/+//g; s/ /,/g'); \
+	  log=$(RESPIN_BENCH_LOGS)/$$name.log; \
+	  $(RESPIN_SIMULATE) $(RESPIN_BENCH_LOGS)/files.f $$run > $$log 2>&1 < /dev/null; \
+	  if tail -1 $$log | grep -q '^BENCH PASS' && ! grep -q '^BENCH FAIL' $$log; then \
+	    echo "$$name: $$(grep -h '^FIGURE' $$log | tr '\n' ' ')BENCH PASS"; \
+	  else \
+	    echo "$$name: BENCH FAIL"; grep -v warning $$log | tail -5; failed=1; \
+	  fi; \
+	done < $(RESPIN_BENCH_LOGS)/runs.txt; \
+	exit $$failed
 
 # every chain shifted through, with the new flops in place
 respin-scan-shift: $(RESPIN)/respin/$(TOP).v scripts/scan_shift.py
@@ -113,7 +130,7 @@ respin-each:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -f eco/respin.mk RESPIN=$(BUILD)/eco/underrun \
 		RESPIN_PATCHES=eco/underrun.patch RESPIN_CHANGES=eco/underrun.eco respin-equiv respin-xor
 
-respin-signoff: respin-layout $(RESPIN)/rtl/.patched
+respin-signoff: respin-layout $(RESPIN)/rtl/.patched $(RESPIN)/tb/.patched
 	signoff run signoff/mortirolo_bpc_respin.toml -D base=$(RESPIN_BASE) --out $(BUILD)/signoff/respin
 
 endif
