@@ -124,10 +124,12 @@ respin-cases:
 	python3 model/bpc_model.py check
 
 # each change alone, on its own copy
+RESPIN_EACH ?= $(BUILD)/respin_each
+
 respin-each:
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -f eco/respin.mk RESPIN=$(BUILD)/eco/vcausal \
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -f eco/respin.mk RESPIN=$(RESPIN_EACH)/vcausal \
 		RESPIN_PATCHES=eco/vcausal.patch RESPIN_CHANGES=eco/vcausal.eco respin-equiv respin-xor
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -f eco/respin.mk RESPIN=$(BUILD)/eco/underrun \
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -f eco/respin.mk RESPIN=$(RESPIN_EACH)/underrun \
 		RESPIN_PATCHES=eco/underrun.patch RESPIN_CHANGES=eco/underrun.eco respin-equiv respin-xor
 
 respin-signoff: respin-layout $(RESPIN)/rtl/.patched $(RESPIN)/tb/.patched
