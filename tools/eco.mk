@@ -18,3 +18,6 @@ RESPIN_SIMULATE = $(ECO_PIN) poppy sim --threads $(ECO_SIM_THREADS) +notimingche
 
 # scan shift of the respin netlist in its new chain order
 RESPIN_SCAN_SIM = $(ECO_PIN) poppy sim --threads 4 +notimingchecks
+
+# verdicts of the equivalence reports: REPORT.json..; exit 0 of the checker alone passes
+RESPIN_VERDICT = python3 tools/equiv_verdict.py
