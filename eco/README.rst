@@ -103,24 +103,52 @@ that gained loads drives more than 8 pins.
 Status on the frozen base
 -------------------------
 
-On the final database that ``make signoff`` rebuilt from commit 16344aa,
-``make respin`` with these change files gave: the patched base equal to the
-patched netlist at all 12,941 registers (33 cells), eqcheck EQUIVALENT
-against the patched RTL, an empty XOR on the 11 layers below Metal1, and
-BENCH PASS on ``respin_causal``, ``respin_underrun`` and ``respin_workload``
-(4.916 cycles a coefficient). The shift-underrun change was rewritten for
-the access-phase register decode: it taps the inverted STATUS write decode,
-and its read-back term is ORed into the D pin of ``prdata[3]`` under that
-flop's load enable (``drv:REG/PIN/PIN2/..`` follows the drivers back more
-than one cell). Two nets would have passed the fanout limit of 8 (the
-branch of the core reset at ``status[0]`` and the inverse of the load
-enable), so the new flop takes another branch of the core reset and the
-read-back takes the load enable itself. The cell table below is of the
-trial on the earlier base. The respin's whole sign-off run had not ended
-when this was written, so the respin is not signed off.
+On the final database that ``make gds`` built at commit 86147d (the same
+flow inputs as the frozen design), ``make respin`` gave the patched base
+equal to the patched netlist at all 12,941 registers with 33 cells, the
+equivalence checker's EQUIVALENT against the patched RTL, and an empty XOR
+on the 11 layers below Metal1. The respin's first whole sign-off run on
+that database passed 26 checks, including ``frozen``, ``drc``, ``lvs``,
+``routing``, ``equiv``, ``crossings`` and timing in all three modes and
+corners, and failed on the old three-case testbench: ``gatesim`` (that
+bench counted words that a random start state put on ``cs_*`` before the
+reset), ``mutants`` (23 of 30), ``power`` and ``ir`` (the bench file was
+replaced while the run went on) and ``record`` (no recorded row yet). The
+bench is now the base testbench, patched (``bench.patch``), which runs
+all twelve base runs with STATUS bit 3 predicted, and the three respin
+cases after three of them (``runs/respin_bench.rst``).
+
+Timing of that run against the base's whole run on the same database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - Respin
+   * - setup slack, func, slow
+     - +1.011 ns
+     - +0.243 ns
+   * - hold slack, func, fast
+     - +0.085 ns
+     - +0.085 ns
+   * - router violations, DRC
+     - 0, 0
+     - 0, 0
+
+The new worst setup path runs from ``g_lane[2].u_lane.code_desc_style[3]``
+through the change 1 multiplexer on ``spare_443_3``, which sits 92 um from
+its nets, into ``queue_count[2]`` of the same lane. The reroute did not
+touch hold: the worst hold path at the fast corner is the base's.
 
 Cells
 -----
+
+Every cell of both changes is a spare of the base: ``spare_C_N`` is slot
+``N`` of cluster ``C``. Change 1 uses 9 gates and change 2 uses 21 gates
+and 3 flops, so each stays within 30. The spare flops are stitched into
+scan chains 0 and 7 in metal. The table is taken from the layout step's
+``cells.txt`` of the run above.
 
 .. list-table::
    :header-rows: 1
@@ -140,12 +168,131 @@ Cells
      - 0
      - 9
    * - Shift underrun
-     - 3
      - 2
-     - 7
+     - 2
+     - 8
      - 9
      - 3
      - 24
+
+Change 1:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Cell of the change
+     - Kind
+     - Spare used
+   * - ``lane0_below0``
+     - MUX2
+     - ``spare_379_3``
+   * - ``lane0_below1``
+     - MUX2
+     - ``spare_380_3``
+   * - ``lane0_below2``
+     - MUX2
+     - ``spare_340_3``
+   * - ``lane1_below0``
+     - MUX2
+     - ``spare_162_3``
+   * - ``lane1_below1``
+     - MUX2
+     - ``spare_201_3``
+   * - ``lane1_below2``
+     - MUX2
+     - ``spare_200_3``
+   * - ``lane2_below0``
+     - MUX2
+     - ``spare_405_3``
+   * - ``lane2_below1``
+     - MUX2
+     - ``spare_328_3``
+   * - ``lane2_below2``
+     - MUX2
+     - ``spare_443_3``
+
+Change 2:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Cell of the change
+     - Kind
+     - Spare used
+   * - ``compare0``
+     - MUX2
+     - ``spare_197_3``
+   * - ``and1``
+     - A21O
+     - ``spare_197_4``
+   * - ``or1``
+     - A21O
+     - ``spare_198_4``
+   * - ``compare1``
+     - MUX2
+     - ``spare_198_3``
+   * - ``and2``
+     - A21O
+     - ``spare_237_4``
+   * - ``or2``
+     - A21O
+     - ``spare_199_4``
+   * - ``compare2``
+     - MUX2
+     - ``spare_238_3``
+   * - ``and3``
+     - A21O
+     - ``spare_238_4``
+   * - ``or3``
+     - A21O
+     - ``spare_276_4``
+   * - ``compare3``
+     - MUX2
+     - ``spare_237_3``
+   * - ``idle01``
+     - NOR2
+     - ``spare_237_2``
+   * - ``idle``
+     - MUX2
+     - ``spare_276_3``
+   * - ``reached``
+     - NAND2
+     - ``spare_237_1``
+   * - ``underrun``
+     - NOR2
+     - ``spare_276_2``
+   * - ``keep``
+     - NAND2
+     - ``spare_534_1``
+   * - ``next``
+     - A21O
+     - ``spare_190_4``
+   * - ``status``
+     - scan flop
+     - ``spare_186_0``
+   * - ``snap``
+     - MUX2
+     - ``spare_146_3``
+   * - ``snapshot``
+     - scan flop
+     - ``spare_145_0``
+   * - ``clear``
+     - MUX2
+     - ``spare_143_3``
+   * - ``hold``
+     - MUX2
+     - ``spare_535_3``
+   * - ``mask``
+     - scan flop
+     - ``spare_535_0``
+   * - ``select``
+     - A21O
+     - ``spare_144_4``
+   * - ``read``
+     - A21O
+     - ``spare_143_4``
 
 Change 1 is three multiplexers a lane, with ``A1`` on the cluster's tie net,
 so the mux passes ``below_sig`` only while style bit 3 is clear.
@@ -180,22 +327,27 @@ Checks
    * - Testbench
      - ``make respin-bench``, and ``signoff run
        signoff/mortirolo_bpc_respin.toml --only design,bench``
-     - a word of ``cs_*`` that differs from the model, ``STATUS`` bit 3
-       wrong after a tile, on a second read, after a W1C of bits 2:0, or
-       after a W1C of bit 3
+     - a word of ``cs_*`` that differs from the model in any base run or
+       respin case, ``STATUS`` bit 3 other than predicted at the end of a
+       base run, or, in a respin case, wrong after a tile, on a second
+       read, after a W1C of bits 2:0, or after a W1C of bit 3
    * - Frozen base
      - ``make respin-signoff`` (check ``frozen``)
      - a moved or removed cell, a changed base layer, clock tree, pin or
        outline
 
-The testbench ``respin_tb.sv`` runs the cases that ``model/gen_respin.py``
-writes. ``respin_causal`` has a causal tile, the same data with style 0,
+The respin's testbench is the base testbench with ``bench.patch`` applied
+to a copy (``build/respin/tb/``) and ``respin_bench.svh`` included. Base
+runs write every style with bit 3 clear and predict bit 3 from the
+coefficients and the dilated mask. The respin cases are those that
+``model/gen_respin.py`` writes. ``respin_causal`` has a causal tile, the same data with style 0,
 and a causal tile with context reset and segmentation symbols.
 ``respin_underrun`` puts the largest background magnitude on both sides of
 2^s (16383 at s = 14, 8192 and 8191 at s = 13, an all-zero tile and a
 magnitude of 1 at s = 0). ``respin_workload`` is the base workload, streamed
 tile after tile, for the throughput figures. Each check was seen to fail: the
-bench on the base RTL (wrong words in the causal tiles, and bit 3 reading 0),
+bench on the base RTL (wrong words in the causal tiles, and bit 3 reading 0
+in 8 of the 12 runs),
 the patch check with the underrun change alone (11 lane registers differ),
 and the XOR on a copy of the base GDS with one cell moved by one site.
 
