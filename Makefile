@@ -103,6 +103,9 @@ units:
 
 -include eco/respin.mk
 
+# hand-off of both databases to the chip
+-include flow/handoff.mk
+
 # every level from a clean checkout to GDS, the sign-off command and the project's own checks
 signoff: gds views
 	status=0; \
