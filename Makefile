@@ -112,6 +112,7 @@ signoff: gds views
 	signoff run signoff/$(TOP).toml --out $(BUILD)/signoff/full || status=1; \
 	$(MAKE) backend-checks || status=1; \
 	$(MAKE) respin respin-signoff || status=1; \
+	$(MAKE) handoff || status=1; \
 	exit $$status
 
 clean:
