@@ -18,7 +18,7 @@ VIEW_CORNERS := slow typ fast
 # routed one with ROUTED=route.
 ROUTED ?= eco
 
-.PHONY: cts route eco final gds views routed-picture clock-report scan-shift fourstate backend-checks signoff-timing
+.PHONY: cts route eco final gds views routed-picture unit-picture clock-report scan-shift fourstate backend-checks signoff-timing
 
 cts: $(BUILD)/cts/$(TOP).def
 route: $(BUILD)/route/$(TOP).def
@@ -81,6 +81,13 @@ routed-picture: $(FINAL)/routed.png
 
 $(FINAL)/routed.png: $(FINAL)/$(TOP).def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen BUILD_DIR=$(BUILD) STAGE=final IMAGE=$@ openroad -exit -no_splash flow/picture.tcl > $(FINAL)/picture.log 2>&1
+
+# units in colour, SRAMs labelled by the unit that they serve, for the README
+unit-picture: doc/images/units.png
+
+doc/images/units.png: $(FINAL)/$(TOP).def scripts/unit_picture.py
+	$(PYTHON_EXE) scripts/unit_picture.py --def $< --lef $(KIT)/lef/sg13g2_stdcell.lef \
+		$(foreach sram,$(SRAMS),--lef $(SRAM_KIT)/lef/$(sram).lef) --out $@
 
 # own checks on the final database and netlist
 clock-report: $(FINAL)/$(TOP).def scripts/clock_report.tcl
