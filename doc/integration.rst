@@ -1,105 +1,423 @@
 Mortirolo-BPC integration notes
 ===============================
 
-Mortirolo-BPC is a hard block with one instance in the compressor. It is
-placed between the wavelet (DWT) engine to its south and the packetizer to
-its north, with the APB bus, clocks, resets and test ports coming in from
-the west. The outline is a 3:1 rectangle, estimated at 2,925 x 975 um
-before the first synthesis and fixed at RTL freeze. The hand-off views are
-the GDS, LEF, Liberty for each corner, netlist, SPEF and SDC, all built by
-``make`` from the repository.
+Mortirolo-BPC is a hard block with one instance in the compressor. It sits
+between the wavelet (DWT) engine to its south and the packetizer to its
+north, and the APB bus, clocks, resets and test ports come in from the
+west. Two revisions are delivered: the base, which ships to the first
+flight lot, and the metal-only respin, which ships to the later lots. Both
+have the same outline, pins, abstract and constraints, so the chip's
+floorplan and timing set-up serve both.
 
-The ports and registers are specified in the *Mortirolo-BPC interface*
-document. These notes cover what the chip must provide and respect around
-the block.
+The figures below come from two runs on the same final database (its GDS
+checksum begins ``6a70332d``):
 
-Pins and timing
----------------
+- the sign-off run of commit e7a4e86 (``build/signoff/full``), which ended
+  with SIGNOFF PASS on every check that applies to a flat block;
+- the hand-off run of commit 5096f6e (``make handoff``, record in
+  ``runs/handoff.rst``), which wrote the views below and measured the
+  clock latency at the port registers.
+
+Hand-off views
+--------------
+
+``make handoff`` builds ``build/handoff/`` from a clean checkout, with one
+folder for each revision. It fails, and writes no manifest, when a proof
+of the respin did not end with exit 0 of the equivalence checker, when the
+patched base netlist differs from the patched RTL, or when the XOR of the
+base layers is not empty. ``MANIFEST.txt`` gives the SHA-256 of every file,
+the commit that the hand-off was built from and whether the tree was
+clean.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 10 10 12 40
+   :widths: 38 62
 
-   * - Ports
-     - Edge
-     - Clock
-     - Outside delay
-     - Notes
-   * - ``coef_*``
-     - south
+   * - File (in ``base/`` and ``respin/``)
+     - Contents
+   * - ``mortirolo_bpc.gds``
+     - layout with the kit's cell and SRAM layouts merged in
+   * - ``mortirolo_bpc.lef``
+     - abstract: outline, pins, and obstructions on Metal1 to TopMetal1
+   * - ``mortirolo_bpc.{slow,typ,fast}.lib``
+     - timing models, each written in a session of its own (slow
+       1.08 V 125 C, typical 1.20 V 25 C, fast 1.32 V -40 C)
+   * - ``mortirolo_bpc.v``
+     - netlist, without filler cells
+   * - ``mortirolo_bpc.spef``
+     - nominal parasitics (see below for the corners)
+   * - ``mortirolo_bpc.{func,scan_shift,scan_capture}.sdc``
+     - constraints of each mode, written out by the timer so that they
+       need no other file
+   * - ``scan_chains.txt``
+     - order of every scan chain (chain, clock, position, instance)
+   * - ``clock_latency.txt``
+     - clock latency at the port registers at each corner
+   * - ``base/pins.rst``
+     - every signal pin with its edge, layer and position
+   * - ``respin/lef_compare.txt``
+     - the respin's abstract compared with the base's
+   * - ``proofs/vcausal``, ``proofs/underrun``, ``proofs/both``
+     - each change of the respin alone on the base, and both together:
+       the equivalence checker's report against the patched RTL, the
+       netlist patch check with its list of cells, the spares used, the
+       XOR, and the patch and change files
+   * - ``xor.txt``
+     - XOR of the respin's GDS against the base's on the 11 layers below
+       Metal1
+
+The timing models were written from the constraints without their
+``set_driving_cell`` lines, so the chip's own drivers apply. The parasitics
+are the kit's nominal extraction. The slow and fast models, and sign-off,
+scale its capacitance by 1.12 and 0.88, and a chip-level timing run should
+do the same (``*C_UNIT``).
+
+The respin's abstract is equal to the base's, line for line, and so are its
+three mode constraints. Its netlist, parasitics, timing models and chain
+order differ.
+
+Outline and pins
+----------------
+
+The outline is 3,617.28 x 1,205.82 um (4.36 mm2), frozen with the RTL. The
+placement rows and the grid stay 15 um inside it. The block has 181 signal
+pins and its two supply pins. Every signal pin is a 0.20 x 0.72 um shape on
+the outline, on Metal3 on the west edge and on Metal2 on the north and
+south edges. Positions are measured from the block's lower left corner,
+along y on the west edge and along x on the others. The table was
+generated from the abstract by ``scripts/pin_table.py``, and
+``base/pins.rst`` (the same script with ``--each``) lists every pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Direction
+     - Layer
+     - Centres along the edge (um)
+   * - west
+     - ``scan_in[7:0]``
+     - input
+     - Metal3
+     - 2.10 to 7.98
+   * - west
+     - ``apb_pwdata[31:22,9:6]``
+     - input
+     - Metal3
+     - 8.82 to 19.74
+   * - west
+     - ``apb_prdata[31:0]``
+     - output
+     - Metal3
+     - 327.18 to 408.66
+   * - west
      - ``clk``
-     - 3.3 ns
-     - middle third of the edge, ``coef_ready`` driven by a flop
-   * - ``mask_*``
-     - south
-     - ``clk``
-     - 3.3 ns
-     - middle third of the edge, ``mask_ready`` driven by a flop
-   * - ``cs_*``
-     - north
-     - ``clk``
-     - 3.75 ns
-     - in the channel between the first two lane SRAMs, outputs driven by
-       flops, ``cs_ready`` registered at the pin
-   * - ``apb_*``
-     - west
+     - input
+     - Metal3
+     - 345.66
+   * - west
+     - ``apb_pslverr``
+     - output
+     - Metal3
+     - 381.78
+   * - west
      - ``pclk``
-     - 12 ns
-     - APB3, outputs driven by flops
-   * - ``clk``, ``pclk``, ``rst_n``, ``presetn``
-     - west
-     -
-     -
-     - resets may be asserted and released asynchronously
-   * - ``test_mode``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
-     - west
-     - ``clk``, ``pclk``
-     - 40% of the period
-     -
-   * - ``VDD``, ``VSS``
-     - top
-     -
-     -
-     - TopMetal1 vertical straps
+     - input
+     - Metal3
+     - 382.62
+   * - west
+     - ``apb_paddr[11:2]``
+     - input
+     - Metal3
+     - 384.30 to 394.38
+   * - west
+     - ``apb_pready``
+     - output
+     - Metal3
+     - 391.02
+   * - west
+     - ``apb_penable``
+     - input
+     - Metal3
+     - 393.54
+   * - west
+     - ``apb_psel``
+     - input
+     - Metal3
+     - 395.22
+   * - west
+     - ``apb_pwrite``
+     - input
+     - Metal3
+     - 396.06
+   * - west
+     - ``apb_pwdata[5:0]``
+     - input
+     - Metal3
+     - 402.78 to 407.82
+   * - west
+     - ``presetn``
+     - input
+     - Metal3
+     - 423.78
+   * - west
+     - ``scan_out[7:0]``
+     - output
+     - Metal3
+     - 508.62 to 532.98
+   * - west
+     - ``scan_en``
+     - input
+     - Metal3
+     - 517.86
+   * - west
+     - ``test_mode``
+     - input
+     - Metal3
+     - 527.94
+   * - west
+     - ``rst_n``
+     - input
+     - Metal3
+     - 590.10
+   * - west
+     - ``apb_pwdata[21:10]``
+     - input
+     - Metal3
+     - 1,192.38 to 1,201.62
+   * - west
+     - ``apb_paddr[1:0]``
+     - input
+     - Metal3
+     - 1,202.46 to 1,203.30
+   * - south
+     - ``mask_last``
+     - input
+     - Metal2
+     - 1,257.12
+   * - south
+     - ``mask_valid``
+     - input
+     - Metal2
+     - 1,265.76
+   * - south
+     - ``mask_ready``
+     - output
+     - Metal2
+     - 1,267.68
+   * - south
+     - ``mask_data[7:0]``
+     - input
+     - Metal2
+     - 1,273.44 to 1,281.12
+   * - south
+     - ``coef_valid``
+     - input
+     - Metal2
+     - 1,441.44
+   * - south
+     - ``coef_ready``
+     - output
+     - Metal2
+     - 1,476.00
+   * - south
+     - ``coef_data[15:0]``
+     - input
+     - Metal2
+     - 1,489.44 to 1,578.72
+   * - south
+     - ``coef_block[4:0]``
+     - input
+     - Metal2
+     - 1,537.44 to 1,580.64
+   * - south
+     - ``coef_last``
+     - input
+     - Metal2
+     - 1,571.04
+   * - north
+     - ``cs_data[31:0]``
+     - output
+     - Metal2
+     - 1,287.84 to 1,382.88
+   * - north
+     - ``cs_valid``
+     - output
+     - Metal2
+     - 1,304.16
+   * - north
+     - ``cs_ready``
+     - input
+     - Metal2
+     - 1,305.12
+   * - north
+     - ``cs_last``
+     - output
+     - Metal2
+     - 1,308.96
+   * - north
+     - ``cs_block[5:0]``
+     - output
+     - Metal2
+     - 1,325.28 to 1,383.84
+   * - north
+     - ``cs_kind[1:0]``
+     - output
+     - Metal2
+     - 1,329.12 to 1,344.48
 
-Each outside delay is the time that the neighbour uses on its own side of
-the pin, measured from the mean arrival of the clock at the block's port
-registers. The block's Liberty view gives that insertion delay, and the
-chip balances the DWT engine's and the packetizer's clocks against it.
-Every driver is assumed to be at least an ``sg13g2_buf_4``, and every
-output load at most 10 fF. Signal pins are on Metal2 and Metal3.
+The unread inputs ``apb_paddr[1:0]`` and ``apb_pwdata[31:6]`` are placed at
+the two ends of the west edge. They must still be driven.
 
-Routing and power
------------------
+Layers and keep-outs
+--------------------
 
 The block uses Metal1 to Metal5 for signals and Metal5 and TopMetal1 for
-its grid, over its whole outline. The chip may cross the block on TopMetal2
-only.
+its grid. The abstract blocks Metal1 to TopMetal1 over the whole outline,
+so the chip must not route on those layers over the block. TopMetal2 is the
+chip's: the block has no shape on TopMetal2 or TopVia2, and the chip may
+route and place its own straps on TopMetal2 anywhere over the block.
 
-The block's supply pins are its TopMetal1 vertical straps. We assume that
-the chip's grid has horizontal TopMetal2 straps over the block, with one
-``VDD`` strap every 100 um (centred at y = 50, 150, 250 um and so on from
-the block's lower edge) and one ``VSS`` strap every 100 um between them
-(y = 100, 200, 300 um and so on), each dropping vias onto every block strap
-of its net that it crosses. Those crossings are the feed points at which
-the block's IR drop is computed.
+Power feed
+----------
 
-The static IR drop limit of 3% per rail is the block's own share, measured
-from those feed points. The chip's drop from its pads to the feed points
-adds to it, so the chip must budget its own grid within the rest of the
-supply tolerance. If the chip's straps end up at a wider pitch, the block's
-drop must be computed again with the real feed points.
+The block's supply pins are its TopMetal1 straps, 5 um wide and running
+from y = 14.90 to 1,190.92 um. There are 47 ``VDD`` straps, centred at
+x = 72.06 um and every 75.6 um after it up to 3,549.66 um, and 48 ``VSS``
+straps, at x = 34.26 um and every 75.6 um up to 3,587.46 um.
 
-Clocks and resets
------------------
+The chip feeds them from its TopMetal2 grid through TopVia2. The IR-drop
+figure assumes horizontal chip straps of both nets in six rows 200 um
+apart, at y = 114.90, 314.90, 514.90, 714.90, 914.90 and 1,114.90 um, each
+dropping vias onto every block strap of its net that it crosses. The
+analysis took those crossings as ideal sources, 276 for each net
+(``[power]`` in ``signoff/mortirolo_bpc.common.toml``, written by
+``scripts/feed_points.py``). It left the three easternmost straps without a
+source (``VDD`` at x = 3,549.66 um, ``VSS`` at 3,511.86 and 3,587.46 um).
+The chip should feed them too, which can only lower the drop.
+
+The sign-off run of commit e7a4e86 measured a static drop of 1.03 mV on
+``VDD`` (0.086%) and 1.14 mV on ``VSS`` (0.095%) at 1.2 V with these
+sources, during the bench's workload at 113.3 mW. The drops of the block
+and of the chip add up, so the 3% per rail (36 mV) is shared. We reserve
+0.1% (1.2 mV) of it for the block, which leaves the chip 2.9% (34.8 mV)
+from its pads to the feed points. A chip grid with a coarser pitch or
+other rows moves the feed points, and the block's drop must then be
+computed again with the real ones.
+
+Clocks
+------
 
 ``clk`` is the core clock at 120 MHz and ``pclk`` the APB clock at 40 MHz.
-They are asynchronous and need no phase relation, and neither is divided
-or generated inside the block. The crossings between them are inside the
-block.
+They are asynchronous and need no phase relation. Neither is divided or
+generated inside the block, and the crossings between them are inside it.
+Each has its own buffered tree inside the block, and the chip sees only the
+clock pin.
 
-``rst_n`` resets the core and ``presetn`` the APB side. Each is active low,
-may be asserted asynchronously and is released through a synchronizer
+For clock balancing, the table gives the latency from the clock pin to the
+port registers, the registers that an interface input reaches or that
+drive an interface output (150 on ``clk``, 51 on ``pclk``). Each latency is
+the mean of the early and late arrival, with the ``sg13g2_buf_4`` driver of
+the constraints on the clock pin. It was measured by
+``scripts/clock_latency.tcl`` in the hand-off run of commit 5096f6e, one
+corner a session, with the parasitics of the hand-off views. The last two
+columns are from the sign-off run of commit e7a4e86: its mean arrival over
+all registers and the largest distance of a port register from that mean.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` port registers, min / mean / max (ns)
+     - ``pclk`` port registers, min / mean / max (ns)
+     - Sign-off mean arrival, ``clk`` / ``pclk`` (ns)
+     - Sign-off port skew, ``clk`` / ``pclk`` (ps)
+   * - slow
+     - 1.883 / 1.932 / 1.958
+     - 0.533 / 0.535 / 0.538
+     - 2.008 / 0.548
+     - 49 / 4
+   * - typical
+     - 1.180 / 1.213 / 1.232
+     - 0.330 / 0.331 / 0.331
+     - 1.302 / 0.345
+     - 44 / 3
+   * - fast
+     - 0.779 / 0.805 / 0.817
+     - 0.215 / 0.215 / 0.216
+     - 0.896 / 0.230
+     - 40 / 3
+
+Sign-off extracts the wires again with its own rules, and its ``clk``
+arrival is 76 to 91 ps later than the views'. The chip should balance to
+the views that it reads, and note that the difference is within the
+balancing margin it keeps. The timing models also carry the latency as a
+function of the clock pin's slew (``min_clock_tree_path`` and
+``max_clock_tree_path``). The respin's clock tree is the base's, and its
+port register latencies are within 2 ps of these (the new ``pclk`` flop of
+change 2 makes 52 ``pclk`` port registers).
+
+Port budgets
+------------
+
+Every outside delay is the time that the neighbour takes on its own side of
+the pin. It is measured from the clock edge as it arrives at the block's
+port registers (the constraints name the register nearest the mean
+arrival as the reference pin), so the neighbour's clock must be balanced to
+the latency above. The minimum of 0 means that the neighbour's output may
+change at that edge and no earlier.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay, max (ns)
+     - Output delay, max (ns)
+   * - ``coef_*``, ``mask_*``
+     - ``clk``
+     - 3.3
+     - 3.3
+   * - ``cs_*``
+     - ``clk``
+     - 3.75
+     - 3.75
+   * - ``apb_*``
+     - ``pclk``
+     - 12.0
+     - 12.0
+   * - ``scan_in[6:0]``, ``scan_out[6:0]``
+     - ``clk``
+     - 3.333
+     - 3.333
+   * - ``scan_in[7]``, ``scan_out[7]``
+     - ``pclk``
+     - 10.0
+     - 10.0
+   * - ``scan_en``, ``test_mode``
+     - ``clk`` and ``pclk``
+     - 3.333 and 10.0
+     -
+
+The budgets assume that every input, the clock pins included, is driven by
+an ``sg13g2_buf_4`` and that every output drives at most 10 fF. ``rst_n``
+and ``presetn`` are asynchronous. They need only reach their synchronizers
+within 8.333 ns, and have no hold requirement. In both scan modes every
+port is timed at 40% of the 40 ns tester period (16 ns) on the clock of the
+logic behind it.
+
+The sign-off run of commit e7a4e86 found setup slack of +1.011 ns at the
+slow corner and hold slack of +0.085 ns at the fast corner in the
+functional mode, and +6.758 ns of setup slack in both scan modes. Every
+output comes from a register through a port buffer, and ``cs_ready`` is
+registered at the north pins.
+
+Resets
+------
+
+``rst_n`` resets the core and ``presetn`` the APB side. Each is active
+low, may be asserted asynchronously and is released through a synchronizer
 inside the block. Either may be used alone.
 
 - After ``rst_n`` alone, the core drops every ready and ``cs_valid``,
@@ -113,20 +431,83 @@ inside the block. Either may be used alone.
   taken finish. Software must write the configuration and set ``ENABLE``
   again before new traffic is accepted.
 
-Scan
-----
+Scan and test
+-------------
 
-The block has full scan with 8 chains. Chains 0 to 6 are on ``clk`` and
-chain 7 is on ``pclk``. In both scan modes ``test_mode`` is held at 1. It
-opens every clock gate and connects ``rst_n`` and ``presetn`` straight to
-the flops, bypassing their synchronizers, so the tester must hold both
-resets high during shift. Both clocks run at 25 MHz (40 ns) in test, and
-``scan_en`` selects shift. ``test_mode`` is 0 in functional use. The order
-of each chain is written by the flow with the netlist.
+The block has full scan in 8 chains, stitched by location, one clock domain
+a chain. ``scan_in[n]`` feeds chain ``n`` and ``scan_out[n]`` ends it.
 
-In the respin, the flops taken from spare cells join chains of their own
-clock domain, so the chain order differs between the two revisions and the
-tester must use the one that matches the part.
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flops, base
+     - Flops, respin
+   * - 0
+     - ``clk``
+     - 1,838
+     - 1,840
+   * - 1, 2, 4, 5
+     - ``clk``
+     - 1,838 each
+     - 1,838 each
+   * - 3, 6
+     - ``clk``
+     - 1,837 each
+     - 1,837 each
+   * - 7
+     - ``pclk``
+     - 74
+     - 75
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Clocks
+   * - functional
+     - 0
+     - 0
+     - ``clk`` 8.333 ns, ``pclk`` 25 ns
+   * - scan shift
+     - 1
+     - 1
+     - both 40 ns
+   * - scan capture
+     - 1
+     - 0 for capture, 1 for the first shift
+     - both 40 ns
+
+``test_mode`` opens every clock gate and connects ``rst_n`` and ``presetn``
+straight to the flops, bypassing their synchronizers, so the tester must
+hold both resets high during shift and capture unless it means to reset.
+``scan_en`` selects the scan data of every scan flop through its own buffer
+tree. Both must be held at 0 in functional use.
+
+Every chain of the base was shifted through in a gate-level simulation of
+the final netlist (``make scan-shift``, log in ``build/final/scan_shift``),
+and every chain of the respin in its new order (``make respin-scan-shift``),
+with no error. The respin's three new flops join chains of their own clock
+(two in chain 0, one in chain 7), so the tester must use the chain order
+that matches the part. Both orders are in the hand-off.
+
+What the chip must add
+----------------------
+
+- Density fill. The rows contain filler cells (``sg13g2_fill_1`` to
+  ``sg13g2_fill_8``, no decap cells), but the GDS has no fill shapes on
+  any layer, and sign-off did not check density. The chip must fill Activ,
+  GatPoly and every metal over the block, on the merged layout so that the
+  fill keeps its spacing to the block's shapes, and check density there.
+  For the respin lots, the fill below Metal1 must be the base's, unchanged,
+  or the respin is no longer metal-only. Metal fill is redone on the
+  respin's layout.
+- The TopMetal2 straps and TopVia2 arrays of the power feed above.
+- Drivers for every input, unread ones included, and the clock trees of
+  the neighbours balanced to the latency above.
 
 Wavelet source
 --------------
@@ -165,16 +546,41 @@ are in flight, so the tile bit always names one tile.
   are the same for all 19 blocks of a tile, so they can be signalled once
   per tile-component.
 - Style bits 1 (context reset) and 5 (segmentation symbols) take effect and
-  are signalled as the header reports them. Bits 0, 2, 3 and 4 are stored
-  and reported but have no effect on the coding, so the packetizer must
-  signal them as clear, whatever software wrote.
+  are signalled as the header reports them. In the base, bits 0, 2, 3 and 4
+  are stored and reported but have no effect on the coding, so the
+  packetizer must signal them as clear, whatever software wrote.
 - The zero-plane field counts down from plane 28. The packetizer converts
   it to the number of zero bit-planes for the subband's own magnitude bit
   count. A block with no passes sends only its header, with zero planes 29
   and no passes, and is signalled as not included.
 
-In the metal-only respin, style bit 3 (vertically causal context) takes
-effect. With the respin the packetizer must signal bit 3 as the header
-reports it. The block has no register that tells the two revisions apart,
-so the software has to know which lot it runs on. The respin also adds a
-sticky shift-underrun flag at ``STATUS`` bit 3, which reads 0 in the base.
+Respin programming notes
+------------------------
+
+The respin changes two things that software and the packetizer can see.
+Everything else at the ports and registers is as in the base.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Field
+     - Base
+     - Respin
+   * - ``CB_STYLE`` (0x008) bit 3, vertically causal context
+     - stored and reported, no effect on coding
+     - takes effect from the next tile: for the bottom row of every stripe,
+       each lane treats the stripe below as insignificant, in every
+       context and in the run-length test
+   * - ``STATUS`` (0x00C) bit 3, shift underrun
+     - reads 0, writes ignored
+     - sticky, set when a block is dispatched whose background holds a
+       nonzero magnitude of at least 2^s, cleared by writing 1, read
+       through the snapshot like bits 2:0
+
+With the respin, the packetizer must signal style bit 3 as the header
+reports it (bits 0, 2 and 4 stay clear). No register tells the two
+revisions apart, so software has to know which lot it runs on. A tile
+coded with ``s`` = 0 and any nonzero background coefficient sets
+``STATUS`` bit 3 in the respin and never in the base, which a test program
+can use to check the part.
