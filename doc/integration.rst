@@ -80,13 +80,13 @@ Outline and pins
 ----------------
 
 The outline is 3,617.28 x 1,205.82 um (4.36 mm2), frozen with the RTL. The
-placement rows and the grid stay 15 um inside it. The block has 181 signal
-pins and its two supply pins. Every signal pin is a 0.20 x 0.72 um shape on
-the outline, on Metal3 on the west edge and on Metal2 on the north and
-south edges. Positions are measured from the block's lower left corner,
-along y on the west edge and along x on the others. The table was
-generated from the abstract by ``scripts/pin_table.py``, and
-``base/pins.rst`` (the same script with ``--each``) lists every pin.
+placement rows and the grid stay about 15 um inside it. The block has 181
+signal pins and its two supply pins. Every signal pin is a 0.20 x 0.72 um
+shape on the outline, on Metal3 on the west edge and on Metal2 on the north
+and south edges. Positions are measured from the block's lower left corner,
+along y on the west edge and along x on the others. The table was generated
+from the abstract by ``scripts/pin_table.py``, and ``base/pins.rst`` (the
+same script with ``--each``) lists every pin.
 
 .. list-table::
    :header-rows: 1
@@ -299,12 +299,11 @@ The chip should feed them too, which can only lower the drop.
 
 The sign-off run of commit e7a4e86 measured a static drop of 1.03 mV on
 ``VDD`` (0.086%) and 1.14 mV on ``VSS`` (0.095%) at 1.2 V with these
-sources, during the bench's workload at 113.3 mW. The drops of the block
-and of the chip add up, so the 3% per rail (36 mV) is shared. We reserve
-0.1% (1.2 mV) of it for the block, which leaves the chip 2.9% (34.8 mV)
-from its pads to the feed points. A chip grid with a coarser pitch or
-other rows moves the feed points, and the block's drop must then be
-computed again with the real ones.
+sources. The drops of the block and of the chip add up, so the 3% per rail
+(36 mV) is shared. We reserve 0.1% (1.2 mV) of it for the block, which
+leaves the chip 2.9% (34.8 mV) from its pads to the feed points. A chip
+grid with a coarser pitch or other rows moves the feed points, and the
+block's drop must then be computed again with the real ones.
 
 Clocks
 ------
@@ -349,10 +348,11 @@ all registers and the largest distance of a port register from that mean.
      - 0.896 / 0.230
      - 40 / 3
 
-Sign-off extracts the wires again with its own rules, and its ``clk``
-arrival is 76 to 91 ps later than the views'. The chip should balance to
-the views that it reads, and note that the difference is within the
-balancing margin it keeps. The timing models also carry the latency as a
+Sign-off extracts the wires again with its own rules. Its mean ``clk``
+arrival over all registers is 73 to 81 ps later than the same mean on the
+views' parasitics (1.935, 1.221 and 0.815 ns), and its ``pclk`` arrival 14
+to 15 ps later. The chip should balance to the views that it reads and keep
+that difference as margin. The timing models also carry the latency as a
 function of the clock pin's slew (``min_clock_tree_path`` and
 ``max_clock_tree_path``). The respin's clock tree is the base's, and its
 port register latencies are within 2 ps of these (the new ``pclk`` flop of
