@@ -27,13 +27,14 @@ of the respin did not end with exit 0 of the equivalence checker, when the
 patched base netlist differs from the patched RTL, or when the XOR of the
 base layers is not empty. ``MANIFEST.txt`` gives the SHA-256 of every file,
 the commit that the hand-off was built from and whether the tree was
-clean.
+clean. Paths in the table are relative to ``build/handoff``, and the
+first nine rows stand for a file in both ``base/`` and ``respin/``.
 
 .. list-table::
    :header-rows: 1
    :widths: 38 62
 
-   * - File (in ``base/`` and ``respin/``)
+   * - File
      - Contents
    * - ``mortirolo_bpc.gds``
      - layout with the kit's cell and SRAM layouts merged in

@@ -17,3 +17,4 @@ timing_eco_trial,timing ECO,1.004,0,0.097,,0,,timing_eco_trial.rst
 backend_checks_fault,detailed route,,,,,,,backend_checks_fault.rst
 release_signoff,sign-off,1.011,0,0.085,0,0,2368793,release_signoff.rst
 respin_bench,bench,,,,,,,respin_bench.rst
+handoff,hand-off,,,,,,,handoff.rst
