@@ -28,7 +28,7 @@ RESPIN_MERGE = $(PYTHON_EXE) scripts/merge_gds.py --top $(TOP) --map $(KIT)/sg13
 	$(foreach sram,$(SRAMS),--lef $(SRAM_KIT)/lef/$(sram).lef --gds $(SRAM_KIT)/gds/$(sram).gds)
 
 .PHONY: respin respin-rtl respin-synth respin-layout respin-equiv respin-xor respin-bench respin-cases \
-	respin-scan-shift respin-each respin-signoff
+	respin-scan-shift respin-each respin-signoff respin-xor-check respin-patch-check
 
 respin: respin-equiv respin-xor respin-bench respin-scan-shift
 
@@ -131,6 +131,15 @@ respin-each:
 		RESPIN_PATCHES=eco/vcausal.patch RESPIN_CHANGES=eco/vcausal.eco respin-equiv respin-xor
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -f eco/respin.mk RESPIN=$(RESPIN_EACH)/underrun \
 		RESPIN_PATCHES=eco/underrun.patch RESPIN_CHANGES=eco/underrun.eco respin-equiv respin-xor
+
+# The XOR and the patch check on the files as they stand, without remaking them. Sign-off's
+# faults run them on a damaged copy of the build.
+respin-xor-check:
+	$(PYTHON_EXE) scripts/gds_xor.py $(RESPIN_BASE)/$(TOP).gds $(RESPIN)/respin/$(TOP).gds --top $(TOP) --report $(RESPIN)/xor_check.txt
+
+respin-patch-check:
+	python3 eco/netlist_patch.py --liberty $(RESPIN_LIBERTY) $(RESPIN_CHOICES) diff $(RESPIN)/synth/$(TOP).v $(RESPIN_BASE)/$(TOP).v \
+		$(foreach change,$(RESPIN_CHANGES),--patch $(change)) --plan $(RESPIN)/plan_check.txt --report $(RESPIN)/patch_check.txt
 
 respin-signoff: respin-layout $(RESPIN)/rtl/.patched $(RESPIN)/tb/.patched
 	signoff run signoff/mortirolo_bpc_respin.toml -D base=$(RESPIN_BASE) --out $(BUILD)/signoff/respin

@@ -18,7 +18,7 @@ VIEW_CORNERS := slow typ fast
 # routed one with ROUTED=route.
 ROUTED ?= eco
 
-.PHONY: cts route eco final gds views routed-picture unit-picture clock-report scan-shift fourstate backend-checks signoff-timing
+.PHONY: cts route eco final gds views routed-picture unit-picture clock-report scan-shift fourstate scan-shift-check fourstate-check backend-checks signoff-timing
 
 cts: $(BUILD)/cts/$(TOP).def
 route: $(BUILD)/route/$(TOP).def
@@ -95,11 +95,19 @@ clock-report: $(FINAL)/$(TOP).def scripts/clock_report.tcl
 	sed -n '/^clock /,/^clock_report/p' $(FINAL)/clock_report.log
 
 scan-shift: $(FINAL)/$(TOP).v scripts/scan_shift.py scripts/scan_shift_tb.sv scripts/scan_shift_gate.v
+	$(MAKE) scan-shift-check
+
+fourstate: $(FINAL)/$(TOP).v scripts/fourstate_tb.sv
+	$(MAKE) fourstate-check
+
+# The same checks on the files as they stand, without remaking them. Sign-off's faults run them
+# on a damaged copy of the build, where the copied files' dates could make make rebuild the flow.
+scan-shift-check:
 	python3 scripts/scan_shift.py --chains $(BUILD)/place/scan_chains.txt --netlist $(FINAL)/$(TOP).v \
 		--liberty $(KIT)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(foreach model,$(SRAM_MODELS) scripts/scan_shift_gate.v,--model $(model)) \
 		--work $(FINAL)/scan_shift --simulator "$(SCAN_SHIFT_SIM)"
 
-fourstate: $(FINAL)/$(TOP).v scripts/fourstate_tb.sv
+fourstate-check:
 	$(FOURSTATE_SIM) scripts/fourstate_tb.sv $(FINAL)/$(TOP).v $(CELL_MODELS) $(SRAM_MODELS) > $(FINAL)/fourstate.log 2>&1 || { tail -20 $(FINAL)/fourstate.log; exit 1; }
 	grep '^FOURSTATE' $(FINAL)/fourstate.log | tail -2
 	grep -q '^FOURSTATE PASS' $(FINAL)/fourstate.log

@@ -17,3 +17,18 @@ gds = "build/respin/respin/mortirolo_bpc.gds"
 [frozen]
 start = "$base/mortirolo_bpc.def"
 keep = ["placement", "base_layers", "clock_tree", "pins", "outline"]
+
+# The respin's own checks, each shown to fail on a damaged copy
+[[fault]]
+name = "respin_cell_moved"
+build = "python3 tests/faults/damage.py move-cell build/respin/respin/mortirolo_bpc.gds"
+command = "make respin-xor-check"
+says = "XOR NOT EMPTY"
+needs = ["build/final/mortirolo_bpc.gds", "build/respin/respin/mortirolo_bpc.gds"]
+
+[[fault]]
+name = "respin_gate_dropped"
+build = "sed -i '/^lane2_below2 /d' eco/vcausal.eco"
+command = "make respin-patch-check"
+says = "PATCH DIFFERS"
+needs = ["build/respin/synth/mortirolo_bpc.v", "build/final/mortirolo_bpc.v"]
