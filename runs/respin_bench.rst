@@ -136,11 +136,91 @@ Limits of the check
 The prediction's ROI decisions were compared with the model's on every
 tile of ``mixed``, ``framing``, ``r2_sequence``, ``random_1``,
 ``random_2`` and ``dwt_order`` (count and a weighted sum of the ROI beats)
-and agree. No tile of the present cases depends on them, though: with
-every coefficient taken as background the model gives the same flags,
-because no tile has an ROI coefficient at 2^s or above without a
-background one. A dilation that marks too few coefficients would
-therefore go unseen. A respin case
-with an ROI coefficient at 2^s or above just inside the dilated mask, and
-no background one, would close that. Mutants and gate-level runs of the
-respin bench were not run here.
+and agree. No tile of these cases depends on them, though: with every
+coefficient taken as background the model gives the same flags, because no
+tile has an ROI coefficient at 2^s or above without a background one. A
+dilation that marks too few coefficients would therefore go unseen. The two
+ROI tiles of ``respin_underrun`` in the next section close that. Mutants
+and gate-level runs of the respin bench were not run here.
+
+ROI tiles in the underrun case
+------------------------------
+
+``respin_underrun`` now ends with two tiles in which every ROI coefficient
+is at 2^s or above and every background coefficient is below it, so bit 3
+must read 0 after each. With every coefficient taken as background, both
+would set it. The five earlier tiles are unchanged, and the model's flags
+are now 0100100.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 6 30 30 26
+
+   * - Tile
+     - s
+     - Pixel mask
+     - ROI coefficients
+     - Background
+   * - 5
+     - 9
+     - one pixel, row 41, column 73
+     - 67 at 512, except one at 16383 (block 9, row 20, column 5)
+     - 144 at 511 in a ring around the dilated mask, the rest 0
+   * - 6
+     - 0
+     - rows 89 to 97, columns 121 to 127, on the tile's right edge
+     - 151 at 1
+     - all 0
+
+Signs alternate like a checkerboard. The pixel of tile 5 sits at 1 modulo 8
+in both directions, where the low-pass rule reaches one coefficient further
+at every level. LL3 coefficient (6, 10), at exactly 512, is then ROI only
+through the dilation of all three levels: with any one level split plainly
+(each coefficient taking only its own two samples), it falls into the
+background. ``model/gen_respin.py`` checks this, the flags and the two sides
+of 2^s, and stops if a change of the case loses one of them.
+
+``make respin-cases`` rewrote only ``respin_underrun`` (the other respin
+cases came out identical) and the model check passed on all 12 cases.
+``make respin-bench ECO_CPUS=12-14 ECO_SIM_THREADS=2`` passed all 12 runs
+on the respin RTL in 39 s, and sign-off passed with the new case::
+
+  PASS  design       14 of 14 items passed, 2 s
+  PASS  bench        16 of 16 items passed, 314 s
+  PASS  coverage     3 of 3 items passed, 315 s
+
+Coverage is unchanged (98.99% of lines, 98.15% of branches). The framing
+run, which carries the case, grew from 144,069 to 194,108 core cycles, and
+all runs together took 11.3 s of simulation against the 30 s of the design
+file.
+
+To see the new tiles catch a wrong ROI decision, we ran three altered
+copies from ``build/h_roi/``, once with the old case and once with the new
+one. The RTL in ``rtl/`` and the patches were left as they are.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Altered copy
+     - Old case
+     - New case
+   * - bench prediction, every level split plainly
+     - pass
+     - fail, ``tile 5: the bench expects shift underrun 1, the model 0``
+   * - bench prediction, level 3 split plainly
+     - pass
+     - fail, the same line
+   * - respin RTL, flag from the OR of all magnitudes, ROI flag ignored
+     - 12 of 12 runs pass
+     - framing run fails, ``STATUS reads 00000008 (pslverr 0) after tile
+       5, shift underrun should read 0``, the other 11 pass
+
+The bench copies fail at the comparison with the model's ``underrun.hex``,
+before the tile is sent. Across all 12 runs the fully plain copy fails only
+the framing run, so the base cases still do not depend on the dilation.
+With a case of tile 5 alone or tile 6 alone, every copy fails, so each tile
+catches them by itself. We did not alter the RTL's mask propagator, because
+its dilation also sets the top plane and the coded words that the word
+checker compares. The whole sign-off run, mutants and gate-level runs were
+not run with the new case.
