@@ -344,7 +344,10 @@ coefficients and the dilated mask. The respin cases are those that
 and a causal tile with context reset and segmentation symbols.
 ``respin_underrun`` puts the largest background magnitude on both sides of
 2^s (16383 at s = 14, 8192 and 8191 at s = 13, an all-zero tile and a
-magnitude of 1 at s = 0). ``respin_workload`` is the base workload, streamed
+magnitude of 1 at s = 0), then two tiles whose ROI coefficients reach 2^s
+while every background coefficient stays below it, so the flag must stay
+clear. In the first (s = 9) one LL3 coefficient is ROI only through the
+mask dilation at all three levels. ``respin_workload`` is the base workload, streamed
 tile after tile, for the throughput figures. Each check was seen to fail: the
 bench on the base RTL (wrong words in the causal tiles, and bit 3 reading 0
 in 8 of the 12 runs),
