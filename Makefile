@@ -107,9 +107,10 @@ units:
 -include flow/handoff.mk
 
 # every level from a clean checkout to GDS, the sign-off command and the project's own checks
+# (SIGNOFF_FLAGS=--release judges both configurations by the release bars)
 signoff: gds views
 	status=0; \
-	signoff run signoff/$(TOP).toml --out $(BUILD)/signoff/full || status=1; \
+	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full || status=1; \
 	$(MAKE) backend-checks || status=1; \
 	$(MAKE) respin respin-signoff || status=1; \
 	$(MAKE) handoff || status=1; \

@@ -142,6 +142,6 @@ respin-patch-check:
 		$(foreach change,$(RESPIN_CHANGES),--patch $(change)) --plan $(RESPIN)/plan_check.txt --report $(RESPIN)/patch_check.txt
 
 respin-signoff: respin-layout $(RESPIN)/rtl/.patched $(RESPIN)/tb/.patched
-	signoff run signoff/mortirolo_bpc_respin.toml -D base=$(RESPIN_BASE) --out $(BUILD)/signoff/respin
+	signoff run signoff/mortirolo_bpc_respin.toml -D base=$(RESPIN_BASE) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/respin
 
 endif
