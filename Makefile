@@ -59,9 +59,9 @@ $(BUILD)/%/$(TOP).def: $(BUILD)/stamps/%
 	mkdir -p $(BUILD)/$*
 	$(LAYOUT_ENV) $(LAYOUT) flow/$*.tcl > $(BUILD)/$*/$*.log 2>&1 || { tail -20 $(BUILD)/$*/$*.log; exit 1; }
 
-picture: doc/images/placed.png
+picture: $(BUILD)/place/placed.png
 
-doc/images/placed.png: $(BUILD)/place/$(TOP).def flow/picture.tcl
+$(BUILD)/place/placed.png: $(BUILD)/place/$(TOP).def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen BUILD_DIR=$(BUILD) STAGE=place IMAGE=$@ openroad -exit -no_splash flow/picture.tcl > $(BUILD)/place/picture.log 2>&1
 
 # checks

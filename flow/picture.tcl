@@ -1,7 +1,7 @@
 # Picture of a stage's layout, drawn by OpenROAD from the DEF
 source flow/settings.tcl
 set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "place"}]
-set image [expr {[info exists ::env(IMAGE)] ? $::env(IMAGE) : "doc/images/placed.png"}]
+set image [expr {[info exists ::env(IMAGE)] ? $::env(IMAGE) : "build/place/placed.png"}]
 read_lef $platform_dir/lef/sg13g2_tech.lef
 read_lef $platform_dir/lef/sg13g2_stdcell.lef
 foreach macro [list $lane_sram $state_sram $mask_sram] { read_lef $sram_dir/lef/$macro.lef }
