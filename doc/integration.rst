@@ -12,7 +12,7 @@ floorplan and timing set-up serve both.
 The figures below come from two runs on the same final database (its GDS
 checksum begins ``6a70332d``):
 
-- the sign-off run of commit e7a4e86 (``build/signoff/full``), which ended
+- the sign-off run of commit 86147d (``build/signoff/full``), which ended
   with SIGNOFF PASS on every check that applies to a flat block;
 - the hand-off run of commit 5096f6e (``make handoff``, record in
   ``runs/handoff.rst``), which wrote the views below and measured the
@@ -298,7 +298,7 @@ analysis took those crossings as ideal sources, 276 for each net
 source (``VDD`` at x = 3,549.66 um, ``VSS`` at 3,511.86 and 3,587.46 um).
 The chip should feed them too, which can only lower the drop.
 
-The sign-off run of commit e7a4e86 measured a static drop of 1.03 mV on
+The sign-off run of commit 86147d measured a static drop of 1.03 mV on
 ``VDD`` (0.086%) and 1.14 mV on ``VSS`` (0.095%) at 1.2 V with these
 sources. The drops of the block and of the chip add up, so the 3% per rail
 (36 mV) is shared. We reserve 0.1% (1.2 mV) of it for the block, which
@@ -322,7 +322,7 @@ the mean of the early and late arrival, with the ``sg13g2_buf_4`` driver of
 the constraints on the clock pin. It was measured by
 ``scripts/clock_latency.tcl`` in the hand-off run of commit 5096f6e, one
 corner a session, with the parasitics of the hand-off views. The last two
-columns are from the sign-off run of commit e7a4e86: its mean arrival over
+columns are from the sign-off run of commit 86147d: its mean arrival over
 all registers and the largest distance of a port register from that mean.
 
 .. list-table::
@@ -408,7 +408,7 @@ within 8.333 ns, and have no hold requirement. In both scan modes every
 port is timed at 40% of the 40 ns tester period (16 ns) on the clock of the
 logic behind it.
 
-The sign-off run of commit e7a4e86 found setup slack of +1.011 ns at the
+The sign-off run of commit 86147d found setup slack of +1.011 ns at the
 slow corner and hold slack of +0.085 ns at the fast corner in the
 functional mode, and +6.758 ns of setup slack in both scan modes. Every
 output comes from a register through a port buffer, and ``cs_ready`` is

@@ -2,7 +2,7 @@ Hand-off of the base and the respin
 ===================================
 
 We built the hand-off for the chip with the new ``make handoff`` on the
-final database of the sign-off run of commit e7a4e86 (GDS checksum
+final database of the sign-off run of commit 86147d (GDS checksum
 ``6a70332d``, the same as in that run's report) and on the respin built
 from it under ``build/respin``. All runs were pinned to cores 11 to 14::
 
