@@ -34,7 +34,7 @@
   "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
   "bench": {
     "top": "mortirolo_bpc_tb",
-    "files": ["tb/mortirolo_bpc_tb.sv", "tb/mortirolo_bpc_checks.sv"],
+    "files": ["tb/mortirolo_bpc_tb.sv"],
     "inc": [],
     "data": ["tests/cases/workload", "tests/cases/mixed", "tests/cases/framing", "tests/cases/dwt_order",
              "tests/cases/deep_flat", "tests/cases/r2_sequence", "tests/cases/random_1", "tests/cases/random_2",

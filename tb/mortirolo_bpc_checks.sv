@@ -1,4 +1,5 @@
-// Column fetches of every coding lane, checked at its lane SRAM against the block it holds
+// Column fetches of every coding lane, checked at its lane SRAM against the block it holds.
+// tb/mortirolo_bpc_checks_run.py binds it. The sign-off bench may not look inside the design.
 module lane_fetch_check (
   input logic        A_CLK,
   input logic        A_MEN,
