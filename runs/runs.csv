@@ -18,3 +18,4 @@ backend_checks_fault,detailed route,,,,,,,backend_checks_fault.rst
 release_signoff,sign-off,1.011,0,0.085,0,0,2368793,release_signoff.rst
 respin_bench,bench,,,,,,,respin_bench.rst
 handoff,hand-off,,,,,,,handoff.rst
+mutant_survivors,bench,,,,,,,verification_mutants.rst

@@ -1,83 +1,162 @@
-Mutants and the scaler's lane word
-==================================
+Mutant survivors of the base design
+===================================
 
-The mutant check runs the testbench on the RTL as Yosys reads it and
-then on 30 mutants over all modules and 20 in control logic. Its first
-run stopped before any mutant was drawn, because the unmutated design
-already failed the workload run::
+The mutant check runs the testbench on the design as Yosys reads it,
+flattened into one module. In that design only the ports, the SRAM macros
+and the clock gate cells keep their names, so a test can only look at the
+ports, and the sign-off bench is not allowed to look any further in.
 
-  ERROR [workload, cycle 2713, 22607.4 ns] block 0 of tile 0, expected word 1
-  of the case (kind 2 block 0 tile bit 0 last 0 data 00000005), got kind 2
-  block 0 tile bit 0 last 0 data 00000004
+Two fixes of the first round still stand. The scaler writes each lane
+word by constant slices, because Verilator zeroed the rows of a variable
+part-select that Yosys had turned into a shift with a negative base. The
+``deep_flat`` run plays its case twice, so that tile 3 waits on the drain
+count of tile bit 1. The whole sign-off run of the base then caught 26 of
+30 mutants over all modules and 18 of 20 in control logic, and left six
+survivors. This round answers them.
 
-The same bench passed all 12 runs on the RTL itself, so the RTL and the
-design that synthesis reads from it behaved differently.
-
-Cause
------
-
-We read the RTL with the check's own script but kept the hierarchy, and
-simulated it with one unit at a time put back as RTL. The lanes, the MQ
-coder, the mask propagator, the merger and the register files made no
-difference. With the scaler put back the workload passed, so the cause
-was in the scaler. A trace of its lane load port showed that only row 0
-of each lane word arrived, for example:
+Results
+-------
 
 .. list-table::
    :header-rows: 1
+   :widths: 8 30 36 26
 
-   * - Lane word
-     - RTL
-     - Yosys-read design
-   * - 0x00
-     - ``0007000000000000``
-     - ``0000000000000000``
-   * - 0x04
-     - ``0000000000008006``
-     - ``0000000000008006``
-   * - 0x0f
-     - ``804200040004017f``
-     - ``000000000000017f``
+   * - Mutant
+     - Change
+     - Answer
+     - Result
+   * - 2
+     - ``bpc_lane_scan.sv:110``, ``needed[4]`` stuck at 1 (lane 2)
+     - fetch check at the lane SRAM
+     - caught in all 12 runs
+   * - 25
+     - ``bpc_lane_scan.sv:233``, ``stripe_in_flight[2]`` set at scan start
+       (lane 1)
+     - fetch check at the lane SRAM
+     - caught in all 12 runs
+   * - 4
+     - ``bpc_mq_byte_out.sv:157``, ``upper`` not reset (lane 2)
+     - miter of the byte-out stage from any inputs
+     - proved equivalent
+   * - 32
+     - ``bpc_mq_byte_out.sv:34``, bit 12 of the window operand inverted
+       (lane 0)
+     - equivalence of every matched signal of the byte-out stage
+     - proved equivalent
+   * - 92
+     - ``bpc_lane_summary.sv:60``, ``update_valid`` inverted for
+       ``applied_rows`` (lane 2)
+     - property of the lane, then a miter of the summary under it
+     - proved equivalent
+   * - 103
+     - ``bpc_lane_coder.sv:607``, ``after_valid`` stuck at 0 (lane 1)
+     - none
+     - open, changes timing only
 
-The scaler packed each beat into its word with a part-select at a
-variable offset as the target::
+The fetch check catches 2 and 25 only when it is compiled with the bench,
+and the sign-off bench may not compile it (see below). The sign-off
+figures of the committed bench are therefore still 26 of 30 and 18 of 20.
 
-  ld_data[16*s1_row +: 16] <= s2_word;
+Fetch check
+-----------
 
-Yosys turns this into a masked shift and writes the shifted data back out
-as a part-select of the 16-bit beat with the base ``-16 * s1_row``. By the
-language rules a negative base shifts the beat up, and Icarus reads it so.
-Verilator reads any negative base as 0, so rows 1 to 3 were masked to zero.
-A wrong row changes the coded data of every block, and the first pass
-length was the first word to differ. A gate netlist mapped from the shift
-cell would keep the rows, but we did not simulate one here.
+Mutants 2 and 25 make a lane fetch stripe columns that it has no use for.
+The words on ``cs_*`` stay the same and only their timing moves, so no
+port test can tell them from the design. The specification does say
+which columns a pass fetches: the columns that the pass can code, plus
+their significant neighbours. We check exactly that at the pins of each
+lane SRAM (``tb/mortirolo_bpc_checks.sv``), which keep their names in
+every form of the design.
 
-Fix
----
+The check records the words that the scaler loads into each half, takes
+the tile's shift from the bench, and codes the block's significance
+through all its passes the way the standard does. Every read of the half
+is a column fetch. The check then splits the list of fetches into the
+block's passes in order. A pass must fetch every column that it codes, in
+address order. Besides those it may fetch a significant column beside a
+column that it codes, for the signs. In SP it may also fetch an
+insignificant column beside or below a column that this pass has fetched,
+because the scan cannot know yet what that column gains. MR may fetch any
+column with a significant coefficient. Where more than one split fits, the
+check keeps every position at which the next pass may start. A block
+fails when no split reaches its last fetch.
 
-The row is now chosen by a loop over four constant slices, so that no
-variable offset is left for either reading (``rtl/bpc_scaler.sv``, the
-lane word in stage 2). The design as Yosys reads it and writes it back
-now has no part-select with a negative base. After the change:
+On the RTL the check passes in all 12 runs and adds about 1 s to them
+(9.2 s against 8.4 s for all runs on one core, built as sign-off builds
+the bench). On the mutated design each
+mutant fails every run, for example with the mutant's own command from
+the whole run, adapted to a bench built with the check::
 
-- the bench passes all 12 runs on the RTL, at 4.916 cycles per
-  coefficient as before;
-- the unit benches pass (scaler and mask propagator on every case, the
-  lane on ``mixed`` and ``workload``, the MQ coder with ``--quick``);
-- the unmutated design passes every run in the mutant check.
+  ERROR [workload, cycle 21490, 179080.3 ns] lane 2: block of tile 0 in half 0,
+  SP pass of plane 11 (pass 31 of 67) from fetch 3426 of 9027 (column 53):
+  column 228 (stripe 7, column 4) fetched with nothing to code
 
-Mutants
--------
+  ERROR [r2, cycle 17243, 143690.1 ns] lane 1: block of tile 0 in half 0,
+  SP pass of plane 12 (pass 1 of 40) from fetch 256 of 5400 (column 13):
+  column 33 (stripe 1, column 1) fetched with nothing to code
 
-With the fix, 25 of the 30 mutants over all modules were caught, one
-short of the bar. Mutant 28 kept the scaler's drain count of tile bit 1
-from counting. The third tile of a case waits on the count of bit 0, and
-no case has a fourth tile, so nothing waited on bit 1. The bench can now
-play a case several times without a reset (``+replays=N``), and the
-``deep_flat`` run plays its case twice. Tile 3 then waits for tile 1, and
-with mutant 28 it waits forever, which the watchdog reports. That run now
-simulates 1 ms instead of 0.59 ms, and all 12 runs together took 9 to 12 s
-of wall time on a shared machine.
+With the check in the bench's files, the sign-off run
+(``--only lock,design,bench,coverage,mutants``) caught both, and failed
+its design check::
+
+  FAIL  design       13 of 14 items passed, 1 s
+          fail bench/inside: 1 places where the bench reaches inside the design:
+          tb/mortirolo_bpc_checks.sv:332 bind RM_IHPSG13_1P_512x64_c2_bm_bist
+  PASS  mutants      2 of 2 items passed, 727 s
+
+A failing design check would stop every landing, so the check left the
+bench again. ``tb/mortirolo_bpc_checks_run.py`` builds the top-level bench
+with it and runs the 12 runs of ``design.json``, on the RTL or, with
+``--design``, on a flattened design such as the mutant check's.
+
+Proofs
+------
+
+``tb/formal/prove_mutants.sh`` reads each module as the mutant check
+does, applies the mutant to Yosys's cell (``tb/formal/mutate.py``) and
+proves the two versions equal. Every proof has a control that must fail,
+to show that the setup can see a difference.
+
+Mutant 32 inverts a constant bit of the window operand below C. The window
+starts at bit 24 - CT and CT is a 4-bit register, so no window reaches
+that bit. The registers of both versions are matched by name and all 277
+matched signals are proved equal. The control, which forces a bit that the
+window does read, leaves 1 of 277 unproven.
+
+Mutant 4 leaves ``upper`` without reset. A reset sets CT to 12, and the
+bits of ``upper`` above CT never reach a byte or the next value of
+``upper``, so the stale value is harmless even without a start op. A
+miter of the byte-out stage and its mutant, with free inputs after one
+reset, is proved by PDR in 5 s. The control, which leaves CT without reset
+too, fails at step 7.
+
+Mutant 92 holds ``applied_rows`` through the cycles with an update
+instead of loading it. That is the same as long as ``update_rows`` never
+changes in a cycle with an update. We proved this property on the whole
+lane, with SRAM read data left free (13 s), and then proved a miter of the
+summary module and its mutant under it (54 s). The lane control, which
+asserts that no update ever happens, fails at step 14, so updates are
+reached after a reset. The miter control, with ``update_rows`` left free,
+fails at step 3.
+
+Mutant 103
+----------
+
+After a quiet column leaves the right register, the column behind it waits
+one cycle for the refill. The code-stream words are the same in every run.
+Over the workload the whole run takes 251,868 cycles against 251,809, and
+the measured figure even improves from 4.916 to 4.915 cycles a
+coefficient. The fetch spans of single blocks move by 0 to 32 cycles
+without back-pressure and by -233 to +366 cycles with it. The stall only
+costs a cycle where the column queue is two deep behind a quiet column,
+which happens when the decision FIFO is full, so the FIFO hides most of it. The
+specification's cost model (about one cycle a decision) holds for both
+versions, so we have no test for it, and it is not equivalent. It needs
+either a cycle figure for quiet columns in the specification or a
+reference model that counts cycles.
+
+Before and after
+----------------
 
 .. list-table::
    :header-rows: 1
@@ -85,71 +164,36 @@ of wall time on a shared machine.
    * - Run
      - All modules
      - Control logic
-   * - before the fix
-     - not drawn (unmutated design fails)
-     - not drawn
-   * - fix, bench as before
-     - 25 of 30 (83.3%, bar 85%)
-     - 18 of 20 (90%, bar 70%)
-   * - fix, ``deep_flat`` played twice
+     - Design check
+   * - whole sign-off run of the base
      - 26 of 30 (86.7%)
      - 18 of 20 (90%)
+     - pass
+   * - fetch check in the bench
+     - 28 of 30 (93.3%)
+     - 18 of 20 (90%)
+     - fail (bench/inside)
+   * - committed bench, fetch check in its own runner
+     - 26 of 30 by the whole run's figures
+     - 18 of 20
+     - pass (``--only lock,design,bench``)
 
-Coverage stayed at 99.0% of lines and 98.1% of branches. Both runs with
-the fix had the same draw. Three mutants of each draw were
-proved equivalent, and two (9 and 20, idle SRAM pins) were set aside by
-the check's rule and drawn again.
+Open and not checked
+--------------------
 
-Survivors
----------
-
-No short test reaches the six survivors below. Four change only when a
-word leaves and two can never change an output.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 8 30 62
-
-   * - Mutant
-     - Change
-     - Why no test catches it
-   * - 2
-     - ``bpc_lane_scan.sv:110``, ``needed[4]`` stuck at 1 (lane 2)
-     - The scan also fetches column 4 as a neighbour when it holds no
-       significant coefficient. The context unit finds nothing to code
-       there, so the words are the same and only their timing moves
-       (5.144 cycles per coefficient over the workload against 5.123).
-   * - 25
-     - ``bpc_lane_scan.sv:233``, ``stripe_in_flight[2]`` set at scan start
-       (lane 1)
-     - The next stripe takes column 2 above it as possibly significant and
-       fetches a few more columns. Timing only (5.127 against 5.123).
-   * - 103
-     - ``bpc_lane_coder.sv:607``, ``after_valid`` stuck at 0 (lane 1)
-     - After a quiet column leaves the right register, the column behind
-       it is loaded a cycle later by the refill. Timing only (5.124
-       against 5.123).
-   * - 92
-     - ``bpc_lane_summary.sv:60``, ``update_valid`` inverted for
-       ``applied_rows`` (lane 2)
-     - ``applied_rows`` is only read with an update, and it then holds the
-       value of the cycle before. ``update_rows`` depends only on the pass
-       kind, and every pass begins with cycles without an update while the
-       first columns are fetched, so the held value is always right.
-   * - 4
-     - ``bpc_mq_byte_out.sv:157``, ``upper`` not reset (lane 2)
-     - Every block starts with a start op that clears ``upper`` before
-       any decision or flush reads it.
-   * - 32
-     - ``bpc_mq_byte_out.sv:34``, bit 12 of the shifted operand inverted
-       (lane 0)
-     - That bit is bit 1 of the zeros below C. The first byte window
-       starts at bit 24 - CT and CT never exceeds 12, so it is never read.
-       The proof did not finish within its minute.
-
-Not checked
------------
-
-The gate netlist was not simulated, and the synthesized netlist in the
-build is older than this change, so synthesis has to run again before
-gate simulation and equivalence. Only the default draw of mutants was run.
+- Mutants 2 and 25 still count as survivors in sign-off. The fetch check
+  catches them, but it runs only through its own runner, which neither
+  ``make units`` nor CI calls yet.
+- Mutant 103 has no test.
+- The proofs of 4, 32 and 92 are our own. The mutant check still lists
+  them as survivors, because its proof on the whole design did not finish
+  within its minute.
+- The fetch check knows the base's contexts only. With style bit 3 set
+  the respin codes fewer columns in SP, so the check would need the
+  vertically causal rule before it runs on the respin.
+- The specification's section on skipping columns says that a column with
+  nothing to code is read beside a visited column. The RTL reads it only
+  when it holds a significant coefficient, as the section on context
+  formation says, and the check follows that.
+- The check was not run on gate netlists, and the mutant check's
+  coverage figures were not rerun for the committed bench.

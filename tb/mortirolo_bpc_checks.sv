@@ -1,5 +1,6 @@
 // Column fetches of every coding lane, checked at its lane SRAM against the block it holds.
-// tb/mortirolo_bpc_checks_run.py binds it. The sign-off bench may not look inside the design.
+// Only tb/mortirolo_bpc_checks_run.py compiles it, because the sign-off bench may not look
+// inside the design.
 module lane_fetch_check (
   input logic        A_CLK,
   input logic        A_MEN,
