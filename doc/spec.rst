@@ -311,9 +311,10 @@ column without reading it.
 Sign and significance contexts need the horizontal neighbours, including
 their signs, which the summary bits do not hold. A column with nothing to
 code is therefore still read, without decisions, when the column before or
-after it is visited. Only runs of columns with nothing to code and no
-visited neighbour are skipped, and a scan then costs about one cycle per
-decision.
+after it is visited and it holds a significant coefficient. A neighbour
+with no significant coefficient adds nothing to a context, so it is not
+read. Only runs of columns with nothing to code and no visited neighbour
+are skipped, and a scan then costs about one cycle per decision.
 
 MQ coder
 ~~~~~~~~
