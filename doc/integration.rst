@@ -9,14 +9,17 @@ flight lot, and the metal-only respin, which ships to the later lots. Both
 have the same outline, pins, abstract and constraints, so the chip's
 floorplan and timing set-up serve both.
 
-The figures below come from two runs on the same final database (its GDS
-checksum begins ``6a70332d``):
+The figures below come from runs on one final database (its DEF checksum
+begins ``adf27a02``):
 
-- the sign-off run of commit 86147d (``build/signoff/full``), which ended
-  with SIGNOFF PASS on every check that applies to a flat block;
+- the sign-off run of commit 86147d, which ended with SIGNOFF PASS on
+  every check that applies to a flat block;
 - the hand-off run of commit 5096f6e (``make handoff``, record in
   ``runs/handoff.rst``), which wrote the views below and measured the
-  clock latency at the port registers.
+  clock latency at the port registers;
+- the release run of commit 66072b7 (``runs/release_1_0.rst``), which
+  rebuilt the same database from a clean checkout and gave every sign-off
+  figure below again, the IR drop on ``VDD`` aside (see Power).
 
 Hand-off views
 --------------
@@ -292,15 +295,15 @@ The chip feeds them from its TopMetal2 grid through TopVia2. The IR-drop
 figure assumes horizontal chip straps of both nets in six rows 200 um
 apart, at y = 114.90, 314.90, 514.90, 714.90, 914.90 and 1,114.90 um, each
 dropping vias onto every block strap of its net that it crosses. The
-analysis took those crossings as ideal sources, 276 for each net
-(``[power]`` in ``signoff/mortirolo_bpc.common.toml``, written by
-``scripts/feed_points.py``). It left the three easternmost straps without a
-source (``VDD`` at x = 3,549.66 um, ``VSS`` at 3,511.86 and 3,587.46 um).
-The chip should feed them too, which can only lower the drop.
+analysis took those crossings as ideal sources, 282 for ``VDD`` and 288 for
+``VSS``, one on every block strap in every row (``[power]`` in
+``signoff/mortirolo_bpc.common.toml``, written by ``scripts/feed_points.py``).
 
-The sign-off run of commit 86147d measured a static drop of 1.03 mV on
-``VDD`` (0.086%) and 1.14 mV on ``VSS`` (0.095%) at 1.2 V with these
-sources. The drops of the block and of the chip add up, so the 3% per rail
+The release run (commit 66072b7) measured a static drop of 1.00 mV on
+``VDD`` (0.083%, at the clock root buffer near the west edge) and 1.14 mV
+on ``VSS`` (0.095%) at 1.2 V with these sources. The sign-off run of commit
+86147d, whose sources left out the three easternmost straps, measured
+1.03 mV and 1.14 mV. The drops of the block and of the chip add up, so the 3% per rail
 (36 mV) is shared. We reserve 0.1% (1.2 mV) of it for the block, which
 leaves the chip 2.9% (34.8 mV) from its pads to the feed points. A chip
 grid with a coarser pitch or other rows moves the feed points, and the

@@ -19,3 +19,9 @@ release_signoff,sign-off,1.011,0,0.085,0,0,2368793,release_signoff.rst
 respin_bench,bench,,,,,,,respin_bench.rst
 handoff,hand-off,,,,,,,handoff.rst
 mutant_survivors,bench,,,,,,,verification_mutants.rst
+signoff_frozen_pass,sign-off,1.011,0,0.085,0,0,2368793,signoff_frozen_pass.rst
+respin_signoff_first,sign-off (respin),0.243,0,0.085,0,0,2368793,respin_signoff.rst
+respin_signoff_recorded,sign-off (respin),0.243,0,0.085,0,0,2368793,respin_signoff.rst
+own_checks_faults,sign-off faults,,,,,,,own_checks_faults.rst
+drc_extra_base,DRC extra rules,,,,,0,,drc_extra.rst
+antenna_strict,antenna (stricter deck),,,,,0,,drc_extra.rst

@@ -52,4 +52,6 @@ Not run here: DRC with the kit's extra rules and density (the whole run
 leaves them out, see ``runs/drc_extra.rst``), and the stricter antenna
 deck. The IR-drop figure of this run had no feed point on the three
 easternmost TopMetal1 straps. The sources now cover all 47 VDD and 48 VSS
-straps, which can only lower the drop; the next whole run gives the figure.
+straps. The release run with them measured 1.00 mV on VDD (1.03 before)
+and the same 1.14 mV on VSS, whose worst point lies in the middle of the
+die (``runs/release_1_0.rst``).

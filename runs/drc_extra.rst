@@ -1,0 +1,64 @@
+Extra DRC rules and the stricter antenna deck
+=============================================
+
+The whole sign-off runs check the kit's main DRC rules only (590 KLayout
+rules), because the extra rules run on one core for over an hour on this
+die, and a release of over 10,000 cells leaves them out anyway. We ran
+them once on the final GDS of each revision, with the configuration
+``signoff/mortirolo_bpc_drc_extra.toml`` (the same limits and macros,
+``[decks] extra_rules = true``, the database folder as a variable)::
+
+  signoff run signoff/mortirolo_bpc_drc_extra.toml --only drc --out build/signoff/drc_extra_base
+  signoff run signoff/mortirolo_bpc_drc_extra.toml -D db=build/respin/respin --only drc --out build/signoff/drc_extra_respin
+
+The databases are those of the sign-off runs in ``runs/signoff_frozen_pass.rst``
+and ``runs/respin_signoff.rst`` (base built at commit 86147d, respin on it).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Rules
+     - Markers
+     - Time
+   * - base, extra rules
+     - 862
+     - 0
+     - 7,923 s (the extra rule set alone 6,559 s)
+   * - respin, extra rules
+     - RESPIN_RULES
+     - RESPIN_MARKERS
+     - RESPIN_TIME
+   * - base, stricter antenna deck
+     - the kit's antenna rules, 33 steps
+     - 0
+     - 1,053 s
+   * - respin, stricter antenna deck
+     - the kit's antenna rules
+     - 0
+     - 1,384 s
+
+The deck's own summary for the base reads::
+
+  Number of DRC errors for maximum rule set: 0
+  KLayout DRC run for maximum ruleSet completed in 6558.98 seconds
+
+Density was not checked. The block has filler cells in its rows but no
+metal or active fill, which the chip adds (integration notes, Fill).
+
+The stricter antenna deck is the kit's antenna deck, copied at run time by
+``scripts/antenna_strict.sh`` with the change that the kit notes for
+blocks give: a driver's diffusion protects a gate only where the layer
+being checked already joins them. The concern behind it is a hardened
+block whose abstract has no antenna values, so that nets across its edge
+can break the rule in the GDS while the router's check passes. This block
+is flat, and its only macros are the kit's SRAMs, whose LEFs carry antenna
+values on every pin (``ANTENNAGATEAREA`` on 285 of 351 pins of the 512x64
+memory, 157 of 191 of the 512x32 and 182 of 215 of the 256x16, with
+``ANTENNADIFFAREA`` on the outputs), so the router's check already sees
+them. The stricter deck found nothing on either GDS, which agrees. Its first
+run on the base wrote no report, because the deck takes a relative report
+path from the layout's folder, and the script failed on the missing report
+as it should. It now passes absolute paths. The stricter deck was not given
+a layout with a known antenna fault, so its failure on a bad input was not
+seen.
