@@ -25,3 +25,4 @@ respin_signoff_recorded,sign-off (respin),0.243,0,0.085,0,0,2368793,respin_signo
 own_checks_faults,sign-off faults,,,,,,,own_checks_faults.rst
 drc_extra_base,DRC extra rules,,,,,0,,drc_extra.rst
 antenna_strict,antenna (stricter deck),,,,,0,,drc_extra.rst
+release_1_0,release sign-off,1.011,0,0.085,0,0,2368793,release_1_0.rst
