@@ -26,9 +26,9 @@ and ``runs/respin_signoff.rst`` (base built at commit 86147d, respin on it).
      - 0
      - 7,923 s (the extra rule set alone 6,559 s)
    * - respin, extra rules
-     - RESPIN_RULES
-     - RESPIN_MARKERS
-     - RESPIN_TIME
+     - 862
+     - 0
+     - 8,343 s (the extra rule set alone 6,989 s)
    * - base, stricter antenna deck
      - the kit's antenna rules, 33 steps
      - 0
