@@ -88,3 +88,10 @@ Not run and open
   the old bench, with setup slack of +0.243 ns at the slow corner.
 - No chip-level run has read the views. Density and the kit's extra DRC
   rules were not checked on either GDS.
+
+Since this run, the release run (``runs/release_1_0.rst``) built the
+hand-off inside ``make signoff`` from a clean checkout of commit 66072b7,
+with a clean tree in the manifest. The feed points now cover every strap,
+the respin is signed off, and the extra DRC rules found nothing on either
+GDS (``runs/drc_extra.rst``). Density and a chip-level run that reads the
+views remain unchecked.
