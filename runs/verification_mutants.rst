@@ -182,18 +182,20 @@ Open and not checked
 --------------------
 
 - Mutants 2 and 25 still count as survivors in sign-off. The fetch check
-  catches them, but it runs only through its own runner, which neither
-  ``make units`` nor CI calls yet.
-- Mutant 103 has no test.
+  catches them through its own runner, which ``make units``, and so CI,
+  now runs over all twelve bench runs (about 35 s).
+- Mutant 103 has no test. It survives the respin's draw too, as do the
+  other five, since both draws and both benches' base runs are the same
+  (release run, ``runs/release_1_0.rst``).
 - The proofs of 4, 32 and 92 are our own. The mutant check still lists
   them as survivors, because its proof on the whole design did not finish
   within its minute.
 - The fetch check knows the base's contexts only. With style bit 3 set
   the respin codes fewer columns in SP, so the check would need the
   vertically causal rule before it runs on the respin.
-- The specification's section on skipping columns says that a column with
+- The specification's section on skipping columns said that a column with
   nothing to code is read beside a visited column. The RTL reads it only
   when it holds a significant coefficient, as the section on context
-  formation says, and the check follows that.
+  formation says, and the check follows that. The section now says so.
 - The check was not run on gate netlists, and the mutant check's
   coverage figures were not rerun for the committed bench.
