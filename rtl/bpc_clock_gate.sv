@@ -1,15 +1,15 @@
-// Integrated clock gate of the kit. test_mode holds the clock open for scan.
+// Integrated clock gate of the kit. test_enable holds the clock open for scan.
 module bpc_clock_gate (
   input  logic clk,
   input  logic enable,
-  input  logic test_mode,
+  input  logic test_enable,
   output logic gated_clk
 );
 
   sg13g2_slgcp_1 u_icg (
     .CLK  (clk),
     .GATE (enable),
-    .SCE  (test_mode),
+    .SCE  (test_enable),
     .GCLK (gated_clk)
   );
 

@@ -10,6 +10,7 @@ module bpc_lane
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        claim_valid,
   input  logic        claim_half,
@@ -432,6 +433,7 @@ module bpc_lane
   bpc_lane_summary u_summary (
     .clk                  (clk),
     .rst_n                (rst_n),
+    .scan_en              (scan_en),
     .clear                (clear_summary),
     .reload_cleanup       (reload_cleanup),
     .update_valid         (update_valid),

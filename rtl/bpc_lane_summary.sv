@@ -4,6 +4,7 @@
 module bpc_lane_summary (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        clear,
   input  logic        reload_cleanup,
@@ -79,49 +80,94 @@ module bpc_lane_summary (
   logic [6:0][31:0] bottom_sig;
   logic [6:0][31:0] bottom_sign;
 
-  // column summaries
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      none_sig <= '1;
-      all_sig <= '0;
-      cleanup_pending <= '1;
-    end else if (clear) begin
-      none_sig <= '1;
-      all_sig <= '0;
-      cleanup_pending <= '1;
-    end else begin
-      if (reload_cleanup) begin
-        cleanup_pending <= ~all_sig;
-      end
-      if (applied_valid) begin
-        none_sig[applied_stripe][applied_col] <= (applied_sig == 4'h0);
-        all_sig[applied_stripe][applied_col] <= (applied_sig == 4'hf);
-        if (applied_cleanup) begin
-          cleanup_pending[applied_stripe][applied_col] <= applied_cleanup_value;
+  // One clock gate per stripe over its summary bits and its own top and bottom rows. The
+  // enable comes from the registered update alone, so only the stripe being written gets a
+  // clock, and a block start or plane turnaround opens every stripe.
+  logic [7:0] stripe_load;
+  logic [7:0] stripe_clk;
+
+  for (genvar stripe = 0; stripe < 8; stripe++) begin : g_stripe
+    assign stripe_load[stripe] = clear || reload_cleanup
+                                 || (applied_valid && applied_stripe == 3'(stripe));
+
+    bpc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (stripe_load[stripe]),
+      .test_enable (scan_en),
+      .gated_clk   (stripe_clk[stripe])
+    );
+
+    // column summaries
+    logic [31:0] none_q;
+    logic [31:0] all_q;
+    logic [31:0] cleanup_q;
+
+    always_ff @(posedge stripe_clk[stripe] or negedge rst_n) begin
+      if (!rst_n) begin
+        none_q <= '1;
+        all_q <= '0;
+        cleanup_q <= '1;
+      end else if (clear) begin
+        none_q <= '1;
+        all_q <= '0;
+        cleanup_q <= '1;
+      end else begin
+        if (reload_cleanup) begin
+          cleanup_q <= ~all_q;
+        end
+        if (applied_valid && applied_stripe == 3'(stripe)) begin
+          none_q[applied_col] <= (applied_sig == 4'h0);
+          all_q[applied_col] <= (applied_sig == 4'hf);
+          if (applied_cleanup) begin
+            cleanup_q[applied_col] <= applied_cleanup_value;
+          end
         end
       end
     end
-  end
 
-  // stripe edge rows
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      top_sig <= '0;
-      top_sign <= '0;
-      bottom_sig <= '0;
-      bottom_sign <= '0;
-    end else if (clear) begin
-      top_sig <= '0;
-      bottom_sig <= '0;
-    end else if (applied_valid && applied_rows) begin
-      if (applied_stripe != 3'd0) begin
-        top_sig[applied_stripe][applied_col] <= applied_sig[0];
-        top_sign[applied_stripe][applied_col] <= applied_sign[0];
+    assign none_sig[stripe] = none_q;
+    assign all_sig[stripe] = all_q;
+    assign cleanup_pending[stripe] = cleanup_q;
+
+    // stripe edge rows
+    if (stripe != 0) begin : g_top
+      logic [31:0] sig_q;
+      logic [31:0] sign_q;
+
+      always_ff @(posedge stripe_clk[stripe] or negedge rst_n) begin
+        if (!rst_n) begin
+          sig_q <= '0;
+          sign_q <= '0;
+        end else if (clear) begin
+          sig_q <= '0;
+        end else if (applied_valid && applied_rows && applied_stripe == 3'(stripe)) begin
+          sig_q[applied_col] <= applied_sig[0];
+          sign_q[applied_col] <= applied_sign[0];
+        end
       end
-      if (applied_stripe != 3'd7) begin
-        bottom_sig[applied_stripe][applied_col] <= applied_sig[3];
-        bottom_sign[applied_stripe][applied_col] <= applied_sign[3];
+
+      assign top_sig[stripe] = sig_q;
+      assign top_sign[stripe] = sign_q;
+    end
+
+    if (stripe != 7) begin : g_bottom
+      logic [31:0] sig_q;
+      logic [31:0] sign_q;
+
+      always_ff @(posedge stripe_clk[stripe] or negedge rst_n) begin
+        if (!rst_n) begin
+          sig_q <= '0;
+          sign_q <= '0;
+        end else if (clear) begin
+          sig_q <= '0;
+        end else if (applied_valid && applied_rows && applied_stripe == 3'(stripe)) begin
+          sig_q[applied_col] <= applied_sig[3];
+          sign_q[applied_col] <= applied_sign[3];
+        end
       end
+
+      assign bottom_sig[stripe] = sig_q;
+      assign bottom_sign[stripe] = sign_q;
     end
   end
 

@@ -14,6 +14,7 @@
 module bpc_mask_prop (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic        scan_en,
   input  logic            enable,
 
   input  logic [7:0]      mask_data,

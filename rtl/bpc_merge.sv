@@ -7,6 +7,7 @@ module bpc_merge
 (
   input  logic                       clk,
   input  logic                       rst_n,
+  input  logic        scan_en,
 
   input  logic [NUM_LANES-1:0]       lane_valid,
   output logic [NUM_LANES-1:0]       lane_ready,

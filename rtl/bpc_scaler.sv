@@ -9,6 +9,7 @@ module bpc_scaler
 (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic        scan_en,
 
   input  logic [15:0]                   coef_data,
   input  logic [4:0]                    coef_block,

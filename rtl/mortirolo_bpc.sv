@@ -140,6 +140,7 @@ module mortirolo_bpc
   bpc_mask_prop u_mask_prop (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .enable         (cfg_loaded & cfg_enable),
     .mask_data      (mask_data),
     .mask_last      (mask_last),
@@ -177,13 +178,14 @@ module mortirolo_bpc
   bpc_clock_gate u_scaler_gate (
     .clk       (clk),
     .enable    (scaler_active | coef_valid | done_valid),
-    .test_mode (test_mode),
+    .test_enable (test_mode),
     .gated_clk (scaler_clk)
   );
 
   bpc_scaler u_scaler (
     .clk                (scaler_clk),
     .rst_n              (core_rst_n),
+    .scan_en            (scan_en),
     .coef_data          (coef_data),
     .coef_block         (coef_block),
     .coef_last          (coef_last),
@@ -235,13 +237,14 @@ module mortirolo_bpc
     bpc_clock_gate u_gate (
       .clk       (clk),
       .enable    (lane_active[lane] | lane_claim[lane] | ld_valid[lane] | dsp_valid[lane]),
-      .test_mode (test_mode),
+      .test_enable (test_mode),
       .gated_clk (lane_clk)
     );
 
     bpc_lane u_lane (
       .clk         (lane_clk),
       .rst_n       (core_rst_n),
+      .scan_en     (scan_en),
       .claim_valid (lane_claim[lane]),
       .claim_half  (claim_half),
       .ld_valid    (ld_valid[lane]),
@@ -266,6 +269,7 @@ module mortirolo_bpc
   bpc_merge u_merge (
     .clk        (clk),
     .rst_n      (core_rst_n),
+    .scan_en    (scan_en),
     .lane_valid (lane_out_valid),
     .lane_ready (lane_out_ready),
     .lane_kind  (lane_out_kind),

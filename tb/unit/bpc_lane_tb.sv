@@ -39,6 +39,7 @@ module bpc_lane_tb;
   bpc_lane dut (
     .clk         (lane_clk),
     .rst_n       (rst_n),
+    .scan_en     (1'b0),
     .claim_valid (claim_valid),
     .claim_half  (claim_half),
     .ld_valid    (ld_valid),

@@ -36,6 +36,7 @@ module bpc_mask_prop_tb;
   bpc_mask_prop dut (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (1'b0),
     .enable        (enable),
     .mask_data     (mask_data),
     .mask_last     (mask_last),

@@ -40,6 +40,7 @@ module bpc_merge_tb;
   bpc_merge u_merge (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (1'b0),
     .lane_valid (lane_valid),
     .lane_ready (lane_ready),
     .lane_kind  (lane_kind),

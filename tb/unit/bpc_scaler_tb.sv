@@ -78,6 +78,7 @@ module bpc_scaler_tb
   bpc_mask_prop u_mask_prop (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (1'b0),
     .enable        (cfg_loaded & cfg_enable),
     .mask_data     (mask_data),
     .mask_last     (mask_last),
@@ -99,6 +100,7 @@ module bpc_scaler_tb
   bpc_scaler dut (
     .clk                (scaler_clk),
     .rst_n              (rst_n),
+    .scan_en            (1'b0),
     .coef_data          (coef_data),
     .coef_block         (coef_block),
     .coef_last          (coef_last),
