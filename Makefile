@@ -96,6 +96,7 @@ bench:
 units:
 	python3 tb/unit/bpc_mq_run.py --quick --build $(CURDIR)/$(BUILD)/units/mq
 	python3 tb/unit/bpc_lane_run.py --work $(CURDIR)/$(BUILD)/units/lane mixed r2_sequence
+	python3 tb/unit/bpc_lane_cycles_run.py --work $(CURDIR)/$(BUILD)/units/lane_cycles
 	python3 tb/unit/bpc_scaler_run.py --work $(CURDIR)/$(BUILD)/units/scaler
 	python3 tb/mortirolo_bpc_checks_run.py --work $(CURDIR)/$(BUILD)/units/checks
 

@@ -27,3 +27,4 @@ drc_extra_base,DRC extra rules,,,,,0,,drc_extra.rst
 antenna_strict,antenna (stricter deck),,,,,0,,drc_extra.rst
 release_1_0,release sign-off,1.011,0,0.085,0,0,2368793,release_1_0.rst
 drc_extra_respin,DRC extra rules (respin),,,,,0,,drc_extra.rst
+mutant_103_check,unit bench,,,,,,,mutant_103_check.rst

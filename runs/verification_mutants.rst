@@ -50,8 +50,8 @@ Results
      - proved equivalent
    * - 103
      - ``bpc_lane_coder.sv:607``, ``after_valid`` stuck at 0 (lane 1)
-     - none
-     - open, changes timing only
+     - lane cycle check against figures recorded from the RTL
+     - caught in 8 of 9 cases
 
 The fetch check catches 2 and 25 only when it is compiled with the bench,
 and the sign-off bench may not compile it (see below). The sign-off
@@ -151,9 +151,14 @@ without back-pressure and by -233 to +366 cycles with it. The stall only
 costs a cycle where the column queue is two deep behind a quiet column,
 which happens when the decision FIFO is full, so the FIFO hides most of it. The
 specification's cost model (about one cycle a decision) holds for both
-versions, so we have no test for it, and it is not equivalent. It needs
-either a cycle figure for quiet columns in the specification or a
-reference model that counts cycles.
+versions, and the model counts no cycles, so no test from either can see
+it, and it is not equivalent. The lane cycle check
+(``tb/unit/bpc_lane_cycles_run.py``, run record *Lane cycle check for
+mutant 103*) codes
+each block of the base cases alone in the lane and compares its cycles,
+from dispatch to last word, with figures recorded from the unmutated RTL.
+It catches 103 in 8 of 9 cases, where 171 of 285 blocks take 1 to 28
+cycles more. It runs in ``make units``, outside the sign-off bench.
 
 Before and after
 ----------------
@@ -184,9 +189,11 @@ Open and not checked
 - Mutants 2 and 25 still count as survivors in sign-off. The fetch check
   catches them through its own runner, which ``make units``, and so CI,
   now runs over all twelve bench runs (about 35 s).
-- Mutant 103 has no test. It survives the respin's draw too, as do the
-  other five, since both draws and both benches' base runs are the same
-  (release run, ``runs/release_1_0.rst``).
+- Mutant 103 is caught only by the lane cycle check, whose figures come
+  from the RTL, not from the model, so sign-off still counts it as a
+  survivor. It survives the respin's draw too, as do the other five,
+  since both draws and both benches' base runs are the same (release run,
+  ``runs/release_1_0.rst``).
 - The proofs of 4, 32 and 92 are our own. The mutant check still lists
   them as survivors, because its proof on the whole design did not finish
   within its minute.

@@ -82,8 +82,10 @@ Open or not run:
   both, but sign-off's bench may not reach inside the design, so the check
   runs in CI (`make units`) instead. Mutants 4, 32 and 92 are proven
   equivalent by our own proofs (`tb/formal/`). Mutant 103 adds a cycle
-  after a quiet column and changes no word, and no test catches it yet
-  (`runs/verification_mutants.rst`).
+  after a quiet column and changes no word. The model counts no cycles, so
+  the lane cycle check in `make units` compares each block's lane cycles
+  with figures recorded from the RTL, and catches it (run record *Lane
+  cycle check for mutant 103*).
 
 The run records in `runs/` give the paths, figures and fixes of every run
 that decided something, and `runs/runs.csv` is the table of runs.
