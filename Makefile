@@ -22,7 +22,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
 endef
 
-LAYOUT_ENV = BUILD_DIR=$(BUILD) NETLIST=$(BUILD)/synth/$(TOP).v
+LAYOUT_ENV = BUILD_DIR=$(BUILD) NETLIST=$(BUILD)/synth/$(TOP).v LAYOUT_THREADS=$(THREADS)
 
 # synthesis
 synth: $(BUILD)/synth/$(TOP).v

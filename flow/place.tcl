@@ -15,7 +15,125 @@ foreach inst [get_cells spare_*] {
   if {[get_property [get_lib_cells -of_objects $inst] name] ne "sg13g2_sdfrbpq_1"} { set_dont_touch $inst }
 }
 
+# lane regions
+# Each lane's region is its column between the middles of the channels beside its block SRAM (the core
+# edge at the ends), from that SRAM's halo down to the mask SRAMs' halo, so its state SRAM lies inside.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set halo [expr {round($macro_halo * $dbu)}]
+set lane_boxes {}
+set south_top [$core yMin]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  set box [$inst getBBox]
+  if {$master eq $lane_sram && [regexp {g_lane\\?\[(\d+)\\?\]} [$inst getName] -> lane]} {
+    dict set lane_boxes $lane [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  if {$master eq $mask_sram} { set south_top [expr {max($south_top, [$box yMax] + $halo)}] }
+}
+
+# The middle of every channel stays free for repeaters and the units that serve all lanes.
+set free [expr {round($min_channel * $dbu / 2)}]
+set lane_regions_file [open $build/place/lane_regions.txt w]
+puts $lane_regions_file "# lane x0 y0 x1 y1 (um)"
+set region_boxes {}
+foreach lane [lsort -integer [dict keys $lane_boxes]] {
+  lassign [dict get $lane_boxes $lane] x0 y0 x1 y1
+  set west [expr {$lane - 1}]
+  set east [expr {$lane + 1}]
+  set left [expr {[dict exists $lane_boxes $west] ? ([lindex [dict get $lane_boxes $west] 2] + $x0) / 2 + $free : [$core xMin]}]
+  set right [expr {[dict exists $lane_boxes $east] ? ($x1 + [lindex [dict get $lane_boxes $east] 0]) / 2 - $free : [$core xMax]}]
+  dict set region_boxes $lane [list $left $south_top $right [expr {$y0 - $halo}]]
+  puts $lane_regions_file [format "%d %.2f %.2f %.2f %.2f" $lane {*}[lmap value [dict get $region_boxes $lane] { expr {$value / double($dbu)} }]]
+}
+close $lane_regions_file
+
+# The placer keeps every cell outside a group out of its region, whatever the region type, so a
+# lane's flat logic must join its group too. It takes the lane of most of its neighbours, wave by
+# wave from the registers, which keep their RTL names.
+if {$lane_regions} {
+  set lane_of {}
+  set unnamed {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] in {FIRM LOCKED FIXED}} continue
+    set name [$inst getName]
+    if {[regexp {^g_lane\\?\[(\d+)\\?\]\.} $name -> lane]} {
+      dict set lane_of $inst $lane
+    } elseif {[string first . $name] >= 0} {
+      dict set lane_of $inst other
+    } else {
+      lappend unnamed $inst
+    }
+  }
+
+  # Nets of more than 32 pins (clock, scan enable, resets) join units without belonging to one.
+  set net_cells {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} continue
+    set iterms [$net getITerms]
+    if {[llength $iterms] < 2 || [llength $iterms] > 32} continue
+    dict set net_cells $net [lmap iterm $iterms { $iterm getInst }]
+  }
+
+  while {[llength $unnamed]} {
+    set found {}
+    set left_over {}
+    foreach inst $unnamed {
+      set votes {}
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![dict exists $net_cells $net]} continue
+        set labels {}
+        foreach cell [dict get $net_cells $net] {
+          if {[dict exists $lane_of $cell]} { lappend labels [dict get $lane_of $cell] }
+        }
+        foreach label $labels {
+          set vote [expr {[dict exists $votes $label] ? [dict get $votes $label] : 0.0}]
+          dict set votes $label [expr {$vote + 1.0 / [llength $labels]}]
+        }
+      }
+      if {[dict size $votes]} {
+        lappend found $inst [lindex [lsort -real -decreasing -stride 2 -index 1 $votes] 0]
+      } else {
+        lappend left_over $inst
+      }
+    }
+    if {![llength $found]} break
+    dict for {inst label} $found { dict set lane_of $inst $label }
+    set unnamed $left_over
+  }
+
+  dict for {lane box} $region_boxes {
+    set region [odb::dbRegion_create $block lane_$lane]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region {*}$box
+    set group [odb::dbGroup_create $region lane_$lane]
+    dict for {inst label} $lane_of {
+      if {$label eq $lane} { $group addInst $inst }
+    }
+    puts "lane regions: lane $lane holds [llength [$group getInsts]] cells"
+  }
+}
+
 global_placement -timing_driven -density $place_density
+
+# Repair and clock tree buffers join no group, so the groups end with global placement, to avoid
+# pushing those buffers out of the lanes that they serve.
+if {$lane_regions} {
+  foreach group [$block getGroups] {
+    set region [$group getRegion]
+    set outside 0
+    lassign [dict get $region_boxes [string map {lane_ {}} [$group getName]]] x0 y0 x1 y1
+    foreach inst [$group getInsts] {
+      set box [$inst getBBox]
+      if {[$box xMin] < $x0 || [$box yMin] < $y0 || [$box xMax] > $x1 || [$box yMax] > $y1} { incr outside }
+    }
+    puts "lane regions: [$group getName], $outside cells outside after global placement"
+    odb::dbGroup_destroy $group
+    odb::dbRegion_destroy $region
+  }
+}
 
 stitch_scan_chains $build/place/scan_chains.txt
 

@@ -19,7 +19,7 @@ set corner_views {
 }
 set signal_layers Metal1-Metal5
 set site CoreSite
-set_thread_count 8
+set_thread_count [expr {[info exists ::env(LAYOUT_THREADS)] ? $::env(LAYOUT_THREADS) : 8}]
 
 # floorplan
 set utilization 0.52
@@ -68,6 +68,8 @@ set scan_twins {
 
 # placement
 set place_density 0.55
+# Off, because lane regions lengthened the wires by a third and cost 1.7 ns of setup in this floorplan.
+set lane_regions 0
 set max_fanout 8
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdfbbp_1 sg13g2_ebufn_* sg13g2_einvn_*}
 

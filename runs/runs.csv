@@ -28,3 +28,6 @@ antenna_strict,antenna (stricter deck),,,,,0,,drc_extra.rst
 release_1_0,release sign-off,1.011,0,0.085,0,0,2368793,release_1_0.rst
 drc_extra_respin,DRC extra rules (respin),,,,,0,,drc_extra.rst
 mutant_103_check,unit bench,,,,,,,mutant_103_check.rst
+lane_regions_base,placement,0.992,0,-0.676,0.099,,2309417,lane_regions.rst
+lane_regions_fenced,placement,-0.740,-1.963,-0.641,0.098,,2343941,lane_regions.rst
+lane_regions_guide,placement,0.280,0,-0.627,0.099,,2311697,lane_regions.rst
