@@ -57,15 +57,53 @@ module bpc_lane
   logic        dsp_desc_coded;
   logic        dsp_desc_small;
 
+  // Block loads and dispatches come a few hundred cycles apart, so their data registers
+  // and the descriptors sit behind two gates of their own.
+  logic load_clk;
+  logic desc_clk;
+
+  bpc_clock_gate u_load_gate (
+    .clk         (clk),
+    .enable      (ld_valid || ld_valid_q),
+    .test_enable (scan_en),
+    .gated_clk   (load_clk)
+  );
+
+  bpc_clock_gate u_desc_gate (
+    .clk         (clk),
+    .enable      (dsp_valid || dsp_valid_q),
+    .test_enable (scan_en),
+    .gated_clk   (desc_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       claim_q <= 1'b0;
       claim_half_q <= 1'b0;
       ld_valid_q <= 1'b0;
+      dsp_valid_q <= 1'b0;
+    end else begin
+      claim_q <= claim_valid;
+      claim_half_q <= claim_half;
+      ld_valid_q <= ld_valid;
+      dsp_valid_q <= dsp_valid;
+    end
+  end
+
+  always_ff @(posedge load_clk or negedge rst_n) begin
+    if (!rst_n) begin
       ld_half_q <= 1'b0;
       ld_addr_q <= '0;
       ld_data_q <= '0;
-      dsp_valid_q <= 1'b0;
+    end else if (ld_valid) begin
+      ld_half_q <= ld_half;
+      ld_addr_q <= ld_addr;
+      ld_data_q <= ld_data;
+    end
+  end
+
+  always_ff @(posedge desc_clk or negedge rst_n) begin
+    if (!rst_n) begin
       dsp_half_q <= 1'b0;
       dsp_desc_index <= '0;
       dsp_desc_tile <= 1'b0;
@@ -74,21 +112,10 @@ module bpc_lane
       dsp_desc_top <= '0;
       dsp_desc_coded <= 1'b0;
       dsp_desc_small <= 1'b0;
-    end else begin
-      claim_q <= claim_valid;
-      claim_half_q <= claim_half;
-      ld_valid_q <= ld_valid;
-      if (ld_valid) begin
-        ld_half_q <= ld_half;
-        ld_addr_q <= ld_addr;
-        ld_data_q <= ld_data;
-      end
-      dsp_valid_q <= dsp_valid;
-      if (dsp_valid) begin
-        dsp_half_q <= dsp_half;
-        {dsp_desc_index, dsp_desc_tile, dsp_desc_shift, dsp_desc_style, dsp_desc_top,
-         dsp_desc_coded, dsp_desc_small} <= dsp_desc;
-      end
+    end else if (dsp_valid) begin
+      dsp_half_q <= dsp_half;
+      {dsp_desc_index, dsp_desc_tile, dsp_desc_shift, dsp_desc_style, dsp_desc_top,
+       dsp_desc_coded, dsp_desc_small} <= dsp_desc;
     end
   end
 
@@ -105,7 +132,7 @@ module bpc_lane
   logic            order_pop;
   logic            free_half;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge desc_clk or negedge rst_n) begin
     if (!rst_n) begin
       half_desc_index <= '0;
       half_desc_tile <= '0;
@@ -481,7 +508,6 @@ module bpc_lane
       mem_req <= 1'b0;
       mem_write <= 1'b0;
       mem_addr <= '0;
-      mem_wdata <= '0;
       state_read <= 1'b0;
       state_read_addr <= '0;
     end else begin
@@ -489,7 +515,6 @@ module bpc_lane
       mem_write <= ld_valid_q;
       if (ld_valid_q) begin
         mem_addr <= {ld_half_q, ld_addr_q};
-        mem_wdata <= ld_data_q;
       end else if (issue) begin
         mem_addr <= {code_half, issue_addr};
       end
@@ -497,6 +522,14 @@ module bpc_lane
       if (issue) begin
         state_read_addr <= issue_index;
       end
+    end
+  end
+
+  always_ff @(posedge load_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mem_wdata <= '0;
+    end else if (ld_valid_q) begin
+      mem_wdata <= ld_data_q;
     end
   end
 
@@ -663,36 +696,75 @@ module bpc_lane
     end
   end
 
+  // Each queue slot has a gate that opens while the slot holds a column and in the cycle a
+  // fetched column can be written into it. Free slots see no clock, and their stale rows
+  // above are replaced whole when the next column is written.
+  logic [QUEUE_DEPTH-1:0] slot_held;
+  logic [QUEUE_DEPTH-1:0] slot_load;
+  logic [QUEUE_DEPTH-1:0] slot_clk;
+
+  always_comb begin
+    for (int slot = 0; slot < QUEUE_DEPTH; slot++) begin
+      slot_held[slot] = 1'b0;
+      for (int age = 0; age < QUEUE_DEPTH; age++) begin
+        if (3'(age) < queue_count && head_slot[(slot - age + QUEUE_DEPTH) % QUEUE_DEPTH]) begin
+          slot_held[slot] = 1'b1;
+        end
+      end
+    end
+  end
+
   // A queued column keeps its row above current: only columns of the stripe above,
   // fetched before it, can complete while it waits.
+  for (genvar slot = 0; slot < QUEUE_DEPTH; slot++) begin : g_queue_slot
+    assign slot_load[slot] = slot_held[slot] || (fetch3_valid && queue_write == 3'(slot));
+
+    bpc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (slot_load[slot]),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk[slot])
+    );
+
+    column_t column_q;
+
+    always_ff @(posedge slot_clk[slot] or negedge rst_n) begin
+      if (!rst_n) begin
+        column_q <= '0;
+      end else begin
+        for (int offset = 0; offset < 3; offset++) begin
+          if (completed_valid && completed_sig
+              && completed_index[7:5] + 3'd1 == column_q.index[7:5]
+              && 6'(completed_index[4:0]) + 6'd1 == 6'(column_q.index[4:0]) + 6'(offset)) begin
+            column_q.above_sig[offset] <= 1'b1;
+            if (offset == 1) begin
+              column_q.above_sign <= completed_sign;
+            end
+          end
+        end
+        if (fetch3_valid && !incoming_taken && queue_write == 3'(slot)) begin
+          column_q <= '{index: fetch3_index, sig_start: column_sig_start,
+                        sig_pass: column_sig_pass, plane_bit: column_bit,
+                        first_refine: column_first_refine, sign: column_sign,
+                        visited: column_visited, quiet: column_quiet,
+                        adjacent: column_adjacent, above_sig: look_above_sig,
+                        above_sign: look_above_sign, below_sig: look_below_sig,
+                        below_sign: look_below_sign};
+        end
+      end
+    end
+
+    assign queue[slot] = column_q;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      queue <= '0;
       queue_write <= '0;
       queue_count <= '0;
       head_slot <= QUEUE_DEPTH'(1);
       second_slot <= QUEUE_DEPTH'(2);
     end else begin
-      for (int slot = 0; slot < QUEUE_DEPTH; slot++) begin
-        for (int offset = 0; offset < 3; offset++) begin
-          if (completed_valid && completed_sig
-              && completed_index[7:5] + 3'd1 == queue[slot].index[7:5]
-              && 6'(completed_index[4:0]) + 6'd1 == 6'(queue[slot].index[4:0]) + 6'(offset)) begin
-            queue[slot].above_sig[offset] <= 1'b1;
-            if (offset == 1) begin
-              queue[slot].above_sign <= completed_sign;
-            end
-          end
-        end
-      end
       if (fetch3_valid && !incoming_taken) begin
-        queue[queue_write] <= '{index: fetch3_index, sig_start: column_sig_start,
-                                sig_pass: column_sig_pass, plane_bit: column_bit,
-                                first_refine: column_first_refine, sign: column_sign,
-                                visited: column_visited, quiet: column_quiet,
-                                adjacent: column_adjacent, above_sig: look_above_sig,
-                                above_sign: look_above_sign, below_sig: look_below_sig,
-                                below_sign: look_below_sign};
         queue_write <= (queue_write == 3'(QUEUE_DEPTH - 1)) ? 3'd0 : queue_write + 3'd1;
       end
       if (queue_pop == 2'd1) begin
@@ -812,6 +884,7 @@ module bpc_lane
   ) u_op_fifo (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .push_mask      (push_mask),
     .push_kind      (push_kind),
     .push_ctx       (push_ctx),
@@ -858,6 +931,7 @@ module bpc_lane
   bpc_lane_output u_output (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .header_valid (header_valid),
     .header_ready (header_ready),
     .header_data  (header_data),

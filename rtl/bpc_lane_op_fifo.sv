@@ -6,6 +6,7 @@ module bpc_lane_op_fifo #(
 ) (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       scan_en,
 
   input  logic [3:0] push_mask,
   input  logic [3:0][1:0] push_kind,
@@ -102,22 +103,57 @@ module bpc_lane_op_fifo #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      entry_kind <= '0;
-      entry_ctx <= '0;
-      entry_bit <= '0;
-      entry_reset_ctx <= '0;
-    end else begin
-      for (int slot = 0; slot < DEPTH; slot++) begin
-        if (slot_offset[slot] < PTR_BITS'(stage_count)) begin
-          entry_kind[slot] <= stage_kind[packed_slot[slot_offset[slot][1:0]]];
-          entry_ctx[slot] <= stage_ctx[packed_slot[slot_offset[slot][1:0]]];
-          entry_bit[slot] <= stage_bit[packed_slot[slot_offset[slot][1:0]]];
-          entry_reset_ctx[slot] <= stage_reset_ctx;
+  // Entries are clocked in groups of four by the write pointer. A push of up to four ops
+  // starting at write_ptr touches its own group and, when it wraps past the group's end,
+  // the next one, so both enables come from the pointer and the staged mask alone.
+  localparam int GROUPS = DEPTH / 4;
+
+  logic [PTR_BITS-3:0] first_group;
+  logic                spill;
+  logic [GROUPS-1:0]   group_load;
+  logic [GROUPS-1:0]   group_clk;
+
+  assign first_group = write_ptr[PTR_BITS-1:2];
+  assign spill = (3'(write_ptr[1:0]) + stage_count) > 3'd4;
+
+  for (genvar group = 0; group < GROUPS; group++) begin : g_group
+    assign group_load[group] = (stage_mask != 4'h0 && first_group == (PTR_BITS - 2)'(group))
+                               || (spill && first_group + 1'b1 == (PTR_BITS - 2)'(group));
+
+    bpc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (group_load[group]),
+      .test_enable (scan_en),
+      .gated_clk   (group_clk[group])
+    );
+
+    logic [3:0][1:0] kind_q;
+    logic [3:0][4:0] ctx_q;
+    logic [3:0]      bit_q;
+    logic [3:0]      reset_ctx_q;
+
+    always_ff @(posedge group_clk[group] or negedge rst_n) begin
+      if (!rst_n) begin
+        kind_q <= '0;
+        ctx_q <= '0;
+        bit_q <= '0;
+        reset_ctx_q <= '0;
+      end else begin
+        for (int member = 0; member < 4; member++) begin
+          if (slot_offset[group * 4 + member] < PTR_BITS'(stage_count)) begin
+            kind_q[member] <= stage_kind[packed_slot[slot_offset[group * 4 + member][1:0]]];
+            ctx_q[member] <= stage_ctx[packed_slot[slot_offset[group * 4 + member][1:0]]];
+            bit_q[member] <= stage_bit[packed_slot[slot_offset[group * 4 + member][1:0]]];
+            reset_ctx_q[member] <= stage_reset_ctx;
+          end
         end
       end
     end
+
+    assign entry_kind[group * 4 +: 4] = kind_q;
+    assign entry_ctx[group * 4 +: 4] = ctx_q;
+    assign entry_bit[group * 4 +: 4] = bit_q;
+    assign entry_reset_ctx[group * 4 +: 4] = reset_ctx_q;
   end
 
   // pointers

@@ -7,6 +7,7 @@ module bpc_lane_output
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        header_valid,
   output logic        header_ready,
@@ -173,19 +174,37 @@ module bpc_lane_output
     end
   end
 
-  // header
+  // header, its word behind a gate that opens only when a header is taken in
+  logic header_load;
+  logic header_clk;
+
+  assign header_load = header_valid && header_ready;
+
+  bpc_clock_gate u_header_gate (
+    .clk         (clk),
+    .enable      (header_load),
+    .test_enable (scan_en),
+    .gated_clk   (header_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       header_pending <= 1'b0;
-      header_word <= '0;
     end else begin
-      if (header_valid && header_ready) begin
+      if (header_load) begin
         header_pending <= 1'b1;
-        header_word <= '{kind: KIND_HEADER, data: header_data, block: header_block,
-                         last: header_last};
       end else if (header_taken) begin
         header_pending <= 1'b0;
       end
+    end
+  end
+
+  always_ff @(posedge header_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      header_word <= '0;
+    end else if (header_load) begin
+      header_word <= '{kind: KIND_HEADER, data: header_data, block: header_block,
+                       last: header_last};
     end
   end
 
@@ -214,15 +233,24 @@ module bpc_lane_output
     end
   end
 
-  // output FIFO
+  // output FIFO, whose entries change only on a push or a pop
   logic [2:0] base;
+  logic       fifo_load;
+  logic       fifo_clk;
 
   assign base = count - 3'(pop);
+  assign fifo_load = pop || (push_count != 2'd0);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  bpc_clock_gate u_fifo_gate (
+    .clk         (clk),
+    .enable      (fifo_load),
+    .test_enable (scan_en),
+    .gated_clk   (fifo_clk)
+  );
+
+  always_ff @(posedge fifo_clk or negedge rst_n) begin
     if (!rst_n) begin
       entry <= '0;
-      count <= '0;
     end else begin
       for (int slot = 0; slot < DEPTH; slot++) begin
         if (3'(slot) == base && push_count != 2'd0) begin
@@ -233,6 +261,13 @@ module bpc_lane_output
           entry[slot] <= entry[slot + 1];
         end
       end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      count <= '0;
+    end else begin
       count <= base + 3'(push_count);
     end
   end

@@ -14,6 +14,8 @@ SRAM_MODELS = PDK_ROOT / "ihp-sg13g2/libs.ref/sg13g2_sram/verilog"
 
 SOURCES = [
     "rtl/bpc_pkg.sv",
+    "rtl/bpc_clock_gate.sv",
+    "scripts/scan_shift_gate.v",
     "rtl/bpc_sram_1p512x64.sv",
     "rtl/bpc_sram_2p256x16.sv",
     "rtl/bpc_mq_qe_table.sv",
