@@ -31,3 +31,5 @@ mutant_103_check,unit bench,,,,,,,mutant_103_check.rst
 lane_regions_base,placement,0.992,0,-0.676,0.099,,2309417,lane_regions.rst
 lane_regions_fenced,placement,-0.740,-1.963,-0.641,0.098,,2343941,lane_regions.rst
 lane_regions_guide,placement,0.280,0,-0.627,0.099,,2311697,lane_regions.rst
+power_release_1_0,power analysis,,,,,,,power_release_1_0.rst
+load_share_working_tree,power analysis,,,,,,,power_release_1_0.rst
