@@ -90,14 +90,16 @@ doc/images/units.png: $(FINAL)/$(TOP).def scripts/unit_picture.py
 		$(foreach sram,$(SRAMS),--lef $(SRAM_KIT)/lef/$(sram).lef) --out $@
 
 # own checks on the final database and netlist
-clock-report: $(FINAL)/$(TOP).def scripts/clock_report.tcl
+clock-report: $(FINAL)/$(TOP).def $(FINAL)/$(TOP).spef scripts/clock_report.tcl scripts/gate_enable_paths.tcl
 	$(LAYOUT_ENV) STAGE=final $(LAYOUT) scripts/clock_report.tcl > $(FINAL)/clock_report.log 2>&1 || { tail -30 $(FINAL)/clock_report.log; exit 1; }
 	sed -n '/^clock /,/^clock_report/p' $(FINAL)/clock_report.log
+	$(LAYOUT_ENV) STAGE=final $(LAYOUT) scripts/gate_enable_paths.tcl > $(FINAL)/gate_enable_paths.log 2>&1 || { tail -30 $(FINAL)/gate_enable_paths.log; exit 1; }
+	sed '/^Startpoint:/,$$d' $(FINAL)/gate_enable_paths.txt
 
 scan-shift: $(FINAL)/$(TOP).v scripts/scan_shift.py scripts/scan_shift_tb.sv scripts/scan_shift_gate.v
 	$(MAKE) scan-shift-check
 
-fourstate: $(FINAL)/$(TOP).v scripts/fourstate_tb.sv
+fourstate: $(FINAL)/$(TOP).v scripts/fourstate_tb.sv scripts/gate_pins.py
 	$(MAKE) fourstate-check
 
 # The same checks on the files as they stand, without remaking them. Sign-off's faults run them
@@ -108,8 +110,9 @@ scan-shift-check:
 		--work $(FINAL)/scan_shift --simulator "$(SCAN_SHIFT_SIM)"
 
 fourstate-check:
-	$(FOURSTATE_SIM) scripts/fourstate_tb.sv $(FINAL)/$(TOP).v $(CELL_MODELS) $(SRAM_MODELS) > $(FINAL)/fourstate.log 2>&1 || { tail -20 $(FINAL)/fourstate.log; exit 1; }
-	grep '^FOURSTATE' $(FINAL)/fourstate.log | tail -2
+	python3 scripts/gate_pins.py --netlist $(FINAL)/$(TOP).v --out $(FINAL)/fourstate_gates.svh
+	$(FOURSTATE_SIM) $(call FOURSTATE_INCLUDE,$(FINAL)) scripts/fourstate_tb.sv $(FINAL)/$(TOP).v $(CELL_MODELS) $(SRAM_MODELS) > $(FINAL)/fourstate.log 2>&1 || { tail -20 $(FINAL)/fourstate.log; exit 1; }
+	grep '^FOURSTATE' $(FINAL)/fourstate.log | tail -3
 	grep -q '^FOURSTATE PASS' $(FINAL)/fourstate.log
 
 backend-checks: clock-report scan-shift fourstate check-floorplan

@@ -1,4 +1,4 @@
-# Clock trees, the scan_en tree and SRAM clock balance, measured on a stage database
+# Clock trees, clock gates, spare flops, the scan_en tree and SRAM clock balance, measured on a stage database
 source flow/settings.tcl
 set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "final"}]
 set report_file $build/$stage/clock_report.txt
@@ -28,25 +28,31 @@ proc is_buffer {master_name} {
   expr {[string match sg13g2_buf_* $master_name] || [string match sg13g2_inv_* $master_name]}
 }
 
-proc passes_clock {master_name} {
-  expr {[is_buffer $master_name] || [string match sg13g2_*gcp_* $master_name]}
+proc is_clock_gate {master_name} {
+  string match sg13g2_*gcp_* $master_name
 }
 
 proc pin_name {iterm} {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
-# Walk the clock network from the port: buffers, inverters and clock gates pass it on, anything
-# else is a sink. Every net on the way is held to the kit's fanout limit.
+proc plain {name} {
+  string map {\\ ""} $name
+}
+
+# Walk the clock network from the port. Buffers, inverters and the clock pins of clock gates pass it
+# on, anything else is a sink. Each sink keeps its depth in stages and the innermost gate above it,
+# and each gate its own depth and the gate above it. Every net on the way is held to the kit's
+# fanout limit.
 proc walk_clock {port} {
-  global block max_fanout faults
+  global block max_fanout faults gates
   set sinks {}
-  set nets [list [[$block findBTerm $port] getNet]]
+  set queue [list [list [[$block findBTerm $port] getNet] 0 ""]]
   set buffers 0
   set widest 0
-  while {[llength $nets]} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
+  while {[llength $queue]} {
+    lassign [lindex $queue 0] net depth gate
+    set queue [lrange $queue 1 end]
     set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
     set widest [expr {max($widest, [llength $loads])}]
     if {[llength $loads] > $max_fanout} {
@@ -55,13 +61,23 @@ proc walk_clock {port} {
     foreach iterm $loads {
       set inst [$iterm getInst]
       set master_name [[$inst getMaster] getName]
-      if {[passes_clock $master_name]} {
-        if {[is_buffer $master_name]} { incr buffers }
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+      set passes [is_buffer $master_name]
+      set next_gate $gate
+      if {[is_clock_gate $master_name] && [[$iterm getMTerm] getName] eq "CLK"} {
+        set passes 1
+        set next_gate [$inst getName]
+        dict set gates $next_gate [dict create clock $port pin $iterm depth $depth parent $gate]
+      } elseif {$passes} {
+        incr buffers
+      }
+      if {!$passes} {
+        lappend sinks [list $iterm $depth $gate]
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend queue [list [$output getNet] [expr {$depth + 1}] $next_gate]
         }
-      } else {
-        lappend sinks $iterm
       }
     }
   }
@@ -72,39 +88,148 @@ proc latency {iterm} {
   get_property [get_pins [pin_name $iterm]] arrival_max_rise
 }
 
+proc mean {values} {
+  expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+}
+
+# clock trees
+set gates {}
+set gate_sinks {}
+set spare_flops {}
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_\d+_\d+$} [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
+    dict set spare_flops [$inst getName] ""
+  }
+}
+
 set out [open $report_file w]
-puts $out [format "%-6s %6s %8s %7s %9s %9s %9s %7s" clock sinks buffers fanout min_ns mean_ns max_ns skew_ns]
+puts $out [format "%-6s %6s %8s %6s %7s %7s %9s %9s %9s %7s" \
+  clock sinks buffers gates fanout levels min_ns mean_ns max_ns skew_ns]
 set sram_rows {}
 foreach clock {clk pclk} {
+  set gates_before [dict size $gates]
   lassign [walk_clock $clock] sinks buffers widest
   if {$buffers == 0 || [llength $sinks] == 0} {
     lappend faults "$clock: no clock tree"
     continue
   }
   set register_latencies {}
-  foreach iterm $sinks {
-    set master [[$iterm getInst] getMaster]
+  set depths {}
+  foreach sink $sinks {
+    lassign $sink iterm depth gate
+    set inst [$iterm getInst]
     set arrival [latency $iterm]
     if {$arrival eq "" || $arrival == 0} {
       lappend faults "$clock: [pin_name $iterm] has no clock arrival"
       continue
     }
-    if {[$master isBlock]} {
+    lappend depths $depth
+    if {[[$inst getMaster] isBlock]} {
       lappend sram_rows [list $clock $iterm $arrival]
     } else {
       lappend register_latencies $arrival
     }
+
+    # every gate above the sink counts it
+    for {set above $gate} {$above ne ""} {set above [dict get $gates $above parent]} {
+      dict lappend gate_sinks $above [list $arrival [expr {$depth - [dict get $gates $above depth] - 1}]]
+    }
+
+    # Spare flops must stay on leaves that are clocked in every cycle, because a respin flop takes
+    # the nearest leaf as it stands.
+    if {[dict exists $spare_flops [$inst getName]]} {
+      dict set spare_flops [$inst getName] $clock
+      if {$gate ne ""} {
+        lappend faults "spare flop [$inst getName] is clocked through the clock gate [plain $gate]"
+      }
+    }
   }
   set low [tcl::mathfunc::min {*}$register_latencies]
   set high [tcl::mathfunc::max {*}$register_latencies]
-  set mean [expr {[tcl::mathop::+ {*}$register_latencies] / [llength $register_latencies]}]
-  puts $out [format "%-6s %6d %8d %7d %9.3f %9.3f %9.3f %7.3f" $clock [llength $sinks] $buffers $widest $low $mean $high [expr {$high - $low}]]
+  set levels "[tcl::mathfunc::min {*}$depths]-[tcl::mathfunc::max {*}$depths]"
+  puts $out [format "%-6s %6d %8d %6d %7d %7s %9.3f %9.3f %9.3f %7.3f" $clock [llength $sinks] $buffers \
+    [expr {[dict size $gates] - $gates_before}] $widest $levels $low [mean $register_latencies] $high [expr {$high - $low}]]
 }
 
 # scan_en reaches every scan flop, so it needs a buffer tree within the same fanout limit.
 lassign [walk_clock scan_en] sinks buffers widest
-puts $out [format "%-6s %6d %8d %7d" scan_en [llength $sinks] $buffers $widest]
+puts $out [format "%-6s %6d %8d %6s %7d" scan_en [llength $sinks] $buffers "" $widest]
 if {$buffers == 0} { lappend faults "scan_en: no buffer tree" }
+
+# spare flops
+set spares_by_clock {}
+dict for {name clock} $spare_flops {
+  if {$clock eq ""} {
+    lappend faults "spare flop $name is on no clock tree"
+  } else {
+    dict incr spares_by_clock $clock
+  }
+}
+if {[dict size $spare_flops] == 0} {
+  lappend faults "no spare flops found (instances spare_N_M with a clock pin)"
+}
+puts $out ""
+puts $out "spare flops checked: [dict size $spare_flops] ([join [lmap {clock count} $spares_by_clock { string cat "$clock $count" }] {, }])"
+
+# Clock gates. The subtree delay is the mean arrival at the sinks below a gate less the arrival at
+# its clock pin, which is the time an enable path loses against a flop-to-flop path.
+set rows {}
+dict for {name gate} $gates {
+  set pin_arrival [latency [dict get $gate pin]]
+  if {$pin_arrival eq "" || $pin_arrival == 0} {
+    lappend faults "clock gate [plain $name] has no clock arrival"
+    continue
+  }
+  if {![dict exists $gate_sinks $name]} {
+    lappend faults "clock gate [plain $name] drives no sink"
+    continue
+  }
+  set below [dict get $gate_sinks $name]
+  set sink_mean [mean [lmap item $below { lindex $item 0 }]]
+  set depths [lmap item $below { lindex $item 1 }]
+  set nested [llength [lmap {other entry} $gates { expr {[dict get $entry parent] eq $name ? $other : [continue]} }]]
+  set parent [expr {[dict get $gate parent] eq "" ? "-" : [plain [dict get $gate parent]]}]
+  set kind [regsub -all {\[\d+\]} [regsub {\.u_icg$} [plain $name] ""] {[*]}]
+  lappend rows [list [plain $name] $kind [dict get $gate clock] [llength $below] $nested \
+    [tcl::mathfunc::min {*}$depths] [tcl::mathfunc::max {*}$depths] $pin_arrival $sink_mean \
+    [expr {$sink_mean - $pin_arrival}] $parent]
+}
+set rows [lsort -real -decreasing -index 9 $rows]
+
+set gate_format "%-58s %-5s %6s %6s %7s %8s %9s %10s %s"
+set gate_file $build/$stage/clock_gates.txt
+set detail [open $gate_file w]
+puts $detail [format $gate_format gate clock sinks nested depth clk_ns sinks_ns subtree_ns parent]
+foreach row $rows {
+  lassign $row name kind clock count nested low high pin_arrival sink_mean subtree parent
+  puts $detail [format $gate_format $name $clock $count $nested $low-$high \
+    [format %.3f $pin_arrival] [format %.3f $sink_mean] [format %.3f $subtree] $parent]
+}
+close $detail
+
+puts $out ""
+puts $out [format "%-48s %5s %11s %7s %9s %14s" gate_kind gates sinks depth clk_ns subtree_max_ns]
+set kinds {}
+foreach row $rows { dict lappend kinds [lindex $row 1] $row }
+foreach kind [lsort [dict keys $kinds]] {
+  set group [dict get $kinds $kind]
+  set counts [lmap row $group { lindex $row 3 }]
+  set arrivals [lmap row $group { lindex $row 7 }]
+  puts $out [format "%-48s %5d %11s %7s %9s %14.3f" $kind [llength $group] \
+    "[tcl::mathfunc::min {*}$counts]-[tcl::mathfunc::max {*}$counts]" \
+    "[tcl::mathfunc::min {*}[lmap row $group { lindex $row 5 }]]-[tcl::mathfunc::max {*}[lmap row $group { lindex $row 6 }]]" \
+    [format "%.2f-%.2f" [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]] \
+    [tcl::mathfunc::max {*}[lmap row $group { lindex $row 9 }]]]
+}
+set worst_gates 5
+puts $out ""
+puts $out "largest subtree delays (all [llength $rows] gates in [file tail $gate_file])"
+puts $out [format $gate_format gate clock sinks nested depth clk_ns sinks_ns subtree_ns parent]
+foreach row [lrange $rows 0 [expr {$worst_gates - 1}]] {
+  lassign $row name kind clock count nested low high pin_arrival sink_mean subtree parent
+  puts $out [format $gate_format $name $clock $count $nested $low-$high \
+    [format %.3f $pin_arrival] [format %.3f $sink_mean] [format %.3f $subtree] $parent]
+}
 
 # The read data of an SRAM goes straight into registers, so its clock pin must reach it near their mean.
 puts $out ""
@@ -124,7 +249,7 @@ foreach row $sram_rows {
         if {![$load isInputSignal]} continue
         set load_inst [$load getInst]
         set clock_pin [$load_inst findITerm CLK]
-        if {$clock_pin ne "NULL" && ![string match sg13g2_*gcp_* [[$load_inst getMaster] getName]]} {
+        if {$clock_pin ne "NULL" && ![is_clock_gate [[$load_inst getMaster] getName]]} {
           dict set captures [$load_inst getName] $clock_pin
         } elseif {![[$load_inst getMaster] isBlock]} {
           foreach output [$load_inst getITerms] {
@@ -140,9 +265,9 @@ foreach row $sram_rows {
     continue
   }
   set capture_latencies [lmap clock_pin [dict values $captures] { latency $clock_pin }]
-  set mean [expr {[tcl::mathop::+ {*}$capture_latencies] / [llength $capture_latencies]}]
-  set offset [expr {$arrival - $mean}]
-  puts $out [format "%-52s %9.3f %9d %9.3f %9.3f" [pin_name $iterm] $arrival [llength $capture_latencies] $mean $offset]
+  set capture_mean [mean $capture_latencies]
+  set offset [expr {$arrival - $capture_mean}]
+  puts $out [format "%-52s %9.3f %9d %9.3f %9.3f" [pin_name $iterm] $arrival [llength $capture_latencies] $capture_mean $offset]
   if {abs($offset) > $sram_offset_limit} {
     lappend faults [format "%s reaches its SRAM %.3f ns away from its capture registers" [pin_name $iterm] $offset]
   }
@@ -153,7 +278,7 @@ foreach fault $faults { puts $out "FAULT $fault" }
 close $out
 puts [read [open $report_file]]
 if {[llength $faults]} {
-  puts "clock_report: [llength $faults] fault(s)"
+  puts "clock_report: FAIL, [llength $faults] fault(s)"
   exit 1
 }
 puts "clock_report: pass"

@@ -1,6 +1,7 @@
 // Four-state netlist run from an all-unknown start: both resets are asserted with the clocks
-// running, then released, and the control outputs must be 0 or 1 from the first edge after
-// assertion to the end. +no_reset leaves the resets high, which must fail.
+// running, then released. The control outputs must be 0 or 1 from the first edge after assertion
+// to the end, and every clock gate enable from the release to the end. +no_reset leaves the resets
+// high, which must fail.
 `timescale 1ns/1ps
 module fourstate_tb;
 
@@ -72,6 +73,29 @@ module fourstate_tb;
     note_unknown("apb_pslverr", apb_pslverr);
   end
 
+  // clock gate enables
+  // The list of gates is written from the netlist into the build, because the instances follow
+  // the RTL. An enable is sampled on the falling clock edge, while the gate's latch is open.
+  bit gate_checking = 1'b0;
+  int gate_sweeps = 0;
+  int gate_samples = 0;
+  int gate_unknown = 0;
+
+  task automatic note_gate(string name, logic enable);
+    gate_samples++;
+    if ($isunknown(enable)) begin
+      if (gate_unknown < 10) $display("FOURSTATE %0t: %s/GATE is %b", $time, name, enable);
+      gate_unknown++;
+    end
+  endtask
+
+  `include "fourstate_gates.svh"
+
+  always @(negedge clk) if (gate_checking) begin
+    gate_sweeps++;
+    sample_gate_enables();
+  end
+
   initial begin
     bit skip_reset;
     skip_reset = $test$plusargs("no_reset");
@@ -86,10 +110,15 @@ module fourstate_tb;
     repeat (RESET_PCLK_CYCLES) @(posedge pclk);
     rst_n = 1'b1;
     presetn = 1'b1;
+    gate_checking = 1'b1;
     repeat (RUN_CLK_CYCLES) @(posedge clk);
     checking = 1'b0;
+    gate_checking = 1'b0;
     $display("FOURSTATE %0d core and %0d APB samples, %0d unknown", core_samples, apb_samples, unknown);
-    if (core_samples < RUN_CLK_CYCLES || apb_samples < RUN_CLK_CYCLES / 4 || unknown != 0)
+    $display("FOURSTATE %0d clock gate enables, %0d samples, %0d unknown",
+             gate_sweeps ? gate_samples / gate_sweeps : 0, gate_samples, gate_unknown);
+    if (core_samples < RUN_CLK_CYCLES || apb_samples < RUN_CLK_CYCLES / 4 || unknown != 0 ||
+        gate_samples == 0 || gate_unknown != 0)
       $error("FOURSTATE FAIL");
     else
       $display("FOURSTATE PASS");
