@@ -70,7 +70,8 @@
       "tests/cases/random_3",
       "tests/cases/respin_workload",
       "tests/cases/respin_causal",
-      "tests/cases/respin_underrun"
+      "tests/cases/respin_underrun",
+      "tests/cases/respin_underrun_clear"
     ],
     "seconds": 30,
     "plusargs": [
@@ -82,7 +83,7 @@
       "+test=dwt_order +seed=5 +respin=respin_workload +stream",
       "+test=deep_flat +seed=6 +replays=2",
       "+test=r2 +seed=7 +respin=respin_causal",
-      "+test=idle +seed=8",
+      "+test=idle +seed=8 +respin=respin_underrun_clear",
       "+test=random +case=random_1 +seed=9",
       "+test=random +case=random_2 +seed=10",
       "+test=random +case=random_3 +seed=11"

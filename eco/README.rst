@@ -330,7 +330,8 @@ Checks
      - a word of ``cs_*`` that differs from the model in any base run or
        respin case, ``STATUS`` bit 3 other than predicted at the end of a
        base run, or, in a respin case, wrong after a tile, on a second
-       read, after a W1C of bits 2:0, or after a W1C of bit 3
+       read, after a W1C of bits 2:0, after a W1C of bit 3, or set again
+       after a clear written while the core is idle
    * - Frozen base
      - ``make respin-signoff`` (check ``frozen``)
      - a moved or removed cell, a changed base layer, clock tree, pin or
@@ -347,8 +348,14 @@ and a causal tile with context reset and segmentation symbols.
 magnitude of 1 at s = 0), then two tiles whose ROI coefficients reach 2^s
 while every background coefficient stays below it, so the flag must stay
 clear. In the first (s = 9) one LL3 coefficient is ROI only through the
-mask dilation at all three levels. ``respin_workload`` is the base workload, streamed
-tile after tile, for the throughput figures. Each check was seen to fail: the
+mask dilation at all three levels. ``respin_underrun_clear`` is one tile at
+s = 4 in which only the last block reaches 2^s (16 on its last coefficient),
+so the scaler's held ``bg_msb``, ``bg_nonzero`` and descriptor still meet
+the compare once the tile is done. It runs after the ``idle`` run, and the
+bench clears bit 3 after 1,000 idle cycles with ``BUSY`` low and expects it
+to stay clear for 1,000 more (``runs/respin_underrun_clear.rst``).
+``respin_workload`` is the base workload, streamed tile after tile, for the
+throughput figures. Each check was seen to fail: the
 bench on the base RTL (wrong words in the causal tiles, and bit 3 reading 0
 in 8 of the 12 runs),
 the patch check with the underrun change alone (11 lane registers differ),

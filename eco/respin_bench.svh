@@ -4,6 +4,7 @@
   localparam int TILE_SIZE = 128;
   localparam int LEVELS = 3;
   localparam int MAX_MAGNITUDE = 16383;
+  localparam int UNDERRUN_IDLE_CYCLES = 1000;
 
   // Expected shift underrun of each tile, from the beats and the mask that the bench sends.
   bit tile_underrun [MAX_TILES];
@@ -183,13 +184,55 @@
   endtask
 
   // read, held over a second read and a W1C of the other bits, cleared by its own
-  task automatic check_underrun(input bit expected, input string when);
+  task automatic check_underrun(input bit expected, input string when, input bit clear = 1'b1);
     underrun_reads(expected, when);
     underrun_reads(expected, {"on a second read ", when});
     apb_write(ADDR_STATUS, 32'h0000_0007);
     underrun_reads(expected, {"after a W1C of bits 2:0 ", when});
+    if (!clear)
+      return;
     apb_write(ADDR_STATUS, 32'h0000_0008);
     underrun_reads(1'b0, {"after a W1C of bit 3 ", when});
+  endtask
+
+  // nothing offered to the scaler, no word on the code stream
+  task automatic quiet_cycles(int count, string when);
+    repeat (count) begin
+      @(negedge clk);
+      if (coef_valid !== 1'b0 || mask_valid !== 1'b0 || cs_valid !== 1'b0) begin
+        report_error($sformatf("coef_valid %b mask_valid %b cs_valid %b %s, the core should be idle",
+                               coef_valid, mask_valid, cs_valid, when));
+        return;
+      end
+    end
+  endtask
+
+  // STATUS as a whole: bit 3 as expected, BUSY and the other flags clear
+  task automatic idle_status_reads(input bit expected, input string when);
+    logic [31:0] data;
+    logic        error;
+    int          wait_states;
+    apb_acquire();
+    apb_transfer(1'b0, ADDR_STATUS, 32'h0, data, error, wait_states);
+    apb_release();
+    if (error || data !== (32'(expected) << STATUS_UNDERRUN))
+      report_error($sformatf("STATUS reads %08h (pslverr %b) %s, expected %08h with BUSY 0",
+                             data, error, when, 32'(expected) << STATUS_UNDERRUN));
+  endtask
+
+  // The flag must be set in a block's dispatch cycle only. After the last block the
+  // scaler's held bg_msb, bg_nonzero and descriptor still meet the compare when that
+  // block underran, so a flag set by their level would return right after the clear.
+  // BUSY 0 with no valid at the inputs means the scaler's clock gate has no enable term.
+  task automatic clear_while_idle(input bit expected);
+    quiet_cycles(UNDERRUN_IDLE_CYCLES, "before the idle clear");
+    idle_status_reads(expected, "after the last block, scaler idle");
+    apb_write(ADDR_STATUS, 32'h0000_0008);
+    idle_status_reads(1'b0, "after a W1C of bit 3 with the scaler idle");
+    quiet_cycles(UNDERRUN_IDLE_CYCLES, "after the idle clear");
+    idle_status_reads(1'b0, $sformatf("%0d idle cycles after the W1C of bit 3", UNDERRUN_IDLE_CYCLES));
+    note($sformatf("STATUS bit 3 %0d after the last block, cleared with the scaler idle and still clear after %0d cycles",
+                   expected, UNDERRUN_IDLE_CYCLES));
   endtask
 
   // one tile, its mask first, then its coefficients
@@ -221,8 +264,9 @@
 
   // A respin case from model/gen_respin.py, after a reset of both domains. Its words go
   // through the same checker as the base cases. One tile at a time, each with its own
-  // configuration, the flag is checked after every tile. With +stream the tiles run back
-  // to back, as in the workload run, and the flag is checked after the last.
+  // configuration, the flag is checked after every tile, and the last tile's flag is cleared
+  // once the core is idle. With +stream the tiles run back to back, as in the workload run,
+  // and the flag is checked after the last.
   task automatic run_respin_case(string name);
     string folder;
     bit    stream;
@@ -317,8 +361,12 @@
           @(negedge clk);
         repeat (100)
           @(negedge clk);
-        check_underrun(tile_underrun[tile], $sformatf("after tile %0d", tile));
+        check_underrun(tile_underrun[tile], $sformatf("after tile %0d", tile), tile < num_tiles - 1);
         note($sformatf("tile %0d: words and STATUS bit 3 checked, underrun %0d", tile, tile_underrun[tile]));
       end
+
+      // last tile's flag cleared while idle
+      if (!finished)
+        clear_while_idle(tile_underrun[num_tiles - 1]);
     end
   endtask

@@ -103,9 +103,20 @@ def case_underrun():
     return tiles
 
 
+def case_underrun_clear():
+    """One tile in which only the last block reaches 2^s, on its last beat, so the scaler's
+    held summary still meets the compare when the bench clears the flag with the scaler idle."""
+    blocks = zero_tile()
+    blocks[4][5, 6] = -3
+    blocks[17][2, 9] = 15
+    blocks[18][15, 15] = -16
+    return [Tile(4, 0, empty_mask(), blocks)]
+
+
 CASE_BUILDERS = {
     "respin_causal": case_causal,
     "respin_underrun": case_underrun,
+    "respin_underrun_clear": case_underrun_clear,
     # the sustained workload again, for the respin's throughput figures and its STATUS bit 3
     "respin_workload": case_workload,
 }
@@ -152,6 +163,14 @@ def check_features(name, tiles, result):
             expect(not plain[DILATED_CORNER], "LL3 %s is ROI without the dilation of level %d"
                    % (DILATED_CORNER, level))
 
+    elif name == "respin_underrun_clear":
+        last = result.tiles[-1]
+        flags = [stream.underruns(coded.block) for coded in last.blocks]
+        expect(flags == [False] * (BLOCKS_PER_TILE - 1) + [True],
+               "underrun flags of the last tile's blocks %s" % flags)
+        expect(last.blocks[-1].block.magnitude[-1] == 1 << last.shift,
+               "the last coefficient of the last block is not at 2^s")
+
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
@@ -175,7 +194,7 @@ def main():
         with open(os.path.join(folder, "underrun.hex"), "w") as handle:
             handle.write(casefile.HEADER.replace("gen_cases", "gen_respin"))
             handle.write("".join("%x\n" % flag for flag in tile_flags(result)))
-        print("%-16s tiles %d  coded planes/coef %6.3f  MQ decisions/coef %6.3f  underrun %s" % (
+        print("%-22s tiles %d  coded planes/coef %6.3f  MQ decisions/coef %6.3f  underrun %s" % (
             name, len(tiles), result.coded_planes_per_coefficient(),
             result.decisions_per_coefficient(), "".join(str(f) for f in tile_flags(result))))
 

@@ -33,4 +33,5 @@ lane_regions_fenced,placement,-0.740,-1.963,-0.641,0.098,,2343941,lane_regions.r
 lane_regions_guide,placement,0.280,0,-0.627,0.099,,2311697,lane_regions.rst
 power_release_1_0,power analysis,,,,,,,power_release_1_0.rst
 load_share_working_tree,power analysis,,,,,,,power_release_1_0.rst
+respin_underrun_clear,bench,,,,,,,respin_underrun_clear.rst
 own_checks_gates,own checks (first 1.1 layout),,,,,,,own_checks_gates.rst
