@@ -7,6 +7,7 @@ import re
 import sys
 
 WIDTH = 512
+MAX_FANOUT = 8
 ALL = (1 << WIDTH) - 1
 
 # Spare cells by their short name in the patch files.
@@ -274,6 +275,26 @@ class Patcher:
                     found.append((instance, pin))
         return found
 
+    def pin_count(self, net):
+        """Input pins on a net, spares and scan data included."""
+        count = 0
+        for cell, pins in self.netlist.instances.values():
+            outputs = self.library.get(cell, ([], {}, 0))[1]
+            count += sum(1 for pin, value in pins.items() if value == net and pin not in outputs)
+        return count
+
+    def with_room(self, net):
+        """The net, or where it already drives the kit's fanout limit, the output of a buffer on
+        it that can take one more load. Repair and scan can fill a register's own net."""
+        if self.pin_count(net) < MAX_FANOUT:
+            return net
+        for cell, pins in sorted(self.netlist.instances.values(), key=lambda entry: str(entry[1])):
+            if cell.startswith("sg13g2_buf_") and pins.get("A") == net:
+                if self.pin_count(pins["X"]) < MAX_FANOUT:
+                    return pins["X"]
+        sys.exit("%s drives %d pins and no buffer on it has room for another load"
+                 % (net, self.pin_count(net)))
+
     def register(self, name):
         for key in (name, escape(name)):
             if key in self.registers:
@@ -300,12 +321,12 @@ class Patcher:
         if value in ("low", "high"):
             return "@" + value
         if kind == "q":
-            return self.netlist.instances[self.register(rest)][1]["Q"]
+            return self.with_room(self.netlist.instances[self.register(rest)][1]["Q"])
         if kind in ("pin", "drv"):
             instance, pin = self.location(rest)
             return self.netlist.instances[instance][1][pin]
         if kind == "tap":
-            return self.tap_values[rest]
+            return self.with_room(self.tap_values[rest])
         if kind == "new":
             return escape(rest)
         sys.exit("unknown source " + value)

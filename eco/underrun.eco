@@ -6,7 +6,6 @@
 # and its terms with the access start only with one data bit each
 tap status_write_n ~(P('apb_pwrite') & P('apb_paddr[2]') & P('apb_paddr[3]') & ~(P('apb_paddr[4]') | P('apb_paddr[5]') | P('apb_paddr[6]') | P('apb_paddr[7]') | P('apb_paddr[8]') | P('apb_paddr[9]') | P('apb_paddr[10]') | P('apb_paddr[11]')))
 tap access_start P('apb_psel') & P('apb_penable') & ~R('u_regs.state[0]') & ~R('u_regs.state[1]')
-tap snap_take    R('u_core_regs.u_snap_req_sync.stage2') & ~R('u_core_regs.snap_ack')
 tap write_bit3   P('apb_pwdata[3]')
 # the snapshot wait with STATUS addressed and the core up, as synthesis built it for BUSY
 tap status_read  R('u_regs.state[1]') & ~R('u_regs.u_reload_sync.stage2') & P('apb_paddr[2]') & P('apb_paddr[3]') & ~(P('apb_paddr[4]') | P('apb_paddr[5]') | P('apb_paddr[6]') | P('apb_paddr[7]') | P('apb_paddr[8]') | P('apb_paddr[9]') | P('apb_paddr[10]') | P('apb_paddr[11]'))
@@ -32,10 +31,12 @@ underrun nor2 new:underrun A=new:idle B=new:reached_n
 
 # sticky flag in the core, cleared by the snapshot that carries a W1C of bit 3; its reset comes
 # from a branch of the core reset with a load to spare (the branch of status[0] has 8)
-keep     nand2 new:keep A=tap:snap_take B=new:u_regs.snap_clear[3]
+# The base's own snapshot-take net has no load to spare, so the change forms its own.
+take     mux2 new:snap_take S=q:u_core_regs.snap_ack A0=q:u_core_regs.u_snap_req_sync.stage2 A1=low
+keep     nand2 new:keep A=new:snap_take B=new:u_regs.snap_clear[3]
 next     a21o new:status_next A1=new:u_core_regs.status[3] A2=new:keep B1=new:underrun
 status   flop new:u_core_regs.status[3] D=new:status_next RESET_B=pin:u_core_regs.block_count[3]/RESET_B CLK=pin:u_core_regs.status[0]/CLK
-snap     mux2 new:snap_next S=tap:snap_take A0=new:u_core_regs.snap_data[36] A1=new:u_core_regs.status[3]
+snap     mux2 new:snap_next S=new:snap_take A0=new:u_core_regs.snap_data[36] A1=new:u_core_regs.status[3]
 snapshot flop new:u_core_regs.snap_data[36] D=new:snap_next RESET_B=high CLK=pin:u_core_regs.snap_data[0]/CLK
 
 # clear mask bit on the APB side, loaded as a transfer starts
@@ -48,4 +49,4 @@ mask     flop new:u_regs.snap_clear[3] D=new:clear_next RESET_B=high CLK=pin:u_r
 # has loads to spare. STATUS bit 3 is loaded as 0 in the base, so the new term is ORed into the
 # D pin while the load enable is high in the snapshot wait with STATUS addressed.
 select   a21o new:read_set A1=tap:status_read A2=new:u_core_regs.snap_data[36] B1=low
-read     a21o pin:u_regs.prdata[3]/D A1=drv:u_regs.prdata[3]/D/B1/B1/B A2=new:read_set B1=pin:u_regs.prdata[3]/D
+read     a21o pin:u_regs.prdata[3]/D A1=drv:u_regs.prdata[3]/D/A1/A/A A2=new:read_set B1=pin:u_regs.prdata[3]/D
