@@ -5,7 +5,10 @@ The plan was reviewed before any design work by reviewers who had no part
 in it and worked from the requirements and the plan alone. Each finding
 comes with a case that fails. R1 to R12 are the findings of the first
 review. S1 to S4 are the cases of a second review of the same plan, read
-against the requirements without running anything. The fixes are part of
+against the requirements without running anything. P1 to P4 are the
+findings of the review of release 1.1 (power recovery), which read the
+requirements, the plan's release 1.1 section and the figures of release
+1.0. The fixes are part of
 the specification. A finding counts as closed only when the run in the
 last column has passed.
 
@@ -186,3 +189,52 @@ testbench's README.
        show the corrupt capture, so the fix also rests on the RTL having
        no reset on those registers.
      - passed, sign-off bench and crossing check
+   * - P1
+     - One gate over a lane's summary and row arrays (about 1,660 flops),
+       enabled by the OR of their loads, is open in every scan cycle, and
+       the decision FIFO's single entries fall under 8 flops. The workload
+       would end near 104 mW, not 85.
+     - serious
+     - One gate per stripe over its summary bits and its own top and
+       bottom rows (160 to 224 flops), enabled by the registered update's
+       stripe, and the decision FIFO gated in groups of four entries by
+       the write pointer.
+     - the open share of every gate on the workload
+       (``scripts/load_share.py``), and sign-off's power check against
+       the 85 mW goal
+     - see the release 1.1 run record
+   * - P2
+     - Change 1's spares sit in the cone of context formation. A gate
+       enable formed there would lose the gate's subtree delay on top of
+       the +0.243 ns that the release 1.0 respin kept through a spare
+       multiplexer, and a metal-only change cannot retime it.
+     - serious
+     - Enables come from position and state registers only (registered
+       update, pointers, pipeline valids). Both changes were tried on the
+       first routed 1.1 database before its base was frozen.
+     - the respin trial on the first routed 1.1 database (run record
+       "Respin trial on the first release 1.1 base"), then the respin's
+       sign-off
+     - passed in the trial (respin setup +0.556 ns)
+   * - P3
+     - A flag set by the level of the scaler's held registers is set again
+       a cycle after a W1C clear written while the scaler is idle, so the
+       clear never sticks.
+     - serious
+     - The flag is set only in a block's dispatch cycle, as the released
+       change already does. The specification now says so.
+     - respin bench case ``respin_underrun_clear`` in the idle run: clear
+       after the last block with the core idle, read clear twice
+     - passed on the respin RTL, fails on a level-set copy (run record
+       "Respin bench: underrun flag cleared while the scaler is idle")
+   * - P4
+     - Gates forced open by ``test_mode`` capture the same response with
+       a stuck enable, so a broken enable escapes production test.
+     - minor
+     - The new gates take ``scan_en`` on their test enable, so they are
+       open in shift and follow their enables in capture. The four unit
+       gates stay on ``test_mode``.
+     - scan shift through every chain (fails when one new gate's test
+       enable is tied low), and sign-off's timing in ``scan_capture``
+     - passed (run record of the own checks on the first 1.1 layout),
+       sign-off in the release 1.1 run record

@@ -35,3 +35,4 @@ power_release_1_0,power analysis,,,,,,,power_release_1_0.rst
 load_share_working_tree,power analysis,,,,,,,power_release_1_0.rst
 respin_underrun_clear,bench,,,,,,,respin_underrun_clear.rst
 own_checks_gates,own checks (first 1.1 layout),,,,,,,own_checks_gates.rst
+respin_trial_1_1,respin trial (first 1.1 base),0.556,0,0.096,,0,,respin_trial_1_1.rst
