@@ -14,7 +14,7 @@
 module bpc_mask_prop (
   input  logic            clk,
   input  logic            rst_n,
-  input  logic        scan_en,
+  input  logic            scan_en,
   input  logic            enable,
 
   input  logic [7:0]      mask_data,
@@ -151,46 +151,91 @@ module bpc_mask_prop (
   assign line_y = beat_pos[10:4];
   assign line_full = {beat_data, line_bits};
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      line_bits <= '0;
-    end else if (beat_valid) begin
-      for (int k = 0; k < 15; k++) begin
-        if (beat_pos[3:0] == 4'(k)) begin
-          line_bits[8*k +: 8] <= beat_data;
+  // One clock gate per four beats of a line. The last beat goes straight into
+  // the level-1 rows, so the last group holds three beats.
+  for (genvar group = 0; group < 4; group++) begin : g_line
+    localparam int BEATS = (group == 3) ? 3 : 4;
+
+    logic               group_load;
+    logic               group_clk;
+    logic [8*BEATS-1:0] bits_q;
+
+    assign group_load = beat_valid & (beat_pos[3:2] == 2'(group));
+
+    bpc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (group_load),
+      .test_enable (scan_en),
+      .gated_clk   (group_clk)
+    );
+
+    always_ff @(posedge group_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        bits_q <= '0;
+      end else if (beat_valid) begin
+        for (int k = 0; k < BEATS; k++) begin
+          if (beat_pos[3:0] == 4'(4 * group + k)) begin
+            bits_q[8*k +: 8] <= beat_data;
+          end
         end
       end
     end
+
+    assign line_bits[32*group +: 8*BEATS] = bits_q;
   end
 
   // Level rows. A vertical low row j covers lines 2j-1 to 2j+1, and the
   // high row j covers 2j-1 to 2j+3, which is low row j OR low row j+1. Each
   // level therefore keeps the low row being summed, the last finished low
   // row and the one above it, and forms a high row only as it is written.
+  // The low row sum has a clock gate that opens at every line of its level,
+  // and the other two rows share one that opens at every second line.
 
   // level 1
   logic [127:0] h1;
   logic [127:0] sum1;
   logic [127:0] row1;
   logic [127:0] above1;
+  logic         row1_load;
+  logic         sum1_clk;
+  logic         row1_clk;
 
   assign h1 = dilate(line_full);
+  assign row1_load = line_end & line_y[0];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  bpc_clock_gate u_sum1_gate (
+    .clk         (clk),
+    .enable      (line_end),
+    .test_enable (scan_en),
+    .gated_clk   (sum1_clk)
+  );
+
+  bpc_clock_gate u_row1_gate (
+    .clk         (clk),
+    .enable      (row1_load),
+    .test_enable (scan_en),
+    .gated_clk   (row1_clk)
+  );
+
+  always_ff @(posedge sum1_clk or negedge rst_n) begin
     if (!rst_n) begin
       sum1 <= '0;
-      row1 <= '0;
-      above1 <= '0;
     end else if (line_end) begin
-      if (line_y[0]) begin
-        sum1 <= h1;
-        row1 <= sum1 | h1;
-        above1 <= row1;
-      end else if (line_y == 7'd0) begin
+      if (line_y[0] || line_y == 7'd0) begin
         sum1 <= h1;
       end else begin
         sum1 <= sum1 | h1;
       end
+    end
+  end
+
+  always_ff @(posedge row1_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      row1 <= '0;
+      above1 <= '0;
+    end else if (row1_load) begin
+      row1 <= sum1 | h1;
+      above1 <= row1;
     end
   end
 
@@ -203,6 +248,9 @@ module bpc_mask_prop (
   logic [63:0]  sum2;
   logic [63:0]  row2;
   logic [63:0]  above2;
+  logic         row2_load;
+  logic         sum2_clk;
+  logic         row2_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -220,22 +268,41 @@ module bpc_mask_prop (
 
   assign h2_wide = dilate({64'd0, row1[63:0]});
   assign h2 = {h2_wide[95:64], h2_wide[31:0]};
+  assign row2_load = l2_valid & l2_y[0];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  bpc_clock_gate u_sum2_gate (
+    .clk         (clk),
+    .enable      (l2_valid),
+    .test_enable (scan_en),
+    .gated_clk   (sum2_clk)
+  );
+
+  bpc_clock_gate u_row2_gate (
+    .clk         (clk),
+    .enable      (row2_load),
+    .test_enable (scan_en),
+    .gated_clk   (row2_clk)
+  );
+
+  always_ff @(posedge sum2_clk or negedge rst_n) begin
     if (!rst_n) begin
       sum2 <= '0;
-      row2 <= '0;
-      above2 <= '0;
     end else if (l2_valid) begin
-      if (l2_y[0]) begin
-        sum2 <= h2;
-        row2 <= sum2 | h2;
-        above2 <= row2;
-      end else if (l2_y == 6'd0) begin
+      if (l2_y[0] || l2_y == 6'd0) begin
         sum2 <= h2;
       end else begin
         sum2 <= sum2 | h2;
       end
+    end
+  end
+
+  always_ff @(posedge row2_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      row2 <= '0;
+      above2 <= '0;
+    end else if (row2_load) begin
+      row2 <= sum2 | h2;
+      above2 <= row2;
     end
   end
 
@@ -248,6 +315,9 @@ module bpc_mask_prop (
   logic [31:0]  sum3;
   logic [31:0]  row3;
   logic [31:0]  above3;
+  logic         row3_load;
+  logic         sum3_clk;
+  logic         row3_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -265,22 +335,41 @@ module bpc_mask_prop (
 
   assign h3_wide = dilate({96'd0, row2[31:0]});
   assign h3 = {h3_wide[79:64], h3_wide[15:0]};
+  assign row3_load = l3_valid & l3_y[0];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  bpc_clock_gate u_sum3_gate (
+    .clk         (clk),
+    .enable      (l3_valid),
+    .test_enable (scan_en),
+    .gated_clk   (sum3_clk)
+  );
+
+  bpc_clock_gate u_row3_gate (
+    .clk         (clk),
+    .enable      (row3_load),
+    .test_enable (scan_en),
+    .gated_clk   (row3_clk)
+  );
+
+  always_ff @(posedge sum3_clk or negedge rst_n) begin
     if (!rst_n) begin
       sum3 <= '0;
-      row3 <= '0;
-      above3 <= '0;
     end else if (l3_valid) begin
-      if (l3_y[0]) begin
-        sum3 <= h3;
-        row3 <= sum3 | h3;
-        above3 <= row3;
-      end else if (l3_y == 5'd0) begin
+      if (l3_y[0] || l3_y == 5'd0) begin
         sum3 <= h3;
       end else begin
         sum3 <= sum3 | h3;
       end
+    end
+  end
+
+  always_ff @(posedge row3_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      row3 <= '0;
+      above3 <= '0;
+    end else if (row3_load) begin
+      row3 <= sum3 | h3;
+      above3 <= row3;
     end
   end
 
@@ -551,14 +640,12 @@ module bpc_mask_prop (
       sram_req <= '0;
       sram_write <= '0;
       sram_addr <= '0;
-      sram_wdata <= '0;
     end else begin
       for (int b = 0; b < 2; b++) begin
         if (wr_valid && wr_buf == 1'(b)) begin
           sram_req[b] <= 1'b1;
           sram_write[b] <= 1'b1;
           sram_addr[b] <= wr_addr;
-          sram_wdata[b] <= wr_data;
         end else if (rd_take && rd_buf == 1'(b)) begin
           sram_req[b] <= 1'b1;
           sram_write[b] <= 1'b0;
@@ -571,7 +658,36 @@ module bpc_mask_prop (
     end
   end
 
+  // One clock gate per buffer over its write data, and one over its read
+  // capture, opened while a read's data is on the macro output.
   for (genvar b = 0; b < 2; b++) begin : g_sram
+    logic        write_load;
+    logic        read_load;
+    logic        write_clk;
+    logic        capture_clk;
+    logic [31:0] wdata_q;
+    logic [31:0] capture_q;
+
+    assign write_load = wr_valid & (wr_buf == 1'(b));
+    assign read_load = rd_stage2 & (rd_stage2_buf == 1'(b));
+
+    bpc_clock_gate u_write_gate (
+      .clk         (clk),
+      .enable      (write_load),
+      .test_enable (scan_en),
+      .gated_clk   (write_clk)
+    );
+
+    always_ff @(posedge write_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        wdata_q <= '0;
+      end else if (write_load) begin
+        wdata_q <= wr_data;
+      end
+    end
+
+    assign sram_wdata[b] = wdata_q;
+
     bpc_sram_1p512x32 u_sram (
       .clk   (clk),
       .req   (sram_req[b]),
@@ -580,6 +696,25 @@ module bpc_mask_prop (
       .wdata (sram_wdata[b]),
       .rdata (sram_rdata[b])
     );
+
+    // The capture has no load enable, because the macro's output arrives
+    // late in the cycle, so the gate alone holds the word between reads.
+    bpc_clock_gate u_capture_gate (
+      .clk         (clk),
+      .enable      (read_load),
+      .test_enable (scan_en),
+      .gated_clk   (capture_clk)
+    );
+
+    always_ff @(posedge capture_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        capture_q <= '0;
+      end else begin
+        capture_q <= sram_rdata[b];
+      end
+    end
+
+    assign sram_capture[b] = capture_q;
   end
 
   // read return, three cycles after the request is taken
@@ -591,7 +726,6 @@ module bpc_mask_prop (
       rd_stage2_buf <= 1'b0;
       rd_data_valid <= 1'b0;
       rd_select <= 1'b0;
-      sram_capture <= '0;
     end else begin
       rd_stage1 <= rd_take;
       rd_stage1_buf <= rd_buf;
@@ -599,7 +733,6 @@ module bpc_mask_prop (
       rd_stage2_buf <= rd_stage1_buf;
       rd_data_valid <= rd_stage2;
       rd_select <= rd_stage2_buf;
-      sram_capture <= sram_rdata;
     end
   end
 

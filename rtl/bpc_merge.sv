@@ -7,7 +7,7 @@ module bpc_merge
 (
   input  logic                       clk,
   input  logic                       rst_n,
-  input  logic        scan_en,
+  input  logic                       scan_en,
 
   input  logic [NUM_LANES-1:0]       lane_valid,
   output logic [NUM_LANES-1:0]       lane_ready,
@@ -43,7 +43,6 @@ module bpc_merge
   // lane_ready is a flop, so it is raised only when the buffer will still
   // have a free entry after this cycle's push and pop.
   word_t [NUM_LANES-1:0]       head;
-  word_t [NUM_LANES-1:0]       tail;
   logic  [NUM_LANES-1:0][1:0]  count;
   logic  [NUM_LANES-1:0]       head_valid;
   logic  [NUM_LANES-1:0]       grant;
@@ -53,6 +52,12 @@ module bpc_merge
     logic  push;
     logic  pop;
     logic [1:0] count_next;
+    logic  head_load;
+    logic  tail_load;
+    logic  head_clk;
+    logic  tail_clk;
+    word_t head_q;
+    word_t tail_q;
 
     assign incoming = '{last: lane_last[lane], block: lane_block[lane], kind: lane_kind[lane], data: lane_data[lane]};
     assign push = lane_valid[lane] & lane_ready[lane];
@@ -78,27 +83,52 @@ module bpc_merge
       end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // One clock gate over each entry. The head opens on a grant or on a push
+    // into an empty buffer, the tail on a push behind a held word.
+    assign head_load = pop | (push & (count[lane] == 2'd0));
+    assign tail_load = push & (count[lane] != 2'd0);
+
+    bpc_clock_gate u_head_gate (
+      .clk         (clk),
+      .enable      (head_load),
+      .test_enable (scan_en),
+      .gated_clk   (head_clk)
+    );
+
+    bpc_clock_gate u_tail_gate (
+      .clk         (clk),
+      .enable      (tail_load),
+      .test_enable (scan_en),
+      .gated_clk   (tail_clk)
+    );
+
+    always_ff @(posedge head_clk or negedge rst_n) begin
       if (!rst_n) begin
-        head[lane] <= '0;
-        tail[lane] <= '0;
+        head_q <= '0;
       end else if (pop) begin
         if (count[lane] == 2'd2) begin
-          head[lane] <= tail[lane];
+          head_q <= tail_q;
         end else if (push) begin
-          head[lane] <= incoming;
+          head_q <= incoming;
         end
-        if (push & (count[lane] == 2'd2)) begin
-          tail[lane] <= incoming;
-        end
-      end else if (push) begin
-        if (count[lane] == 2'd0) begin
-          head[lane] <= incoming;
-        end else begin
-          tail[lane] <= incoming;
-        end
+      end else if (push && count[lane] == 2'd0) begin
+        head_q <= incoming;
       end
     end
+
+    always_ff @(posedge tail_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        tail_q <= '0;
+      end else if (pop) begin
+        if (push & (count[lane] == 2'd2)) begin
+          tail_q <= incoming;
+        end
+      end else if (push && count[lane] != 2'd0) begin
+        tail_q <= incoming;
+      end
+    end
+
+    assign head[lane] = head_q;
   end
 
   // round-robin choice
@@ -150,6 +180,9 @@ module bpc_merge
   // at the north pins. The arbiter sees the registered skid_valid.
   word_t skid;
   logic  out_free;
+  logic  word_open;
+  logic  word_clk;
+  logic  skid_clk;
 
   assign out_free = cs_ready | !cs_valid;
 
@@ -165,7 +198,18 @@ module bpc_merge
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The word's gate opens whenever a word waits, whatever cs_ready does, so
+  // the late port stays off the gate's enable and only reaches the flops.
+  assign word_open = skid_valid | take;
+
+  bpc_clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (word_open),
+    .test_enable (scan_en),
+    .gated_clk   (word_clk)
+  );
+
+  always_ff @(posedge word_clk or negedge rst_n) begin
     if (!rst_n) begin
       {cs_last, cs_block, cs_kind, cs_data} <= '0;
     end else if (out_free) begin
@@ -179,7 +223,14 @@ module bpc_merge
 
   // The skid register is empty whenever the arbiter takes a word, so it may
   // load every taken word. That keeps cs_ready off its 41 enables.
-  always_ff @(posedge clk or negedge rst_n) begin
+  bpc_clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (take),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk or negedge rst_n) begin
     if (!rst_n) begin
       skid <= '0;
     end else if (take) begin

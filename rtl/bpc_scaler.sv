@@ -9,7 +9,7 @@ module bpc_scaler
 (
   input  logic                          clk,
   input  logic                          rst_n,
-  input  logic        scan_en,
+  input  logic                          scan_en,
 
   input  logic [15:0]                   coef_data,
   input  logic [4:0]                    coef_block,
@@ -76,31 +76,55 @@ module bpc_scaler
   // Input skid buffer. Each beat keeps the configuration of the cycle in
   // which it was taken, so a tile gets the shift and style that the core
   // held at its first beat, however long that beat waits here.
-  beat_t      fifo_entry [2];
-  logic       fifo_wr_ptr;
-  logic       fifo_rd_ptr;
-  logic [1:0] fifo_count;
-  logic       push;
-  logic       pop;
-  beat_t      head;
-  logic [1:0] count_next;
+  beat_t [1:0] fifo_entry;
+  logic        fifo_wr_ptr;
+  logic        fifo_rd_ptr;
+  logic [1:0]  fifo_count;
+  logic        push;
+  logic        pop;
+  beat_t       head;
+  logic [1:0]  count_next;
 
   assign push = coef_valid & coef_ready;
   assign head = fifo_entry[fifo_rd_ptr];
   assign count_next = fifo_count + 2'(push) - 2'(pop);
 
+  // One clock gate per entry. It opens on coef_ready and the write pointer,
+  // not on the push, to keep the port's valid off the gate's enable.
+  for (genvar entry = 0; entry < 2; entry++) begin : g_fifo
+    logic  entry_open;
+    logic  entry_clk;
+    beat_t entry_q;
+
+    assign entry_open = coef_ready & (fifo_wr_ptr == 1'(entry));
+
+    bpc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (entry_open),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        entry_q <= '0;
+      end else if (push && fifo_wr_ptr == 1'(entry)) begin
+        entry_q <= '{style: cfg_style, shift: cfg_shift, last: coef_last,
+                     block: coef_block, data: coef_data};
+      end
+    end
+
+    assign fifo_entry[entry] = entry_q;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      fifo_entry[0] <= '0;
-      fifo_entry[1] <= '0;
       fifo_wr_ptr <= 1'b0;
       fifo_rd_ptr <= 1'b0;
       fifo_count <= '0;
       coef_ready <= 1'b0;
     end else begin
       if (push) begin
-        fifo_entry[fifo_wr_ptr] <= '{style: cfg_style, shift: cfg_shift, last: coef_last,
-                                     block: coef_block, data: coef_data};
         fifo_wr_ptr <= ~fifo_wr_ptr;
       end
       if (pop) begin
@@ -219,12 +243,42 @@ module bpc_scaler
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rd_returned <= '0;
-      mask_rows <= '0;
     end else if (admit) begin
       rd_returned <= '0;
     end else if (mask_rd_data_valid) begin
-      mask_rows[rd_returned[2]][rd_returned[1:0]] <= block_upper ? {16'd0, mask_rd_data[31:16]} : mask_rd_data;
       rd_returned <= rd_returned + 6'd1;
+    end
+  end
+
+  // one clock gate per mask row, opened as its word returns
+  logic [31:0] mask_word;
+
+  assign mask_word = block_upper ? {16'd0, mask_rd_data[31:16]} : mask_rd_data;
+
+  for (genvar slot = 0; slot < 2; slot++) begin : g_mask_slot
+    for (genvar row = 0; row < 4; row++) begin : g_mask_row
+      logic        row_load;
+      logic        row_clk;
+      logic [31:0] row_q;
+
+      assign row_load = mask_rd_data_valid & (rd_returned[2:0] == 3'(4 * slot + row));
+
+      bpc_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (row_load),
+        .test_enable (scan_en),
+        .gated_clk   (row_clk)
+      );
+
+      always_ff @(posedge row_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          row_q <= '0;
+        end else if (!admit && row_load) begin
+          row_q <= mask_word;
+        end
+      end
+
+      assign mask_rows[slot][row] = row_q;
     end
   end
 
@@ -305,7 +359,6 @@ module bpc_scaler
       ld_valid <= '0;
       ld_half <= 1'b0;
       ld_addr <= '0;
-      ld_data <= '0;
       bg_or <= '0;
       roi_or <= '0;
       stat_saturated <= 1'b0;
@@ -316,13 +369,6 @@ module bpc_scaler
         bg_or <= '0;
         roi_or <= '0;
       end else if (s1_valid) begin
-        // Rows are written through constant slices. Synthesis writes a slice at a variable
-        // offset back out as a part-select with a negative base, which the simulator reads at 0.
-        for (int row = 0; row < 4; row++) begin
-          if (s1_row == 2'(row)) begin
-            ld_data[16*row +: 16] <= s2_word;
-          end
-        end
         if (s1_row == 2'd3) begin
           ld_valid[block_lane] <= 1'b1;
           ld_half <= block_half;
@@ -335,6 +381,32 @@ module bpc_scaler
         end
       end
     end
+  end
+
+  // lane word, one clock gate per row
+  for (genvar row = 0; row < 4; row++) begin : g_ld_row
+    logic        word_load;
+    logic        word_clk;
+    logic [15:0] word_q;
+
+    assign word_load = s1_valid & (s1_row == 2'(row));
+
+    bpc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (word_load),
+      .test_enable (scan_en),
+      .gated_clk   (word_clk)
+    );
+
+    always_ff @(posedge word_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        word_q <= '0;
+      end else if (!admit && word_load) begin
+        word_q <= s2_word;
+      end
+    end
+
+    assign ld_data[16*row +: 16] = word_q;
   end
 
   // top plane
