@@ -16,9 +16,11 @@ SRAM_MODELS = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2/libs.re
 MACROS = ["RM_IHPSG13_1P_core_behavioral_bm_bist.v", "RM_IHPSG13_1P_512x32_c2_bm_bist.v"]
 
 BENCHES = {
-    "bpc_mask_prop_tb": ["rtl/bpc_sram_1p512x32.sv", "rtl/bpc_mask_prop.sv",
+    "bpc_mask_prop_tb": ["rtl/bpc_clock_gate.sv", "scripts/scan_shift_gate.v",
+                         "rtl/bpc_sram_1p512x32.sv", "rtl/bpc_mask_prop.sv",
                          "tb/unit/bpc_mask_prop_tb.sv"],
-    "bpc_scaler_tb": ["rtl/bpc_pkg.sv", "rtl/bpc_sram_1p512x32.sv", "rtl/bpc_mask_prop.sv",
+    "bpc_scaler_tb": ["rtl/bpc_pkg.sv", "rtl/bpc_clock_gate.sv", "scripts/scan_shift_gate.v",
+                      "rtl/bpc_sram_1p512x32.sv", "rtl/bpc_mask_prop.sv",
                       "rtl/bpc_scaler.sv", "tb/unit/bpc_scaler_tb.sv"],
 }
 
