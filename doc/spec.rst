@@ -503,12 +503,155 @@ the full table.
 Clock gating
 ~~~~~~~~~~~~
 
-The scaler and every lane sit behind their own clock gate. The enable is
-formed in ungated logic as "holds work or is offered work". Holds work is
-the unit's ``active`` flop. Offered work is a beat for the scaler, and a
-claim, a load word or a dispatch for a lane. An enable from held work
-alone would let an idle scaler accept a beat on a stopped clock. The mask propagator, the merger and the register files run
-on the ungated clocks. ``test_mode`` forces every gate open.
+A flop whose clock runs pays its clock pin's power in every cycle, whether
+it loads or not. In release 1.0 that was most of the block's power: 64.3
+mW of sequential internal power and 33.1 mW in the clock tree out of 113.3
+mW on the workload, with 12,938 flops behind four gates that were open 96
+to 99% of the time (run record "Power of release 1.0 by group, unit and
+register"). Release 1.1 therefore gates the register banks that hold their
+value in most cycles, with 102 more gates, every one instantiated in the
+RTL through ``bpc_clock_gate``. Synthesis infers none.
+
+Unit gates. The scaler and every lane sit behind their own clock gate. The
+enable is formed in ungated logic as "holds work or is offered work".
+Holds work is the unit's ``active`` flop. Offered work is a beat for the
+scaler, and a claim, a load word or a dispatch for a lane. An enable from
+held work alone would let an idle scaler accept a beat on a stopped clock.
+``test_mode`` holds these four gates open.
+
+Bank gates. A gate saves power only in the cycles in which it is closed,
+so we gate by write address, not by array. For example, a lane's summary
+bits and stripe rows (1,664 flops) are written a few bits a cycle, always
+in the stripe that the scan is on. One gate over all of them would be open
+in nearly every coding cycle, while one gate per stripe is open in about 7%
+of them. The rules are:
+
+* The enable is the OR of every load condition of the group, so the
+  group's flops keep their own load enables and the function does not
+  change.
+* Enables come from position and state registers (a registered update's
+  stripe, a write pointer, a pipeline valid), never from context
+  formation or decision logic. A gate's clock pin is earlier than its flops
+  by the subtree below it, so its enable has less time than a
+  flop-to-flop path.
+* A group of fewer than about 8 flops stays ungated, since its gate
+  costs more than it saves.
+* The test enable is ``scan_en``. The gates are open in shift and follow
+  their enables in capture, where the enable logic is then tested.
+* Resets are asynchronous, so a gated group still clears in reset.
+
+The table lists every bank gate. The open share is the share of workload
+cycles in which the gate is open, measured by ``scripts/load_share.py`` on
+the RTL of commit baa61d0 (252,456 cycles). The saving assumes 6.39 uW for
+a flop whose clock runs (release 1.0's sequential power and leaf buffer
+power over its flops) and is an estimate, not a sign-off figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 30 28 9 9
+
+   * - Gate (count)
+     - Group, flops each
+     - Enable
+     - Open
+     - Saving, mW
+   * - ``u_summary.g_stripe[s].u_gate`` (8 a lane)
+     - none, all and cleanup bits of stripe ``s`` with its own top and
+       bottom rows, 224 (160 for stripes 0 and 7)
+     - ``clear_summary``, ``reload_cleanup``, or the registered update
+       in stripe ``s``
+     - 6.2 to 7.9%
+     - 29.7
+   * - ``u_op_fifo.g_group[g].u_gate`` (4 a lane)
+     - decision FIFO entries 4g to 4g+3, 36
+     - staged ops that land in group ``g``, from ``write_ptr`` and the
+       staged count
+     - 18%
+     - 2.3
+   * - ``g_queue_slot[q].u_gate`` (6 a lane)
+     - column queue slot ``q``, 42
+     - the slot holds a column, or a fetched column may be written into it
+     - 54%
+     - 2.2
+   * - ``u_output.u_fifo_gate`` (1 a lane)
+     - output FIFO, 164
+     - a push or a pop
+     - 2.1%
+     - 3.1
+   * - ``u_output.u_header_gate`` (1 a lane)
+     - header word, 41
+     - header taken in
+     - 0.01%
+     - 0.8
+   * - ``u_load_gate`` (1 a lane)
+     - load word, address and SRAM write data, 137
+     - ``ld_valid`` or its registered copy
+     - 3.2%
+     - 2.5
+   * - ``u_desc_gate`` (1 a lane)
+     - dispatch registers and both half descriptors, 70
+     - ``dsp_valid`` or its registered copy
+     - 0.02%
+     - 1.3
+   * - ``u_mask_prop.g_line[g].u_gate`` (4)
+     - line bits of beats 4g to 4g+3, 32 (24 for the last)
+     - a beat at those positions
+     - 0.6%
+     - 0.8
+   * - ``u_mask_prop.u_sum1_gate``, ``u_row1_gate`` and the same for
+       levels 2 and 3 (6)
+     - column sums, and row and row-above buffers, of each level, 32 to
+       256
+     - the level's line end, and its odd row for the row buffers
+     - 0.02 to 0.15%
+     - 4.3
+   * - ``u_mask_prop.g_sram[b].u_write_gate``, ``u_capture_gate`` (4)
+     - write data and read capture of mask SRAM ``b``, 32
+     - a write to, or a read returning from, SRAM ``b``
+     - 0.2 to 0.4%
+     - 0.8
+   * - ``u_scaler.g_fifo[e].u_gate`` (2)
+     - input FIFO entry ``e``, 32
+     - ``coef_ready`` with the write pointer at ``e``
+     - 9.7%
+     - 0.4
+   * - ``u_scaler.g_mask_slot[s].g_mask_row[r].u_gate`` (8)
+     - mask row ``r`` of slot ``s``, 32
+     - the mask read returning for that row
+     - 0.08%
+     - 1.6
+   * - ``u_scaler.g_ld_row[r].u_gate`` (4)
+     - row ``r`` of the load word, 16
+     - the first stage's valid with row ``r``
+     - 4.9%
+     - 0.4
+   * - ``u_merge.g_input[l].u_head_gate``, ``u_tail_gate`` (6)
+     - head and tail word of lane ``l``, 41
+     - grant or push into an empty head, push behind a full one
+     - 2.1%, 0.01%
+     - 1.6
+   * - ``u_merge.u_skid_gate``, ``u_word_gate`` (2)
+     - skid word and code-stream output word, 41
+     - a word taken in, or the skid word or a new word moving out
+     - 3.1%
+     - 0.5
+
+The lane gates sit behind their lane's gate and the scaler's behind the
+scaler's, so two gates may stand between ``clk`` and a flop. Together the
+bank gates are estimated to save 52 mW. The registers that the metal-only
+respin names (``dsp_valid``, ``dsp_desc``, ``bg_msb``, ``bg_nonzero``, the
+coder's row below and ``code_desc_style``) stay where they were, and the
+spare flops stay on ungated leaves, because a flop that a change adds must
+be clocked in every cycle in which it can change.
+
+The largest register groups left ungated are the MQ coder's context states
+(changed in 9% of cycles, but their write enable is the decision's
+context), the coder's neighbour registers and the scan's in-flight bits
+(changed in 59 and 74% of cycles), the SRAM read words (49%) and the
+summary's stripe views. The views change in under 4% of cycles, but they
+are reloaded from the stripe that the scan is on, so their enable would
+take the scan's next-stripe decision. Groups of fewer than 8 flops, about
+5 mW in release 1.0, stay ungated.
 
 Modes and scan
 --------------
