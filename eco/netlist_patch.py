@@ -283,16 +283,37 @@ class Patcher:
             count += sum(1 for pin, value in pins.items() if value == net and pin not in outputs)
         return count
 
-    def with_room(self, net):
-        """The net, or where it already drives the kit's fanout limit, the output of a buffer on
-        it that can take one more load. Repair and scan can fill a register's own net."""
-        if self.pin_count(net) < MAX_FANOUT:
-            return net
-        for cell, pins in sorted(self.netlist.instances.values(), key=lambda entry: str(entry[1])):
-            if cell.startswith("sg13g2_buf_") and pins.get("A") == net:
-                if self.pin_count(pins["X"]) < MAX_FANOUT:
-                    return pins["X"]
-        sys.exit("%s drives %d pins and no buffer on it has room for another load"
+    def with_room(self, net, pending=()):
+        """The net, or where it already drives the kit's fanout limit, another net of its buffer
+        tree that can take one more load: first below it, then below each buffer above it.
+        Repair and scan can fill a register's own net. Pending nets are those that the cell
+        being added already takes on its other pins."""
+        def room(candidate):
+            return self.pin_count(candidate) + list(pending).count(candidate) < MAX_FANOUT
+
+        def below(top):
+            level = [top]
+            while level:
+                following = []
+                for candidate in level:
+                    if room(candidate):
+                        return candidate
+                    for cell, pins in sorted(self.netlist.instances.values(), key=lambda entry: str(entry[1])):
+                        if cell.startswith("sg13g2_buf_") and pins.get("A") == candidate:
+                            following.append(pins["X"])
+                level = following
+            return None
+
+        top = net
+        while True:
+            found = below(top)
+            if found is not None:
+                return found
+            driver = self.drivers.get(top)
+            if driver is None or not self.netlist.instances[driver[0]][0].startswith("sg13g2_buf_"):
+                break
+            top = self.netlist.instances[driver[0]][1]["A"]
+        sys.exit("%s drives %d pins and no net of its buffer tree has room for another load"
                  % (net, self.pin_count(net)))
 
     def register(self, name):
@@ -316,23 +337,27 @@ class Patcher:
                 sys.exit("%s: %s has no pin %s" % (reference, instance, pin))
         return instance, pin
 
-    def source(self, value):
+    def source(self, value, pending=()):
         kind, _, rest = value.partition(":")
         if value in ("low", "high"):
             return "@" + value
         if kind == "q":
-            return self.with_room(self.netlist.instances[self.register(rest)][1]["Q"])
+            return self.with_room(self.netlist.instances[self.register(rest)][1]["Q"], pending)
         if kind in ("pin", "drv"):
             instance, pin = self.location(rest)
-            return self.netlist.instances[instance][1][pin]
+            net = self.netlist.instances[instance][1][pin]
+            # clock leaves are counted when the spares are placed, and carry no buffer
+            return net if pin == "CLK" else self.with_room(net, pending)
         if kind == "tap":
-            return self.with_room(self.tap_values[rest])
+            return self.with_room(self.tap_values[rest], pending)
         if kind == "new":
             return escape(rest)
         sys.exit("unknown source " + value)
 
     def add(self, name, kind, output, pins):
-        connections = {pin: self.source(value) for pin, value in pins.items()}
+        connections = {}
+        for pin, value in pins.items():
+            connections[pin] = self.source(value, connections.values())
         moved = []
         target, _, rest = output.partition(":")
         if target == "new":

@@ -2,9 +2,10 @@
 # cleared by a W1C write and read back through the snapshot.
 
 # Nets of the base netlist, found by their function of ports P() and registers R().
-# the inverse of the STATUS write decode: the base builds the write decode only inverted,
-# and its terms with the access start only with one data bit each
-tap status_write_n ~(P('apb_pwrite') & P('apb_paddr[2]') & P('apb_paddr[3]') & ~(P('apb_paddr[4]') | P('apb_paddr[5]') | P('apb_paddr[6]') | P('apb_paddr[7]') | P('apb_paddr[8]') | P('apb_paddr[9]') | P('apb_paddr[10]') | P('apb_paddr[11]')))
+# the STATUS address decode: the base builds the write decode with pwrite only inside
+# wider terms, so the change ANDs pwrite in itself
+tap status_addr  P('apb_paddr[2]') & P('apb_paddr[3]') & ~(P('apb_paddr[4]') | P('apb_paddr[5]') | P('apb_paddr[6]') | P('apb_paddr[7]') | P('apb_paddr[8]') | P('apb_paddr[9]') | P('apb_paddr[10]') | P('apb_paddr[11]'))
+tap write_enable P('apb_pwrite')
 tap access_start P('apb_psel') & P('apb_penable') & ~R('u_regs.state[0]') & ~R('u_regs.state[1]')
 tap write_bit3   P('apb_pwdata[3]')
 # the snapshot wait with STATUS addressed and the core up, as synthesis built it for BUSY
@@ -40,7 +41,8 @@ snap     mux2 new:snap_next S=new:snap_take A0=new:u_core_regs.snap_data[36] A1=
 snapshot flop new:u_core_regs.snap_data[36] D=new:snap_next RESET_B=high CLK=pin:u_core_regs.snap_data[0]/CLK
 
 # clear mask bit on the APB side, loaded as a transfer starts
-clear    mux2 new:clear_data S=tap:status_write_n A0=tap:write_bit3 A1=low
+write    mux2 new:clear_write S=tap:write_enable A0=low A1=tap:write_bit3
+clear    mux2 new:clear_data S=tap:status_addr A0=low A1=new:clear_write
 hold     mux2 new:clear_next S=tap:access_start A0=new:u_regs.snap_clear[3] A1=new:clear_data
 mask     flop new:u_regs.snap_clear[3] D=new:clear_next RESET_B=high CLK=pin:u_regs.snap_clear[0]/CLK
 
@@ -49,4 +51,4 @@ mask     flop new:u_regs.snap_clear[3] D=new:clear_next RESET_B=high CLK=pin:u_r
 # has loads to spare. STATUS bit 3 is loaded as 0 in the base, so the new term is ORed into the
 # D pin while the load enable is high in the snapshot wait with STATUS addressed.
 select   a21o new:read_set A1=tap:status_read A2=new:u_core_regs.snap_data[36] B1=low
-read     a21o pin:u_regs.prdata[3]/D A1=drv:u_regs.prdata[3]/D/A1/A/A A2=new:read_set B1=pin:u_regs.prdata[3]/D
+read     a21o pin:u_regs.prdata[3]/D A1=drv:u_regs.prdata[3]/D/A1/A A2=new:read_set B1=pin:u_regs.prdata[3]/D
