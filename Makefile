@@ -43,7 +43,7 @@ pdn: $(BUILD)/pdn/$(TOP).def
 spares: $(BUILD)/spares/$(TOP).def
 place: $(BUILD)/place/$(TOP).def
 
-$(BUILD)/stamps/floorplan: $(BUILD)/synth/$(TOP).v $(SDC) flow/floorplan.tcl flow/scan.tcl FORCE
+$(BUILD)/stamps/floorplan: $(BUILD)/synth/$(TOP).v $(SDC) flow/floorplan.tcl flow/frozen_pins.tcl flow/scan.tcl FORCE
 	$(call stamp,design kit floorplan scan views)
 
 $(BUILD)/stamps/pdn: $(BUILD)/floorplan/$(TOP).def flow/pdn.tcl FORCE

@@ -134,37 +134,19 @@ foreach inst [$block getInsts] {
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # Channels between lane SRAMs keep their rows for repeaters, but a soft blockage stops logic from filling them.
-set channel_x {}
 for {set lane 0} {$lane < $lanes - 1} {incr lane} {
   set x0 [expr {[dict get $lane_x $lane] + $lane_width + $macro_halo}]
   set x1 [expr {[dict get $lane_x [expr {$lane + 1}]] - $macro_halo}]
-  lappend channel_x [list $x0 $x1]
   set blockage [odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round(($lane_y - $macro_halo) * $dbu)}] \
     [expr {round($x1 * $dbu)}] [$core_box yMax]]
   $blockage setSoft
 }
 
-# pins by edge
-proc ports_like {patterns} {
-  set found {}
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    set name [$bterm getName]
-    foreach pattern $patterns {
-      if {[string match $pattern $name]} { lappend found $name; break }
-    }
-  }
-  return $found
-}
-
-set south_ports [ports_like {coef_* mask_*}]
-set north_ports [ports_like {cs_*}]
-set west_ports [ports_like {apb_* clk pclk rst_n presetn scan_* test_mode}]
-set south_range [format "%.2f-%.2f" $field_x0 $field_x1]
-lassign [lindex $channel_x 0] cs_x0 cs_x1
-set north_range [format "%.2f-%.2f" $cs_x0 $cs_x1]
-set_io_pin_constraint -pin_names $south_ports -region bottom:$south_range
-set_io_pin_constraint -pin_names $north_ports -region top:$north_range
-set_io_pin_constraint -pin_names $west_ports -region left:*
-place_pins -hor_layers $pin_horizontal_layer -ver_layers $pin_vertical_layer
+# pins
+# Every signal pin stands where release 1.0 had it, so the chip takes a new abstract without a
+# change. The table was written once from release 1.0's floorplan, whose pins place_pins had put
+# by edge: coefficients and mask in the middle third of the south edge, the code stream in the
+# channel between lanes 0 and 1 on the north edge, the rest on the west edge.
+source flow/frozen_pins.tcl
 
 save_stage floorplan

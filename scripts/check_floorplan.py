@@ -203,6 +203,28 @@ def check_pins(report, layout, lanes):
     report.check(not wrong, "pin sides and layers", f"{counted} pins" + ("; " + "; ".join(wrong[:5]) if wrong else ""))
 
 
+def check_frozen_pins(report, layout, table):
+    """Every signal pin where the frozen table of release 1.0 puts it, on its layer."""
+    frozen = {}
+    for line in open(table):
+        found = re.match(r"place_pin -pin_name (\S+) -layer (\S+) -location \{(\S+) (\S+)\}", line)
+        if found:
+            frozen[found[1].replace("\\", "")] = (found[2], float(found[3]), float(found[4]))
+        elif line.strip() and not line.startswith("#"):
+            report.check(False, "frozen pins", f"unparsed line in {table}: {line.strip()[:60]}")
+            return
+    pins = {n: p for n, p in layout["pins"].items() if not p["special"]}
+    moved = []
+    for name, (layer, x, y) in sorted(frozen.items()):
+        pin = pins.get(name)
+        if pin is None:
+            moved.append(f"{name} missing")
+        elif pin["layer"] != layer or abs(pin["x"] - x) > 0.001 or abs(pin["y"] - y) > 0.001:
+            moved.append(f"{name} at ({pin['x']:.3f} {pin['y']:.3f}) on {pin['layer']}, frozen at ({x:.3f} {y:.3f}) on {layer}")
+    moved += [f"{name} not in the table" for name in sorted(set(pins) - set(frozen))]
+    report.check(frozen and not moved, "frozen pins", f"{len(frozen)} pins in the table" + ("; " + "; ".join(moved[:5]) if moved else ""))
+
+
 def check_layers(report, layout):
     above = [n for n, p in layout["pins"].items() if not p["special"] and p["layer"] not in ROUTING_LAYERS]
     report.check(not above, "signal layers", f"{len(above)} signal pins above Metal5")
@@ -270,6 +292,7 @@ def main():
     parser.add_argument("--floorplan", help="floorplan DEF (default BUILD/floorplan/mortirolo_bpc.def)")
     parser.add_argument("--chains", help="chain order (default BUILD/place/scan_chains.txt)")
     parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--pins", default="flow/frozen_pins.tcl", help="pin table frozen at release 1.0")
     args = parser.parse_args()
     placed_def = args.placed or f"{args.build}/place/mortirolo_bpc.def"
     floorplan_def = args.floorplan or f"{args.build}/floorplan/mortirolo_bpc.def"
@@ -294,6 +317,7 @@ def main():
     lanes = check_macros(report, layout, sizes, placed)
     check_keepouts(report, layout, placed)
     check_pins(report, layout, lanes)
+    check_frozen_pins(report, layout, args.pins)
     check_layers(report, layout)
     check_spares(report, layout, placed)
     check_chains(report, chains, layout)
