@@ -14,10 +14,18 @@ file mkdir $build/cts
 # Sign-off wants a buffer at every port that switches. scan_en and test_mode are under case
 # analysis in func, which buffer_ports skips, so they get theirs by hand, held by dont_touch on the
 # port net so that no repair hangs a load back onto the pin.
+# Each buffer is moved to its pin before legalization, or the untouchable pin net runs across
+# the die to the loads' centre and breaks the antenna rule with no diode allowed on it.
+set block [ord::get_db_block]
 foreach port {scan_en test_mode} {
   set loads [get_pins -of_objects [get_nets -of_objects [get_ports $port]] -filter "direction == input"]
   insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads -buffer_name ${port}_port_buffer -net_name ${port}_port
   set_dont_touch [get_nets -of_objects [get_ports $port]]
+  set bterm [$block findBTerm $port]
+  lassign [$bterm getFirstPinLocation] found pin_x pin_y
+  foreach iterm [[$bterm getNet] getITerms] {
+    [$iterm getInst] setLocation [expr {$pin_x + round(5.0 * [$block getDbUnitsPerMicron])}] $pin_y
+  }
 }
 buffer_ports -inputs -outputs
 detailed_placement

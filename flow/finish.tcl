@@ -13,6 +13,9 @@ file mkdir $final
 drt::check_drc -output_file $final/drc.rpt
 check_antennas -report_file $final/antenna.txt
 check_placement -verbose
+if {[file size $final/antenna.txt] > 0} {
+  error "finish: the routed wires break antenna rules, see $final/antenna.txt"
+}
 
 # Extraction drops the router's patches, so the database and DEF are written first.
 save_stage final
