@@ -46,9 +46,11 @@ clear    mux2 new:clear_data S=tap:status_addr A0=low A1=new:clear_write
 hold     mux2 new:clear_next S=tap:access_start A0=new:u_regs.snap_clear[3] A1=new:clear_data
 mask     flop new:u_regs.snap_clear[3] D=new:clear_next RESET_B=high CLK=pin:u_regs.snap_clear[0]/CLK
 
-# read-back: the flop of prdata[3] holds through an AND with the inverse of its load enable,
-# and the enable itself reaches the loaded value's NAND3 (drv:u_regs.prdata[3]/D/B1/B1/B), which
-# has loads to spare. STATUS bit 3 is loaded as 0 in the base, so the new term is ORed into the
-# D pin while the load enable is high in the snapshot wait with STATUS addressed.
-select   a21o new:read_set A1=tap:status_read A2=new:u_core_regs.snap_data[36] B1=low
-read     a21o pin:u_regs.prdata[3]/D A1=drv:u_regs.prdata[3]/D/A1/A A2=new:read_set B1=pin:u_regs.prdata[3]/D
+# read-back: prdata[3] loads STATUS bit 3 as 0 in the base, so the flag is ORed into its D pin
+# in the cycle in which the snapshot of a STATUS read is taken (wait state, acknowledge seen,
+# core up). That cycle is formed from registers, since the base's own load enable lies behind
+# repair buffers that move from one layout to the next. The acknowledge synchronizer resets to
+# 1, so its flop holds the complement (registers.tsv of synthesis), and a NOR takes it as is.
+ack_wait nor2 new:ack_wait A=q:u_regs.state[0] B=q:u_regs.u_snap_ack_sync.stage2
+load     a21o new:status_load A1=tap:status_read A2=new:ack_wait B1=low
+read     a21o pin:u_regs.prdata[3]/D A1=new:status_load A2=new:u_core_regs.snap_data[36] B1=pin:u_regs.prdata[3]/D
