@@ -450,6 +450,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--liberty", required=True)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--rounds", type=int, default=8, help="rounds of random vectors in a diff")
     parser.add_argument("--choices", action="append", default=[],
                         help="BUS=V1,V2,..: each vector takes one of these values, so rare decodes are hit")
     commands = parser.add_subparsers(dest="command", required=True)
@@ -489,7 +490,13 @@ def main():
             with open(args.plan, "w") as handle:
                 for patcher in plans:
                     patcher.write_plan(handle)
-        differ, missing = compare(golden, candidate, library, constants, args.seed)
+        # Some changes show in a register's next state only from rare states, so the random
+        # vectors are drawn again with a new seed for each round, and any round's miss counts.
+        differ, missing = [], []
+        for round_seed in range(args.seed, args.seed + args.rounds):
+            round_differ, round_missing = compare(golden, candidate, library, constants, round_seed)
+            differ += [point for point in round_differ if point not in differ]
+            missing += [point for point in round_missing if point not in missing]
         lines = ["differ %s" % point for point in differ] + ["missing %s" % point for point in missing]
         lines.append("compare: %d registers in the golden, %d differ, %d missing, %d patch cells"
                      % (len(golden.registers(library)), len(differ), len(missing), gate_count))
