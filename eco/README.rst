@@ -36,10 +36,11 @@ How the changes are made
 We synthesize the patched RTL with the base's synthesis script and compare
 it with the base's final netlist by random vectors on every register's next
 state and every output (``netlist_patch.py diff``). That lists the changed
-logic. For the trial database it was the next state of 11 op FIFO registers
-in the lanes, ``u_regs.prdata[3]``, and three registers that the base lacks
-(``u_core_regs.status[3]``, ``u_core_regs.snap_data[36]``,
-``u_regs.snap_clear[3]``).
+logic. On the release 1.1 base it was the next state of 57 registers in
+the lanes (mostly the decision FIFO's staged ops, and the coder's state
+write data and the summary's significance updates), ``u_regs.prdata[3]``,
+and three registers that the base lacks (``u_core_regs.status[3]``,
+``u_core_regs.snap_data[36]``, ``u_regs.snap_clear[3]``).
 
 Each change is then written as a short list of spare cells in
 ``vcausal.eco`` and ``underrun.eco``. A cell names its inputs and output by
@@ -50,6 +51,14 @@ cells added equals the patched netlist at every compare point, and writes
 the plan for the layout. A random start value is shared by the registers of
 both netlists, and the APB address is drawn from the register map, because
 the ``STATUS`` decode would otherwise almost never be hit.
+
+The check draws eight rounds of 512 vectors, each from its own seed, and a
+compare point that differs in any round fails it. On the release 1.1 base a
+single round left the change of lane 0 unobserved and passed a patch with a
+gate of lane 2 left out. Eight rounds catch every dropped gate that we
+tried (``lane0_below0``, ``lane0_below2``, ``lane1_below1`` and
+``lane2_below2``) and take about 25 s. The sign-off fault
+``respin_gate_dropped`` keeps that case.
 
 A line of a change file is ``NAME KIND OUTPUT PIN=SOURCE ...``, with
 ``KIND`` one of ``nand2``, ``nor2``, ``mux2``, ``a21o`` and ``flop``. A tap
@@ -66,7 +75,8 @@ unless some net other than a port computes it.
    * - ``q:REG``
      - the output net of register ``REG``, named as in the RTL
    * - ``pin:REG/PIN``
-     - the net on a pin of that register
+     - the net on a pin of that register; as an output, that pin moves to
+       the new cell
    * - ``drv:REG/PIN/PIN2``
      - the net on pin ``PIN2`` of the cell that drives ``REG/PIN``; as an
        output, that pin moves to the new cell
@@ -78,14 +88,32 @@ unless some net other than a port computes it.
      - every load of the register's output moves to the new cell, but for
        its own hold multiplexer and scan data pins
 
+Repair and scan stitching leave many register outputs at the kit's fanout
+limit of 8 pins. A source net that is already at the limit is therefore
+replaced by another net of its buffer tree with room for one more load,
+first below it and then below each buffer above it. A net that the new
+cell takes on two pins counts twice. Clock pins are taken as they are,
+because the spare flops already sit on their leaves.
+
 Two points need care in the base netlist:
 
 - The coder's ``below_sig`` registers have an enable, so their own hold
   multiplexer reads the output too. Those cells keep the ungated value, and
   only the other loads move to the gate. Scan data pins stay as well.
-- The read-back of ``prdata[3]`` reaches its flop inverted through the
-  hold multiplexer, so the ``STATUS`` term is added as an AND on the
-  inverted value (``drv:u_regs.prdata[3]/D/A2``).
+- ``STATUS`` bit 3 is read back through an A21O in front of the D pin of
+  ``prdata[3]``. It passes the base's value, which is 0 for a ``STATUS``
+  read, and ORs in the snapshot bit in the cycle in which a ``STATUS`` read
+  takes its snapshot. That cycle is formed from the register file's
+  ``state[0]`` and the synchronized acknowledge, together with a tap of the
+  ``STATUS`` read select. The base's own load enable of ``prdata[3]`` is not
+  used, because synthesis and repair build it differently in every netlist.
+  The acknowledge synchronizer resets to 1, so its second stage holds the
+  complement, and a NOR takes it as it is.
+
+The base also has no ``STATUS`` write decode of its own that a tap could
+find, since synthesis folds ``apb_pwrite`` into wider terms. Change 2 taps
+the address decode and ANDs ``apb_pwrite`` in itself, in a spare
+multiplexer.
 
 ``flow/eco_respin.tcl`` runs on the routed base database. Each cell of the
 plan takes the nearest free spare of its kind to the mean position of its
@@ -103,22 +131,34 @@ that gained loads drives more than 8 pins.
 Status on the frozen base
 -------------------------
 
-On the final database that ``make gds`` built at commit 86147d (the same
-flow inputs as the frozen design), ``make respin`` gave the patched base
-equal to the patched netlist at all 12,941 registers with 33 cells, the
-equivalence checker's EQUIVALENT against the patched RTL, and an empty XOR
-on the 11 layers below Metal1. The respin's first whole sign-off run on
-that database passed 26 checks, including ``frozen``, ``drc``, ``lvs``,
-``routing``, ``equiv``, ``crossings`` and timing in all three modes and
-corners, and failed on the old three-case testbench: ``gatesim`` (that
-bench counted words that a random start state put on ``cs_*`` before the
-reset), ``mutants`` (23 of 30), ``power`` and ``ir`` (the bench file was
-replaced while the run went on) and ``record`` (no recorded row yet). The
-bench is now the base testbench, patched (``bench.patch``), which runs
-all twelve base runs with STATUS bit 3 predicted, and the three respin
-cases after three of them (``runs/respin_bench.rst``).
+Release 1.1 froze a new base: 102 more clock gates, a new clock tree, and
+the pins of release 1.0. The release 1.1 run (commit d4bbcd1, run record
+"Release 1.1") built the respin on it with ``make respin`` and signed it
+off with the base's placement, base layers, clock tree, pins and outline
+frozen.
 
-Timing of that run against the base's whole run on the same database:
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Check
+     - Result
+   * - Patch check, both changes
+     - PATCH EQUAL at all 12,941 registers with 36 cells
+   * - Equivalence with the patched RTL, both changes and each alone
+     - EQUIVALENT (exit 0)
+   * - XOR below Metal1 (11 layers), both changes and each alone
+     - empty
+   * - Respin testbench
+     - 12 of 12 runs pass, 4 of them with a respin case
+   * - Scan shift, every chain in the new order
+     - 8 chains, 0 errors
+   * - Respin sign-off
+     - SIGNOFF PASS, 0 changes to placement, base layers, clock tree,
+       pins and outline
+
+Timing of the respin's whole sign-off run against the base's, both in the
+release 1.1 run (commit d4bbcd1):
 
 .. list-table::
    :header-rows: 1
@@ -127,28 +167,45 @@ Timing of that run against the base's whole run on the same database:
      - Base
      - Respin
    * - setup slack, func, slow
-     - +1.011 ns
-     - +0.243 ns
+     - +1.050 ns
+     - +0.379 ns
+   * - setup slack, scan shift and scan capture, slow
+     - +6.645 ns
+     - +5.602 ns
    * - hold slack, func, fast
-     - +0.085 ns
-     - +0.085 ns
-   * - router violations, DRC
+     - +0.087 ns
+     - +0.087 ns
+   * - router violations, DRC markers
      - 0, 0
      - 0, 0
+   * - power on the workload, typical corner
+     - 60.4 mW
+     - 60.4 mW
 
-The new worst setup path runs from ``g_lane[2].u_lane.code_desc_style[3]``
-through the change 1 multiplexer on ``spare_443_3``, which sits 92 um from
-its nets, into ``queue_count[2]`` of the same lane. The reroute did not
-touch hold: the worst hold path at the fast corner is the base's.
+The respin's worst setup path runs through change 1. It starts at
+``g_lane[2].u_lane.code_desc_style[3]``, passes the multiplexer
+``lane2_below1`` on ``spare_406_3`` (0.853 ns, 23 um from its nets) and 23
+cells of context formation, and ends at ``u_coder.above_sign`` of the same
+lane. Sign-off gives it +0.379 ns, and the layout script's own extraction
++0.573 ns (``eco_setup.txt``). The worst hold path through a new cell is
+the scan path from the snapshot flop ``spare_184_0`` into
+``g_lane[0].u_lane.u_summary.scan_all_sig[20]``, +0.144 ns at the fast
+corner on the layout script's extraction. The worst hold path of the
+whole respin is the base's.
+
+In release 1.0 (release run of commit 66072b7, run record "Release 1.0")
+the respin took 33 cells (9 and 24). Its sign-off gave +0.243 ns of setup
+against the base's +1.011 ns, through a change 1 multiplexer on
+``spare_443_3`` 92 um from its nets, and +0.085 ns of hold on both.
 
 Cells
 -----
 
 Every cell of both changes is a spare of the base: ``spare_C_N`` is slot
-``N`` of cluster ``C``. Change 1 uses 9 gates and change 2 uses 21 gates
+``N`` of cluster ``C``. Change 1 uses 9 gates, and change 2 uses 24 gates
 and 3 flops, so each stays within 30. The spare flops are stitched into
-scan chains 0 and 7 in metal. The table is taken from the layout step's
-``cells.txt`` of the run above.
+scan chains 0, 1 and 7 in metal, one each. The tables are taken from the
+layout step's ``cells.txt`` in the release 1.1 run (commit d4bbcd1).
 
 .. list-table::
    :header-rows: 1
@@ -169,11 +226,11 @@ scan chains 0 and 7 in metal. The table is taken from the layout step's
      - 9
    * - Shift underrun
      - 2
-     - 2
-     - 8
+     - 3
+     - 10
      - 9
      - 3
-     - 24
+     - 27
 
 Change 1:
 
@@ -186,31 +243,31 @@ Change 1:
      - Spare used
    * - ``lane0_below0``
      - MUX2
-     - ``spare_379_3``
+     - ``spare_229_3``
    * - ``lane0_below1``
      - MUX2
-     - ``spare_380_3``
+     - ``spare_228_3``
    * - ``lane0_below2``
      - MUX2
-     - ``spare_340_3``
+     - ``spare_267_3``
    * - ``lane1_below0``
      - MUX2
-     - ``spare_162_3``
+     - ``spare_281_3``
    * - ``lane1_below1``
      - MUX2
-     - ``spare_201_3``
+     - ``spare_280_3``
    * - ``lane1_below2``
      - MUX2
-     - ``spare_200_3``
+     - ``spare_243_3``
    * - ``lane2_below0``
      - MUX2
      - ``spare_405_3``
    * - ``lane2_below1``
      - MUX2
-     - ``spare_328_3``
+     - ``spare_406_3``
    * - ``lane2_below2``
      - MUX2
-     - ``spare_443_3``
+     - ``spare_444_3``
 
 Change 2:
 
@@ -235,13 +292,13 @@ Change 2:
      - ``spare_198_3``
    * - ``and2``
      - A21O
-     - ``spare_237_4``
+     - ``spare_199_4``
    * - ``or2``
      - A21O
-     - ``spare_199_4``
+     - ``spare_237_4``
    * - ``compare2``
      - MUX2
-     - ``spare_238_3``
+     - ``spare_237_3``
    * - ``and3``
      - A21O
      - ``spare_238_4``
@@ -250,49 +307,58 @@ Change 2:
      - ``spare_276_4``
    * - ``compare3``
      - MUX2
-     - ``spare_237_3``
+     - ``spare_276_3``
    * - ``idle01``
      - NOR2
-     - ``spare_237_2``
+     - ``spare_236_2``
    * - ``idle``
      - MUX2
-     - ``spare_276_3``
+     - ``spare_236_3``
    * - ``reached``
      - NAND2
-     - ``spare_237_1``
+     - ``spare_276_1``
    * - ``underrun``
      - NOR2
-     - ``spare_276_2``
+     - ``spare_237_2``
+   * - ``take``
+     - MUX2
+     - ``spare_538_3``
    * - ``keep``
      - NAND2
-     - ``spare_534_1``
+     - ``spare_538_1``
    * - ``next``
      - A21O
-     - ``spare_190_4``
+     - ``spare_229_4``
    * - ``status``
      - scan flop
-     - ``spare_186_0``
+     - ``spare_187_0``
    * - ``snap``
      - MUX2
-     - ``spare_146_3``
+     - ``spare_184_3``
    * - ``snapshot``
      - scan flop
-     - ``spare_145_0``
-   * - ``clear``
+     - ``spare_184_0``
+   * - ``write``
      - MUX2
      - ``spare_143_3``
-   * - ``hold``
+   * - ``clear``
      - MUX2
      - ``spare_535_3``
+   * - ``hold``
+     - MUX2
+     - ``spare_534_3``
    * - ``mask``
      - scan flop
-     - ``spare_535_0``
-   * - ``select``
-     - A21O
-     - ``spare_144_4``
-   * - ``read``
+     - ``spare_104_0``
+   * - ``ack_wait``
+     - NOR2
+     - ``spare_538_2``
+   * - ``load``
      - A21O
      - ``spare_143_4``
+   * - ``read``
+     - A21O
+     - ``spare_145_4``
 
 Change 1 is three multiplexers a lane, with ``A1`` on the cluster's tie net,
 so the mux passes ``below_sig`` only while style bit 3 is clear.
@@ -300,9 +366,12 @@ so the mux passes ``below_sig`` only while style bit 3 is clear.
 ``below_sig[1]``. The equivalence proof below covers that.
 
 Change 2 has a 4-bit compare of ``bg_msb`` with the descriptor's ``s`` (ten
-cells, least significant bit first), the dispatch and background test (four),
-the flag with set and clear (two and a flop), the snapshot bit (one and a
-flop), the clear-mask bit (two and a flop) and the read-back (two).
+cells, least significant bit first) and the dispatch and background test
+(four). The flag takes three gates and a flop: the snapshot take, formed
+from ``snap_ack`` and the synchronized request because the base's own take
+net has no load to spare, and the set and clear. The snapshot bit takes one
+gate and a flop, the clear-mask bit with its ``STATUS`` write decode three
+and a flop, and the read-back three.
 
 Checks
 ------
@@ -316,7 +385,8 @@ Checks
      - Fails on
    * - Patch equal to the patched RTL
      - ``netlist_patch.py diff`` with ``--patch``, in ``make respin``
-     - any compare point that differs, a tap that matches no net
+     - any compare point that differs in one of eight rounds of vectors,
+       a tap that matches no net
    * - Equivalence of the respin netlist
      - ``make respin-equiv``, both changes, and ``make respin-each``, each
        change alone on its own copy
@@ -341,8 +411,9 @@ The respin's testbench is the base testbench with ``bench.patch`` applied
 to a copy (``build/respin/tb/``) and ``respin_bench.svh`` included. Base
 runs write every style with bit 3 clear and predict bit 3 from the
 coefficients and the dilated mask. The respin cases are those that
-``model/gen_respin.py`` writes. ``respin_causal`` has a causal tile, the same data with style 0,
-and a causal tile with context reset and segmentation symbols.
+``model/gen_respin.py`` writes. ``respin_causal`` has a causal tile, the
+same data with style 0, and a causal tile with context reset and
+segmentation symbols.
 ``respin_underrun`` puts the largest background magnitude on both sides of
 2^s (16383 at s = 14, 8192 and 8191 at s = 13, an all-zero tile and a
 magnitude of 1 at s = 0), then two tiles whose ROI coefficients reach 2^s
@@ -355,91 +426,33 @@ the compare once the tile is done. It runs after the ``idle`` run, and the
 bench clears bit 3 after 1,000 idle cycles with ``BUSY`` low and expects it
 to stay clear for 1,000 more (``runs/respin_underrun_clear.rst``).
 ``respin_workload`` is the base workload, streamed tile after tile, for the
-throughput figures. Each check was seen to fail: the
-bench on the base RTL (wrong words in the causal tiles, and bit 3 reading 0
-in 8 of the 12 runs),
-the patch check with the underrun change alone (11 lane registers differ),
-and the XOR on a copy of the base GDS with one cell moved by one site.
+throughput figures. Each check was seen to fail: the bench on the base RTL
+(wrong words in the causal tiles, and bit 3 reading 0 in 8 of the 12
+runs), the patch check with the underrun change alone (11 lane registers
+differ on the release 1.0 base) and with one gate of change 1 left out, and
+the XOR on a copy of the base GDS with one cell moved by one site.
 
-Trial on the first routed database
+Trials before each base was frozen
 ----------------------------------
 
-The back end's first routed database came from RTL that had already moved
-on, so no proof against it was possible. The trial therefore ran on a base
-that ``make final`` built from one RTL snapshot into its own folder, with the
-project's flow scripts unchanged, so that the base netlist and the patched
-RTL come from the same sources::
+Change 1 sits in the cone of context formation, and a metal-only change
+cannot retime a path once the base is frozen. Both changes were therefore
+tried on the first routed database of each release before that base was
+frozen.
 
-  make -f Makefile -f eco/respin.mk RESPIN_BASE=build/eco/base/final \
-    RESPIN_RTL_SOURCE=build/eco/base_rtl RESPIN_CHAINS=build/eco/base/place/scan_chains.txt respin
+In release 1.0 the trial ran on a base that ``make final`` built from one
+RTL snapshot before the freeze, with the patched RTL made from the same
+sources. It took 9 and 24 cells, and the respin's sign-off timing gave
++0.537 ns of setup at the slow corner. In release 1.1 the trial ran on the
+first layout of the gated lanes (run record "Respin trial on the first
+release 1.1 base"). It took 9 and 25 cells and left +0.556 ns of setup on
+the layout script's extraction, positive as finding P2 of the release 1.1
+design review requires.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Result
-     - Base
-     - Respin
-   * - Cells of change 1 and 2
-     -
-     - 9 and 24 (30 at most each)
-   * - Instances
-     - 258,747
-     - 258,747
-   * - Nets rerouted
-     -
-     - 94, on Metal2 to Metal5 with pins on Metal1
-   * - Router and antenna violations
-     - 0, 0
-     - 0, 0
-   * - Setup WNS at the slow corner, func
-     - 1.004 ns
-     - 0.755 ns
-   * - Hold WNS, func
-     - 0.042 ns
-     - 0.043 ns
-   * - Worst hold through a new cell
-     -
-     - 0.213 ns
-   * - Largest distance from a spare to its nets
-     -
-     - 134 um (``or3`` of the compare)
-   * - Equivalence with the patched RTL, both changes and each alone
-     -
-     - equivalent, about 65 s each
-   * - XOR below Metal1 (11 layers), both changes and each alone
-     -
-     - empty
-   * - Scan shift, every chain in the new order
-     - 
-     - pass (chain 0 gains two flops, chain 7 one)
-   * - Sign-off setup and hold, func, with sign-off extraction
-     -
-     - +0.537 ns at the slow corner, +0.029 ns at the fast corner
-   * - Sign-off checks lock, design, bench, goals, frozen, equiv,
-       structure, crossings, placement, routing, antenna, electrical,
-       clocks
-     -
-     - pass
-   * - Bench: cycles per coefficient, coded planes, MQ decisions
-     -
-     - 4.916, 21.78, 14.30
-
-The respin's worst setup path now runs through change 1: lane 2's
-``code_desc_style[3]`` through a gate of the row below to
-``u_coder.right[4]``. The base and respin WNS in the table come from the
-layout script's own extraction at the slow corner, the sign-off figures from
-the sign-off run.
-
-Sign-off's ``slack`` fails only in ``scan_capture``, from ``scan_en`` to the
-lanes' scan-enable pins (-20.01 ns at the slow corner). The base built from
-the same snapshot misses by -19.96 ns on the same endpoint, so this is the
-base's open item. Sign-off's ``rtl`` check finds the next state of 57
-registers of the MQ coders (``ctx_mps``, ``code_mps``) different from the
-RTL on the respin, and the same 57 on the base, so the respin adds nothing
-there either. The first sign-off run of the respin found two faults of its
-own, which the script now avoids: a scan-enable branch at 9 loads, and
-``apb_pwdata[3]`` taken before its port buffer. DRC, LVS, IR drop, power,
-coverage, mutants and gate-level simulation have not been run on the respin.
+The release 1.1 trial needed three fixes to the change files and the patch
+script, none to the design. The final base needed four more, described
+above: the ``STATUS`` write decode, the read-back formed from registers,
+the fanout rule over whole buffer trees, and eight rounds of vectors.
 
 A copy of the respin netlist with one wrong input on the compare's first
 mux was not proven equal: the equivalence checker still had no answer after
@@ -450,17 +463,20 @@ patch check is the quick one.
 Notes for the base
 ------------------
 
-- Change 2 leans on four nets of the base netlist that the RTL does not
-  name: the ``STATUS`` write decode, the start of an APB access, the
-  snapshot take, and the ``STATUS`` read select that synthesis built for
-  ``BUSY``. The check finds them by function, and stops if one is missing.
-  A later synthesis may build the read select differently, and then
-  ``underrun.eco`` needs a new read-back.
+- Change 2 leans on three nets of the base netlist that the RTL does not
+  name: the ``STATUS`` address decode, the start of an APB access, and the
+  ``STATUS`` read select that synthesis built for ``BUSY``. It also takes
+  ``apb_pwrite`` and ``apb_pwdata[3]`` behind their port buffers. The check
+  finds these by function and stops if one is missing. A later synthesis
+  may fold them into other terms, and then ``underrun.eco`` needs new taps
+  or must form the terms from registers, as it now does for the snapshot
+  take and the read-back.
 - The spare flops' clock leaves hold no chain flop, so new flops join a
   chain at the nearest chain flop of the same clock, which may sit behind a
-  lane's clock gate. Its shift hold then depends on the skew between the
-  two leaves.
-- The scan-enable tree and the shared tie-high nets of flops without reset
-  are built up to 8 loads a branch. The respin finds branches with room
-  today, but a base whose trees are full everywhere would leave new flops
-  without a legal scan enable.
+  clock gate. Its shift hold then depends on the skew between the two
+  leaves. In release 1.1 the snapshot flop joins chain 0 ahead of a summary
+  flop of lane 0, with +0.144 ns of hold at the fast corner.
+- Register outputs, the scan-enable tree and the shared tie-high nets of
+  flops without reset are built up to 8 loads a branch. The respin finds
+  nets with room in their buffer trees today, but a base whose trees are
+  full everywhere would leave a change without a legal source.
