@@ -9,17 +9,20 @@ flight lot, and the metal-only respin, which ships to the later lots. Both
 have the same outline, pins, abstract and constraints, so the chip's
 floorplan and timing set-up serve both.
 
-The figures below come from runs on one final database (its DEF checksum
-begins ``adf27a02``):
+Release 1.1 lowers the workload power from 113.3 mW to 60.4 mW with 102
+more clock gates inside the block. Its outline, macro positions and pins
+are those of release 1.0, so the chip swaps the views without a change to
+its floorplan. The function, the registers and the respin's changes are
+the same.
 
-- the sign-off run of commit 86147d, which ended with SIGNOFF PASS on
-  every check that applies to a flat block;
-- the hand-off run of commit 5096f6e (``make handoff``, record in
-  ``runs/handoff.rst``), which wrote the views below and measured the
-  clock latency at the port registers;
-- the release run of commit 66072b7 (``runs/release_1_0.rst``), which
-  rebuilt the same database from a clean checkout and gave every sign-off
-  figure below again, the IR drop on ``VDD`` aside (see Power).
+The figures below come from the release 1.1 run (commit d4bbcd1), ``make
+signoff SIGNOFF_FLAGS=--release`` on a clean clone. It rebuilt the base
+from synthesis to GDS, ran sign-off on the base and the respin, ran the
+project's own checks and built the hand-off (run record "Release 1.1").
+Its final DEF has a checksum that begins ``cf32006e``, and the hand-off's
+manifest names commit d4bbcd1 with a clean tree. Figures of release
+1.0 come from its release run (commit 66072b7, run record "Release 1.0")
+and are given for comparison only.
 
 Hand-off views
 --------------
@@ -80,6 +83,13 @@ The respin's abstract is equal to the base's, line for line, and so are its
 three mode constraints. Its netlist, parasitics, timing models and chain
 order differ.
 
+Against release 1.0, the abstract of release 1.1 has the same outline, the
+same 181 signal pins and 2 supply pins with the same shapes, layers and
+positions, and the same obstructions. Only the antenna data of 146 pins
+differs, because the block was routed again (``scripts/lef_compare.py`` on
+the two final abstracts reports LEF EQUAL BUT FOR ANTENNA DATA). A
+chip-level antenna check must read the release 1.1 abstract.
+
 Outline and pins
 ----------------
 
@@ -90,7 +100,10 @@ shape on the outline, on Metal3 on the west edge and on Metal2 on the north
 and south edges. Positions are measured from the block's lower left corner,
 along y on the west edge and along x on the others. The table was generated
 from the abstract by ``scripts/pin_table.py``, and ``base/pins.rst`` (the
-same script with ``--each``) lists every pin.
+same script with ``--each``) lists every pin. Release 1.1 places every
+pin from a table taken from the release 1.0 floorplan
+(``flow/frozen_pins.tcl``), and both releases give the same table and the
+same ``pins.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -299,15 +312,51 @@ analysis took those crossings as ideal sources, 282 for ``VDD`` and 288 for
 ``VSS``, one on every block strap in every row (``[power]`` in
 ``signoff/mortirolo_bpc.common.toml``, written by ``scripts/feed_points.py``).
 
-The release run (commit 66072b7) measured a static drop of 1.00 mV on
-``VDD`` (0.083%, at the clock root buffer near the west edge) and 1.14 mV
-on ``VSS`` (0.095%) at 1.2 V with these sources. The sign-off run of commit
-86147d, whose sources left out the three easternmost straps, measured
-1.03 mV and 1.14 mV. The drops of the block and of the chip add up, so the 3% per rail
-(36 mV) is shared. We reserve 0.1% (1.2 mV) of it for the block, which
-leaves the chip 2.9% (34.8 mV) from its pads to the feed points. A chip
-grid with a coarser pitch or other rows moves the feed points, and the
-block's drop must then be computed again with the real ones.
+The release 1.1 run (commit d4bbcd1) measured a static drop of 0.65 mV on
+``VDD`` (0.054%, at a clock buffer near the east end) and 0.87 mV on
+``VSS`` (0.073%, at a clock leaf buffer in the south-west) at 1.2 V with
+these sources. Release 1.0 drew almost twice the power and had 1.00 mV and
+1.14 mV (release run of commit 66072b7). The drops of the block and of the
+chip add up, so the 3% per rail (36 mV) is shared. We reserve 0.1%
+(1.2 mV) of it for the block, which leaves the chip 2.9% (34.8 mV) from its
+pads to the feed points. A chip grid with a coarser pitch or other rows
+moves the feed points, and the block's drop must then be computed again
+with the real ones.
+
+Power
+-----
+
+The block draws 60.4 mW on the testbench's workload at the typical corner
+(1.20 V, 25 C), in the base and in the respin alike. The figure comes from
+sign-off's power check in the release 1.1 run (commit d4bbcd1), with the
+activity of a zero-delay simulation of the routed netlist over the whole
+workload run (2,104 us). The specification's limit is 85 mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Release 1.0 (mW)
+     - Release 1.1 (mW)
+   * - flops
+     - 64.30
+     - 26.61
+   * - clock network (tree buffers and clock gates)
+     - 33.10
+     - 18.64
+   * - combinational logic
+     - 5.91
+     - 5.21
+   * - SRAMs
+     - 9.95
+     - 9.95
+   * - total
+     - 113.25
+     - 60.42
+
+The release 1.0 column is from its release run (commit 66072b7). The
+saving is in the flops and the clock network, whose clock pins and leaf
+buffers stop toggling while their bank gate is closed.
 
 Clocks
 ------
@@ -316,17 +365,20 @@ Clocks
 They are asynchronous and need no phase relation. Neither is divided or
 generated inside the block, and the crossings between them are inside it.
 Each has its own buffered tree inside the block, and the chip sees only the
-clock pin.
+clock pin. The ``clk`` tree passes through 106 clock gates
+(``sg13g2_slgcp_1``), one over the scaler and each lane and 102 over
+register banks, and it is balanced through them. ``pclk`` has no gate.
 
 For clock balancing, the table gives the latency from the clock pin to the
 port registers, the registers that an interface input reaches or that
 drive an interface output (150 on ``clk``, 51 on ``pclk``). Each latency is
 the mean of the early and late arrival, with the ``sg13g2_buf_4`` driver of
-the constraints on the clock pin. It was measured by
-``scripts/clock_latency.tcl`` in the hand-off run of commit 5096f6e, one
-corner a session, with the parasitics of the hand-off views. The last two
-columns are from the sign-off run of commit 86147d: its mean arrival over
-all registers and the largest distance of a port register from that mean.
+the constraints on the clock pin. ``scripts/clock_latency.tcl`` measured it
+in the hand-off of the release 1.1 run (commit d4bbcd1), one corner a
+session, with the parasitics of the hand-off views
+(``base/clock_latency.txt``). The last two columns are from sign-off in the
+same run: its mean arrival over all registers and the largest distance of
+a port register from that mean.
 
 .. list-table::
    :header-rows: 1
@@ -337,29 +389,35 @@ all registers and the largest distance of a port register from that mean.
      - Sign-off mean arrival, ``clk`` / ``pclk`` (ns)
      - Sign-off port skew, ``clk`` / ``pclk`` (ps)
    * - slow
-     - 1.883 / 1.932 / 1.958
-     - 0.533 / 0.535 / 0.538
-     - 2.008 / 0.548
-     - 49 / 4
+     - 2.193 / 2.280 / 2.315
+     - 0.503 / 0.510 / 0.517
+     - 2.380 / 0.523
+     - 93 / 4
    * - typical
-     - 1.180 / 1.213 / 1.232
-     - 0.330 / 0.331 / 0.331
-     - 1.302 / 0.345
-     - 44 / 3
+     - 1.376 / 1.438 / 1.464
+     - 0.313 / 0.317 / 0.320
+     - 1.535 / 0.331
+     - 55 / 3
    * - fast
-     - 0.779 / 0.805 / 0.817
-     - 0.215 / 0.215 / 0.216
-     - 0.896 / 0.230
-     - 40 / 3
+     - 0.921 / 0.960 / 0.976
+     - 0.207 / 0.208 / 0.210
+     - 1.046 / 0.224
+     - 34 / 5
+
+The ``clk`` port registers are about 0.35 ns later than in release 1.0
+(1.932 ns mean at the slow corner in its release run, commit 66072b7),
+because the tree was built again through the new gates. The chip must
+balance its neighbours' clocks to the new figures. ``pclk`` is about 25 ps
+earlier.
 
 Sign-off extracts the wires again with its own rules. Its mean ``clk``
-arrival over all registers is 73 to 81 ps later than the same mean on the
-views' parasitics (1.935, 1.221 and 0.815 ns), and its ``pclk`` arrival 14
-to 15 ps later. The chip should balance to the views that it reads and keep
+arrival over all registers is 74 to 83 ps later than the same mean on the
+views' parasitics (2.307, 1.452 and 0.963 ns), and its ``pclk`` arrival 14
+to 16 ps later. The chip should balance to the views that it reads and keep
 that difference as margin. The timing models also carry the latency as a
 function of the clock pin's slew (``min_clock_tree_path`` and
 ``max_clock_tree_path``). The respin's clock tree is the base's, and its
-port register latencies are within 2 ps of these (the new ``pclk`` flop of
+port register latencies are within 3 ps of these (the new ``pclk`` flop of
 change 2 makes 52 ``pclk`` port registers).
 
 Port budgets
@@ -411,11 +469,27 @@ within 8.333 ns, and have no hold requirement. In both scan modes every
 port is timed at 40% of the 40 ns tester period (16 ns) on the clock of the
 logic behind it.
 
-The sign-off run of commit 86147d found setup slack of +1.011 ns at the
-slow corner and hold slack of +0.085 ns at the fast corner in the
-functional mode, and +6.758 ns of setup slack in both scan modes. Every
-output comes from a register through a port buffer, and ``cs_ready`` is
-registered at the north pins.
+Sign-off in the release 1.1 run (commit d4bbcd1) found these worst slacks
+over all paths, the port paths included:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Base
+     - Respin
+   * - setup, functional mode, slow corner
+     - +1.050 ns
+     - +0.379 ns
+   * - hold, functional mode, fast corner
+     - +0.087 ns
+     - +0.087 ns
+   * - setup, both scan modes, slow corner
+     - +6.645 ns
+     - +5.602 ns
+
+Every output comes from a register through a port buffer, and ``cs_ready``
+is registered at the north pins.
 
 Resets
 ------
@@ -448,11 +522,11 @@ a chain. ``scan_in[n]`` feeds chain ``n`` and ``scan_out[n]`` ends it.
      - Clock
      - Flops, base
      - Flops, respin
-   * - 0
+   * - 0, 1
      - ``clk``
-     - 1,838
-     - 1,840
-   * - 1, 2, 4, 5
+     - 1,838 each
+     - 1,839 each
+   * - 2, 4, 5
      - ``clk``
      - 1,838 each
      - 1,838 each
@@ -485,18 +559,24 @@ a chain. ``scan_in[n]`` feeds chain ``n`` and ``scan_out[n]`` ends it.
      - 0 for capture, 1 for the first shift
      - both 40 ns
 
-``test_mode`` opens every clock gate and connects ``rst_n`` and ``presetn``
-straight to the flops, bypassing their synchronizers, so the tester must
-hold both resets high during shift and capture unless it means to reset.
-``scan_en`` selects the scan data of every scan flop through its own buffer
-tree. Both must be held at 0 in functional use.
+``test_mode`` opens the four unit clock gates (the scaler and the lanes)
+and connects ``rst_n`` and ``presetn`` straight to the flops, bypassing
+their synchronizers, so the tester must hold both resets high during shift
+and capture unless it means to reset. ``scan_en`` selects the scan data of
+every scan flop through its own buffer tree, and it is also the test enable
+of the 102 bank gates. Those gates are open in shift and follow their
+functional enables in capture, so a capture cycle also tests the enable
+logic. Both pins must be held at 0 in functional use.
 
 Every chain of the base was shifted through in a gate-level simulation of
 the final netlist (``make scan-shift``, log in ``build/final/scan_shift``),
 and every chain of the respin in its new order (``make respin-scan-shift``),
-with no error. The respin's three new flops join chains of their own clock
-(two in chain 0, one in chain 7), so the tester must use the chain order
-that matches the part. Both orders are in the hand-off.
+with no error, in the release 1.1 run (commit d4bbcd1). The respin's three
+new flops join chains of their own clock (one each in chains 0, 1 and 7),
+so the tester must use the chain order that matches the part. Both orders
+are in the hand-off. The chain lengths are those of release 1.0, but the
+order within each chain is new, so test programs of release 1.0 do not
+apply.
 
 What the chip must add
 ----------------------
