@@ -11,9 +11,9 @@ with its code-block.
 
 The block is built flat as one level, ``mortirolo_bpc``, in IHP SG13G2 at
 120 MHz (8.333 ns). It was planned at about 32,000 cells and has 8 SRAMs.
-The frozen design synthesizes to 80,117 cells with 12,938 flops and places
-96,317 cells with the clock tree, repair buffers and spares (base sign-off
-run of commit 86147d, see `Outline and area`_). We keep it flat because
+Release 1.1 synthesizes to 79,674 cells with 12,938 flops and places
+97,934 cells with the clock tree, repair buffers and spares (the release
+1.1 run, commit d4bbcd1, see `Outline and area`_). We keep it flat because
 even that size is small for the flow, timing stays in one database, and
 the metal-only respin becomes a single edit. Flat timing across a hierarchy
 therefore does not apply to this block.
@@ -500,6 +500,45 @@ on. Blocks already admitted finish, and the tile in progress keeps its
 captured shift and style. The interface document (section Resets) gives
 the full table.
 
+``clk`` reaches its flops through 106 clock gates (``bpc_clock_gate``): a
+unit gate over the scaler and each lane, and 102 bank gates over register
+banks of the lanes, the mask propagator, the scaler and the merger (see
+`Clock gating`_ below). ``test_mode`` holds the four unit gates open. The
+bank gates take ``scan_en`` on their test enable, so they are open in scan
+shift and follow their functional enables in capture. ``pclk`` has no
+gate. The tree is balanced through the gates. The clock report of the
+release 1.1 run (commit d4bbcd1) gives these figures for the extracted
+layout at the slow corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Sinks
+     - Buffers
+     - Gates
+     - Levels
+     - Latency min / mean / max (ns)
+     - Skew (ps)
+   * - ``clk``
+     - 13,456
+     - 5,066
+     - 106
+     - 11 to 14
+     - 2.186 / 2.348 / 2.457
+     - 271
+   * - ``pclk``
+     - 87
+     - 24
+     - 0
+     - 3
+     - 0.513 / 0.522 / 0.530
+     - 17
+
+The gates lengthen the ``clk`` tree. In release 1.0 the same report gave
+2,919 buffers, a latency of 1.869 to 2.017 ns and 148 ps of skew (release
+run of commit 66072b7).
+
 Clock gating
 ~~~~~~~~~~~~
 
@@ -775,9 +814,41 @@ scan flops the flops take 1.405 mm2, so the core is (1.405 + 0.782) / 0.52
    * - die
      - 3,617.28 x 1,205.82 um, 4.362 mm2
 
-The base sign-off run of commit 86147d measures 80,117 cells at synthesis
-(the freeze synthesis had 80,211), 96,317 placed cells with 1.586 mm2 of
-cell area, and 56.2% utilization after the clock tree, repair and spares. The plan's
+Sign-off measures the sizes below on the final base. Logic cells leave
+out buffers and ties, and placed cells include the clock tree, repair
+buffers and spares. Utilization is taken after the clock tree, repair and
+spares. The outline is the same in both releases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.0 run (commit 66072b7)
+     - Release 1.1 run (commit d4bbcd1)
+   * - cells at synthesis
+     - 80,117
+     - 79,674
+   * - logic cells
+     - 75,144
+     - 74,477
+   * - flops
+     - 12,938
+     - 12,938
+   * - clock gates
+     - 4
+     - 106
+   * - placed cells
+     - 96,317
+     - 97,934
+   * - cell area
+     - 1.586 mm2
+     - 1.605 mm2
+   * - utilization
+     - 56.2%
+     - 56.6%
+
+The synthesis at the RTL freeze had 80,211 cells. The plan's
 estimate before any synthesis was 32,000 cells (6,000 flops), a core of
 2.73 mm2 and a die of 2,925 x 975 um. Each lane came out at about 23,500
 cells, three times the planned lane, because the per-column summary bits
@@ -938,22 +1009,25 @@ sqrt(3) / 2 x 100^2 = 8,660 um2. The core less the macros and their halos
 is about 1.8 mm2 of logic area and channels, which takes about 210 sites.
 A square lattice would need an 84.9 um pitch and about 250 sites.
 
-The share is counted against the placed design, which has 92,499
-standard cells without fill (floorplan check of the base build of commit
-86147d), so about 2,775 spares are needed. The distance rule alone would
+The share is counted against the placed design, which has 91,880 standard
+cells without fill (floorplan check in the release 1.1 run, commit
+d4bbcd1), so about 2,756 spares are needed. The distance rule alone would
 take about 210 sites, so the share decides: the lattice pitch is 92 um
 (covering radius 53 um) and rows that it leaves uncovered get sites of
-their own. The base has 2,850 spares (3.08%) in 594 clusters, with the
-farthest cell 53.3 um from a cluster (same check). A cluster holds four or
-five cells, for example ``sg13g2_nand2_1``, ``sg13g2_nor2_1``,
-``sg13g2_a21o_1``, ``sg13g2_mux2_1`` and a scan flop with reset
-(``sg13g2_sdfrbp_1``). Clusters are placed and fixed before global
-placement. Spare inputs are tied. A spare flop's data, scan, scan-enable
-and reset pins are tied inactive, and spares are in no scan chain. Its
-clock pin is connected in the base to the nearest ungated leaf of the
-clock that its region uses (``pclk`` beside the register file, ``clk``
-elsewhere) and counted within that leaf's fanout of 8. The clock tree is frozen for the respin, so this is the
-only way a new flop can get a clock without breaking the fanout limit.
+their own. The base has 2,834 spares (3.08%) in 594 clusters, with the
+farthest cell 53.1 um from a cluster (same check). Release 1.0 had 2,850
+spares (3.08%) in 594 clusters and its farthest cell at 53.3 um (release
+run of commit 66072b7). A cluster holds four or five cells, for example
+``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_a21o_1``,
+``sg13g2_mux2_1`` and a scan flop with reset (``sg13g2_sdfrbpq_1``).
+Clusters are placed and fixed before global placement. Spare inputs are
+tied. A spare flop's data, scan, scan-enable and reset pins are tied
+inactive, and spares are in no scan chain. Its clock pin is connected in
+the base to the nearest ungated leaf of the clock that its region uses
+(``pclk`` beside the register file, ``clk`` elsewhere) and counted within
+that leaf's fanout of 8. The clock tree is frozen for the respin, so this
+is the only way a new flop can get a clock without breaking the fanout
+limit.
 
 Metal-only respin
 -----------------
