@@ -97,12 +97,12 @@ the rising edge of ``pclk``. The two clocks are asynchronous.
    * - ``test_mode``
      - in
      - static
-     - 1 in both scan modes, opens every clock gate and bypasses the reset
-       synchronizers
+     - 1 in both scan modes, opens the scaler's and the lanes' clock gates
+       and bypasses the reset synchronizers
    * - ``scan_en``
      - in
      - clk, pclk
-     - scan shift enable
+     - scan shift enable, which also opens the register bank clock gates
    * - ``scan_in[7:0]``, ``scan_out[7:0]``
      - in, out
      - clk, pclk

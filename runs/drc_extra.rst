@@ -62,3 +62,38 @@ path from the layout's folder, and the script failed on the missing report
 as it should. It now passes absolute paths. The stricter deck was not given
 a layout with a known antenna fault, so its failure on a bad input was not
 seen.
+
+Release 1.1
+-----------
+
+We ran the extra rules and the stricter antenna deck again on the base GDS
+of release 1.1, copied out of the build before the release run::
+
+  signoff run signoff/mortirolo_bpc_drc_extra.toml -D db=COPY --only drc --out DRC_EXTRA
+  scripts/antenna_strict.sh COPY/mortirolo_bpc.gds mortirolo_bpc ANTENNA
+
+The copy's DEF is the same file as the final DEF of the release 1.1 run
+(commit d4bbcd1). Its GDS has the same size and differs from the release
+run's only in 3,180 bytes, 12 for each of the 265 structures, which are the
+date stamps that the merge writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Rules
+     - Markers
+     - Time
+   * - release 1.1 base, extra rules
+     - 862
+     - 0
+     - 9,016 s on one core, beside other runs (the extra rule set alone
+       7,506 s)
+   * - release 1.1 base, stricter antenna deck
+     - the kit's antenna rules
+     - 0
+     - 1,463 s
+
+The respin of release 1.1 was not run with the extra rules or the
+stricter deck. Its base layers are those of this GDS (XOR empty), and only
+its metal differs.

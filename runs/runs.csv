@@ -36,3 +36,7 @@ load_share_working_tree,power analysis,,,,,,,power_release_1_0.rst
 respin_underrun_clear,bench,,,,,,,respin_underrun_clear.rst
 own_checks_gates,own checks (first 1.1 layout),,,,,,,own_checks_gates.rst
 respin_trial_1_1,respin trial (first 1.1 base),0.556,0,0.096,,0,,respin_trial_1_1.rst
+first_layout_1_1,final (lane gates only),1.052,0,0.096,,0,,release_1_1.rst
+whole_run_1_1_first,sign-off (all gates; pins moved),0.955,0,0.070,0,0,,release_1_1.rst
+record_1_1,sign-off --record (base and respin),1.050,0,0.087,0,0,2387372,release_1_1.rst
+release_1_1,release sign-off,1.050,0,0.087,0,0,2387372,release_1_1.rst
