@@ -38,7 +38,7 @@ run (commit 66072b7).
 | Hold, every mode and corner, gate enables included | no negative slack | +0.087 ns (fast) | +0.087 ns (fast) | +0.085 ns | `slack` |
 | Throughput | at most 5 cycles a coefficient | 4.916 | 4.916 | 4.916 | `bench`, run `workload` |
 | Coded planes, MQ decisions a coefficient | at least 20, at least 14 | 21.78, 14.30 | 21.78, 14.30 | 21.78, 14.30 | `bench` |
-| Cells | about 80,000 (the plan's corrected size); sign-off's bar is 96,000 cells, buffers and ties aside (1.5 times the limit of 64,000) | 74,477 cells, buffers and ties aside; 79,674 at synthesis, 97,934 placed | 74,441 (patched RTL), same placement | 75,144; 80,117 at synthesis | `size` |
+| Cells | about 80,000 (the plan's corrected size); sign-off: at most 96,000 cells, buffers and ties aside, 1.5 times the 64,000 planned in the limits | 74,477 cells, buffers and ties aside; 79,674 at synthesis, 97,934 placed | 74,441 (patched RTL), same placement | 75,144; 80,117 at synthesis | `size` |
 | SRAMs | 8 | 8 | 8 | 8 | `macros` |
 | Outline, pins, macros | frozen at RTL freeze | 3,617.28 x 1,205.82 um, pins, macros and keep-outs as in release 1.0 | frozen | 3,617.28 x 1,205.82 um | `goals`, `frozen`, `make check-floorplan` |
 | Clock gates | idle lanes gated | 4 unit gates and 102 bank gates | frozen tree | 4 unit gates | `make clock-report` |
