@@ -27,7 +27,7 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 8.333, "target_ns": 8.333},
+    {"port": "clk", "period_ns": 6.667, "target_ns": 6.667},
     {"port": "pclk", "period_ns": 25.0, "target_ns": 25.0}
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": false},

@@ -64,9 +64,9 @@ set_input_delay {*}$apb -min 0.0 -add_delay [get_ports scan_en]
 # crossings
 # Functional data between the domains still crosses behind synchronizers in test, so the same one-period bound applies.
 # It starts at the registers only: scan_en carries a delay on both clocks, and its path is timed against the 40 ns period.
-set_max_delay 8.333 -ignore_clock_latency -from [all_registers -clock clk] -to [get_clocks pclk]
+set_max_delay 6.667 -ignore_clock_latency -from [all_registers -clock clk] -to [get_clocks pclk]
 # Same bound for the pclk-to-clk direction.
-set_max_delay 8.333 -ignore_clock_latency -from [all_registers -clock pclk] -to [get_clocks clk]
+set_max_delay 6.667 -ignore_clock_latency -from [all_registers -clock pclk] -to [get_clocks clk]
 # The chains never cross domains and the tester pulses the clocks apart, so crossings carry no hold relation.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 # Same for the pclk-to-clk direction.

@@ -60,9 +60,9 @@ set_output_delay {*}$apb -min 0.0 [get_ports {scan_out[7]}]
 
 # crossings
 # Functional data between the domains still crosses behind synchronizers in test, so the same one-period bound applies.
-set_max_delay 8.333 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay 6.667 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 # Same bound for the pclk-to-clk direction.
-set_max_delay 8.333 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay 6.667 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 # The chains never cross domains and the tester pulses the clocks apart, so crossings carry no hold relation.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 # Same for the pclk-to-clk direction.

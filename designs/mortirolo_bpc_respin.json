@@ -29,8 +29,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 8.333,
-      "target_ns": 8.333
+      "period_ns": 6.667,
+      "target_ns": 6.667
     },
     {
       "port": "pclk",
