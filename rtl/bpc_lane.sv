@@ -9,6 +9,7 @@ module bpc_lane
   import bpc_pkg::*;
 (
   input  logic        clk,
+  input  logic        sram_clk,
   input  logic        rst_n,
   input  logic        scan_en,
 
@@ -534,7 +535,7 @@ module bpc_lane
   end
 
   bpc_sram_1p512x64 u_block_sram (
-    .clk   (clk),
+    .clk   (sram_clk),
     .req   (mem_req),
     .write (mem_write),
     .addr  (mem_addr),

@@ -233,16 +233,31 @@ module mortirolo_bpc
 
   for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_lane
     logic lane_clk;
+    logic lane_enable;
+    logic sram_clk;
+
+    assign lane_enable = lane_active[lane] | lane_claim[lane] | ld_valid[lane] | dsp_valid[lane];
 
     bpc_clock_gate u_gate (
       .clk       (clk),
-      .enable    (lane_active[lane] | lane_claim[lane] | ld_valid[lane] | dsp_valid[lane]),
+      .enable    (lane_enable),
       .test_enable (test_mode),
       .gated_clk (lane_clk)
     );
 
+    // The block SRAM has its own gate with the lane's enable, so the clock tree can hang it on
+    // the trunk ahead of the lane gate and clock the macro about 1 ns before its capture
+    // registers, which its 6.7 ns read needs at 150 MHz.
+    bpc_clock_gate u_sram_gate (
+      .clk       (clk),
+      .enable    (lane_enable),
+      .test_enable (test_mode),
+      .gated_clk (sram_clk)
+    );
+
     bpc_lane u_lane (
       .clk         (lane_clk),
+      .sram_clk    (sram_clk),
       .rst_n       (core_rst_n),
       .scan_en     (scan_en),
       .claim_valid (lane_claim[lane]),
