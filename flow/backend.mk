@@ -28,7 +28,7 @@ gds: $(FINAL)/$(TOP).gds
 views: $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/$(TOP).$(corner).lib) $(BUILD)/views/$(TOP).lef $(BUILD)/views/$(TOP).v $(BUILD)/views/$(TOP).sdc $(BUILD)/views/$(TOP).gds
 
 # clock tree
-$(BUILD)/stamps/cts: $(BUILD)/place/$(TOP).def $(MODES_SDC) flow/cts.tcl FORCE
+$(BUILD)/stamps/cts: $(BUILD)/place/$(TOP).def $(MODES_SDC) flow/cts.tcl flow/sram_clocks.tcl FORCE
 	$(call stamp,design kit placement clock views)
 
 $(BUILD)/cts/$(TOP).def: $(BUILD)/stamps/cts
@@ -120,3 +120,11 @@ backend-checks: clock-report scan-shift fourstate check-floorplan
 # sign-off of timing alone, between layouts
 signoff-timing: $(FINAL)/$(TOP).def $(FINAL)/$(TOP).gds
 	signoff run signoff/$(TOP).toml --only slack,electrical,clocks --out $(BUILD)/signoff/timing
+
+# setup endpoints by path class on a stage database, at the slow corner
+PATH_STAGE ?= final
+SLACK_LIMIT ?= 0.0
+.PHONY: path-classes
+path-classes:
+	$(LAYOUT_ENV) STAGE=$(PATH_STAGE) SLACK_LIMIT=$(SLACK_LIMIT) $(LAYOUT) scripts/path_classes.tcl > $(BUILD)/$(PATH_STAGE)/path_classes.log 2>&1 || { tail -20 $(BUILD)/$(PATH_STAGE)/path_classes.log; exit 1; }
+	cat $(BUILD)/$(PATH_STAGE)/path_classes_func.txt

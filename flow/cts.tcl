@@ -30,6 +30,22 @@ foreach port {scan_en test_mode} {
 buffer_ports -inputs -outputs
 detailed_placement
 
+# early SRAM clocks
+# The clock pin of each single-port SRAM, or of the gate in front of it, stays out of the tree and is
+# hung on the trunk afterwards, at the point that makes the SRAM lead its capture registers.
+set early_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni [list $lane_sram $mask_sram]} continue
+  set pin [$inst findITerm A_CLK]
+  set driver [[$pin getNet] getFirstOutput]
+  if {$driver ne "NULL" && [string match sg13g2_*gcp_* [[[$driver getInst] getMaster] getName]]} {
+    set pin [[$driver getInst] findITerm CLK]
+  }
+  dict set early_pins $pin $inst
+  $pin disconnect
+}
+puts "cts: [dict size $early_pins] SRAM clock pins kept out of the tree"
+
 # tree
 # Leaves hold at most 8 sinks because the kit's fanout limit of 8 binds clock nets too. Spare flops
 # hang on the ungated nets already, so they are counted inside those clusters. No distance between
@@ -47,6 +63,11 @@ report_cts -out_file $build/cts/tree.txt
 # Port budgets count from the mean clock arrival at the port registers, which exists only now.
 set ::clock_tree_built 1
 read_sdc $sdc_file
+
+# SRAM clocks on the trunk
+# Candidates are the nets reached from the clock port through buffers alone that drive no register,
+# so no flop shares an SRAM's early branch and loses the lead as hold margin.
+source flow/sram_clocks.tcl
 
 # Shift paths are disabled by case analysis in func, so shift mode joins the repair at the fast corner.
 read_sdc -mode scan_shift constraints/scan_shift.sdc

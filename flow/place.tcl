@@ -135,6 +135,20 @@ if {$lane_regions} {
   }
 }
 
+# Each lane SRAM's own clock gate goes to the macro's clock pin, below the keep-out, so the early
+# clock branch from the gate to the macro stays a few microns long.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $lane_sram} continue
+  set clock_pin [$inst findITerm A_CLK]
+  set driver [[$clock_pin getNet] getFirstOutput]
+  if {$driver eq "NULL" || ![string match sg13g2_*gcp_* [[[$driver getInst] getMaster] getName]]} {
+    error "place: [$inst getName] is not clocked through a gate of its own"
+  }
+  lassign [$clock_pin getAvgXY] found pin_x pin_y
+  [$driver getInst] setLocation $pin_x [expr {[[$inst getBBox] yMin] - $halo - 2 * $row_height}]
+}
+
 stitch_scan_chains $build/place/scan_chains.txt
 
 # Every net, scan_en and the resets included, is held to the kit's fanout limit, which builds their buffer trees here.

@@ -76,6 +76,10 @@ set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 s
 # clock
 set cts_cluster_size 8
 set cts_max_skew 0.2
+# The single-port SRAMs read in up to 6.73 ns at the slow corner, so their clock leads the registers
+# that capture the read data by this much (the specification's "Macro clock skew").
+set sram_clock_lead 1.2
+set sram_lead_tolerance 0.15
 set hold_margin 0.1
 set routed_hold_margin 0.05
 

@@ -1,0 +1,113 @@
+# Single-port SRAM clocks hung on the clock trunk, sourced by the clock tree stage after the tree
+# is built. Needs early_pins (clock pin to SRAM instance) and the settings.
+
+proc arrival_of {pin_name} {
+  set arrival [get_property [get_pins $pin_name] arrival_max_rise]
+  if {$arrival eq "" || $arrival == 0} { error "sram_clocks: $pin_name has no clock arrival" }
+  return $arrival
+}
+
+proc iterm_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc location_of {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# capture registers of a macro: the flops that its outputs reach through buffers
+proc capture_pins {macro} {
+  set found {}
+  set frontier [lmap iterm [$macro getITerms] {
+    expr {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" ? [$iterm getNet] : [continue]}
+  }]
+  for {set depth 0} {$depth < 4 && [llength $frontier]} {incr depth} {
+    set next {}
+    foreach net $frontier {
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal]} continue
+        set inst [$load getInst]
+        set clock_pin [$inst findITerm CLK]
+        if {$clock_pin ne "NULL" && ![string match sg13g2_*gcp_* [[$inst getMaster] getName]]} {
+          dict set found [$inst getName] $clock_pin
+        } elseif {![[$inst getMaster] isBlock]} {
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend next [$output getNet] }
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  return [dict values $found]
+}
+
+# trunk nets of clk with the arrival at their driver
+estimate_parasitics -placement
+set trunk {}
+set queue [list [[$block findBTerm clk] getNet]]
+while {[llength $queue]} {
+  set net [lindex $queue 0]
+  set queue [lrange $queue 1 end]
+  set drives_sink 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master_name [[$inst getMaster] getName]
+    if {[string match sg13g2_buf_* $master_name] || [string match sg13g2_inv_* $master_name]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend queue [$output getNet] }
+      }
+    } else {
+      set drives_sink 1
+    }
+  }
+  set driver [$net getFirstOutput]
+  if {$drives_sink || $driver eq "NULL"} continue
+  dict set trunk $net [list [arrival_of [iterm_name $driver]] [location_of [$driver getInst]]]
+}
+if {[dict size $trunk] == 0} { error "sram_clocks: no trunk net without sinks on clk" }
+
+# Each pin takes the nearest trunk net whose arrival, with the branch below the pin, lands within the
+# tolerance of the lead. The branch delay (the lane SRAM's gate and wire) is measured on the first
+# pick, and the pick is made again with it.
+set dbu [$block getDbUnitsPerMicron]
+set rows {}
+dict for {pin macro} $early_pins {
+  set captures [capture_pins $macro]
+  if {![llength $captures]} { error "sram_clocks: [$macro getName] has no capture register" }
+  set capture_mean [expr {[tcl::mathop::+ {*}[lmap capture $captures { arrival_of [iterm_name $capture] }]] / double([llength $captures])}]
+  set macro_pin "[$macro getName]/A_CLK"
+  lassign [location_of [$pin getInst]] pin_x pin_y
+  set branch 0.0
+  for {set round 0} {$round < 2} {incr round} {
+    set target [expr {$capture_mean - $sram_clock_lead - $branch}]
+    set best ""
+    foreach {net entry} $trunk {
+      lassign $entry arrival location
+      if {$arrival > $target + $sram_lead_tolerance || $arrival < $target - $sram_lead_tolerance} continue
+      lassign $location x y
+      set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+      if {$best eq "" || $distance < [lindex $best 1]} { set best [list $net $distance] }
+    }
+    if {$best eq ""} { error [format "sram_clocks: no trunk net within %.2f ns of %.3f ns for %s" $sram_lead_tolerance $target $macro_pin] }
+    lassign $best net distance
+    if {[$pin getNet] ne "NULL"} { $pin disconnect }
+    $pin connect $net
+    estimate_parasitics -placement
+    set branch [expr {[arrival_of $macro_pin] - [lindex [dict get $trunk $net] 0]}]
+  }
+  set macro_arrival [arrival_of $macro_pin]
+  lappend rows [list $macro_pin [$net getName] $distance $macro_arrival [llength $captures] $capture_mean \
+    [expr {$capture_mean - $macro_arrival}]]
+}
+
+set report [open $build/cts/sram_clocks.txt w]
+puts $report [format "%-46s %-28s %8s %8s %8s %10s %7s" sram_clock_pin trunk_net dist_um sram_ns captures capture_ns lead_ns]
+foreach row $rows {
+  lassign $row macro_pin net distance arrival count capture_mean lead
+  puts $report [format "%-46s %-28s %8.1f %8.3f %8d %10.3f %7.3f" $macro_pin $net $distance $arrival $count $capture_mean $lead]
+}
+close $report
+puts [read [open $build/cts/sram_clocks.txt]]
