@@ -28,7 +28,7 @@ gds: $(FINAL)/$(TOP).gds
 views: $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/$(TOP).$(corner).lib) $(BUILD)/views/$(TOP).lef $(BUILD)/views/$(TOP).v $(BUILD)/views/$(TOP).sdc $(BUILD)/views/$(TOP).gds
 
 # clock tree
-$(BUILD)/stamps/cts: $(BUILD)/place/$(TOP).def $(MODES_SDC) flow/cts.tcl flow/sram_clocks.tcl FORCE
+$(BUILD)/stamps/cts: $(BUILD)/place/$(TOP).def $(MODES_SDC) flow/cts.tcl flow/sram_clocks.tcl flow/respin_reserve.tcl FORCE
 	$(call stamp,design kit placement clock views)
 
 $(BUILD)/cts/$(TOP).def: $(BUILD)/stamps/cts
@@ -36,7 +36,7 @@ $(BUILD)/cts/$(TOP).def: $(BUILD)/stamps/cts
 	$(LAYOUT_ENV) $(LAYOUT) flow/cts.tcl > $(BUILD)/cts/cts.log 2>&1 || { tail -20 $(BUILD)/cts/cts.log; exit 1; }
 
 # global and detailed route
-$(BUILD)/stamps/route: $(BUILD)/cts/$(TOP).def $(MODES_SDC) flow/route.tcl FORCE
+$(BUILD)/stamps/route: $(BUILD)/cts/$(TOP).def $(MODES_SDC) flow/route.tcl flow/respin_reserve.tcl FORCE
 	$(call stamp,design kit placement clock routing views)
 
 $(BUILD)/route/$(TOP).def: $(BUILD)/stamps/route
@@ -44,7 +44,7 @@ $(BUILD)/route/$(TOP).def: $(BUILD)/stamps/route
 	$(LAYOUT_ENV) $(LAYOUT) flow/route.tcl > $(BUILD)/route/route.log 2>&1 || { tail -20 $(BUILD)/route/route.log; exit 1; }
 
 # timing ECO on the routed database; ECO_PARASITICS may name a sign-off run's parasitics folder
-$(BUILD)/stamps/eco: $(BUILD)/route/$(TOP).def $(MODES_SDC) flow/eco_timing.tcl FORCE
+$(BUILD)/stamps/eco: $(BUILD)/route/$(TOP).def $(MODES_SDC) flow/eco_timing.tcl flow/respin_reserve.tcl FORCE
 	$(call stamp,design kit placement clock routing views)
 
 $(BUILD)/eco/$(TOP).def: $(BUILD)/stamps/eco

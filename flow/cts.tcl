@@ -4,6 +4,7 @@ read_views {slow fast}
 read_db $build/place/$top.odb
 set_mode func
 read_sdc $sdc_file
+source flow/respin_reserve.tcl
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers
@@ -63,6 +64,7 @@ report_cts -out_file $build/cts/tree.txt
 # Port budgets count from the mean clock arrival at the port registers, which exists only now.
 set ::clock_tree_built 1
 read_sdc $sdc_file
+source flow/respin_reserve.tcl
 
 # SRAM clocks on the trunk
 # Candidates are the nets reached from the clock port through buffers alone that drive no register,

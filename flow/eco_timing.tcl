@@ -6,6 +6,7 @@ read_db $build/route/$top.odb
 set_mode func
 set ::clock_tree_built 1
 read_sdc $sdc_file
+source flow/respin_reserve.tcl
 read_sdc -mode scan_shift constraints/scan_shift.sdc
 define_scene shift_fast -mode scan_shift -liberty [concat sg13g2_stdcell_fast_1p32V_m40C [lmap macro [list $lane_sram $state_sram $mask_sram] { string cat $macro _fast_1p32V_m55C }]]
 set_mode func

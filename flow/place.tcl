@@ -4,6 +4,7 @@ source flow/scan.tcl
 read_views
 read_db $build/spares/$top.odb
 read_sdc $sdc_file
+source flow/respin_reserve.tcl
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers
@@ -134,6 +135,52 @@ if {$lane_regions} {
     odb::dbRegion_destroy $region
   }
 }
+
+# change 1 spares
+# Each register that respin change 1 cuts gets a spare multiplexer of its own cluster at the middle of
+# its output net, so the change's multiplexers stay within a few microns of the nets.
+set tie_master [[ord::get_db] findMaster sg13g2_tielo]
+set mux_master [[ord::get_db] findMaster $causal_spare]
+set cluster [llength [get_cells spare_tie_*]]
+set causal_by_lane {}
+foreach register [get_cells -hierarchical $causal_registers] {
+  regexp {g_lane\\?\[(\d+)\\?\]} [get_full_name $register] -> lane
+  dict lappend causal_by_lane $lane [$block findInst [get_full_name $register]]
+}
+foreach lane [lsort -integer [dict keys $causal_by_lane]] {
+  set tie [odb::dbInst_create $block $tie_master spare_tie_$cluster]
+  set tie_net [odb::dbNet_create $block spare_low_$cluster]
+  [$tie findITerm L_LO] connect $tie_net
+  set index 0
+  foreach register [dict get $causal_by_lane $lane] {
+    set net [[$register findITerm Q] getNet]
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set mux [odb::dbInst_create $block $mux_master spare_${cluster}_$index]
+    foreach iterm [$mux getITerms] {
+      if {[$iterm isInputSignal]} { $iterm connect $tie_net }
+    }
+    $mux setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+      [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    $mux setPlacementStatus PLACED
+    if {$index == 0} {
+      $tie setLocation {*}[$mux getLocation]
+      $tie setPlacementStatus PLACED
+    }
+    set_dont_touch [get_cells spare_${cluster}_$index]
+    incr index
+  }
+  set_dont_touch [get_cells spare_tie_$cluster]
+  set_dont_touch [get_nets spare_low_$cluster]
+  puts "place: lane $lane, spare cluster $cluster holds $index [$mux_master getName] for respin change 1"
+  incr cluster
+}
+global_connect
 
 # Each lane SRAM's own clock gate goes to the macro's clock pin, below the keep-out, so the early
 # clock branch from the gate to the macro stays a few microns long.

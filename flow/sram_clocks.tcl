@@ -43,7 +43,7 @@ proc capture_pins {macro} {
   return [dict values $found]
 }
 
-# trunk nets of clk with the arrival at their driver
+# trunk nets of clk with the arrival at their driver and the places of their pins
 estimate_parasitics -placement
 set trunk {}
 set queue [list [[$block findBTerm clk] getNet]]
@@ -65,12 +65,13 @@ while {[llength $queue]} {
   }
   set driver [$net getFirstOutput]
   if {$drives_sink || $driver eq "NULL"} continue
-  dict set trunk $net [list [arrival_of [iterm_name $driver]] [location_of [$driver getInst]]]
+  set pins [lmap iterm [$net getITerms] { lrange [$iterm getAvgXY] 1 2 }]
+  dict set trunk $net [list [arrival_of [iterm_name $driver]] $pins]
 }
 if {[dict size $trunk] == 0} { error "sram_clocks: no trunk net without sinks on clk" }
 
-# Each pin takes the nearest trunk net whose arrival, with the branch below the pin, lands within the
-# tolerance of the lead. The branch delay (the lane SRAM's gate and wire) is measured on the first
+# Each pin takes the nearest trunk net whose arrival, with the branch below the pin, gives a lead
+# within the bounds. The branch delay (the lane SRAM's gate and the wire) is measured on the first
 # pick, and the pick is made again with it.
 set dbu [$block getDbUnitsPerMicron]
 set rows {}
@@ -85,13 +86,15 @@ dict for {pin macro} $early_pins {
     set target [expr {$capture_mean - $sram_clock_lead - $branch}]
     set best ""
     foreach {net entry} $trunk {
-      lassign $entry arrival location
-      if {$arrival > $target + $sram_lead_tolerance || $arrival < $target - $sram_lead_tolerance} continue
-      lassign $location x y
-      set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+      lassign $entry arrival pins
+      if {$arrival > $target + $sram_lead_below || $arrival < $target - $sram_lead_above} continue
+      set distance [tcl::mathfunc::min {*}[lmap location $pins {
+        lassign $location x y
+        expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}
+      }]]
       if {$best eq "" || $distance < [lindex $best 1]} { set best [list $net $distance] }
     }
-    if {$best eq ""} { error [format "sram_clocks: no trunk net within %.2f ns of %.3f ns for %s" $sram_lead_tolerance $target $macro_pin] }
+    if {$best eq ""} { error [format "sram_clocks: no trunk net between %.3f and %.3f ns for %s" [expr {$target - $sram_lead_above}] [expr {$target + $sram_lead_below}] $macro_pin] }
     lassign $best net distance
     if {[$pin getNet] ne "NULL"} { $pin disconnect }
     $pin connect $net
