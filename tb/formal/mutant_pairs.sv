@@ -52,8 +52,9 @@ module summary_pair (
   logic [5:0]       look_mutant;
 
   bpc_lane_summary u_design (
-    .clk (clk), .rst_n (rst_n), .clear (clear), .reload_cleanup (reload_cleanup),
-    .update_valid (update_valid), .update_stripe (update_stripe), .update_col (update_col),
+    .clk (clk), .rst_n (rst_n), .scan_en (1'b0), .clear (clear),
+    .reload_cleanup (reload_cleanup), .update_valid (update_valid),
+    .update_stripe (update_stripe), .update_col (update_col),
     .update_sig (update_sig), .update_sign (update_sign), .update_rows (update_rows),
     .update_cleanup (update_cleanup), .update_cleanup_value (update_cleanup_value),
     .scan_start (scan_start), .scan_next (scan_next), .scan_stripe (scan_stripe),
@@ -66,8 +67,9 @@ module summary_pair (
   );
 
   summary_92 u_mutant (
-    .clk (clk), .rst_n (rst_n), .clear (clear), .reload_cleanup (reload_cleanup),
-    .update_valid (update_valid), .update_stripe (update_stripe), .update_col (update_col),
+    .clk (clk), .rst_n (rst_n), .scan_en (1'b0), .clear (clear),
+    .reload_cleanup (reload_cleanup), .update_valid (update_valid),
+    .update_stripe (update_stripe), .update_col (update_col),
     .update_sig (update_sig), .update_sign (update_sign), .update_rows (update_rows),
     .update_cleanup (update_cleanup), .update_cleanup_value (update_cleanup_value),
     .scan_start (scan_start), .scan_next (scan_next), .scan_stripe (scan_stripe),

@@ -33,7 +33,7 @@ def control_4(text):
     return no_reset(no_reset(text, "upper"), "ct")
 
 
-def mutant_32(text):
+def mutant_30(text):
     # bit 12 of the constant part of A inverted where the window gives first_window
     cell = only([c for c in cells(text, "$shiftx") if "connect \\Y \\first_window\n" in c],
                 "first_window")
@@ -43,7 +43,7 @@ def mutant_32(text):
     return text.replace(cell, cell.replace(before, "19'00000010xxxxxxxxxxx"))
 
 
-def control_32(text):
+def control_30(text):
     # a bit that the window does read, the top one of C, forced to 1
     cell = only([c for c in cells(text, "$shiftx") if "connect \\Y \\first_window\n" in c],
                 "first_window")
@@ -60,7 +60,7 @@ def mutant_92(text):
     return text.replace(cell, swapped)
 
 
-MUTANTS = {"4": mutant_4, "4-control": control_4, "32": mutant_32, "32-control": control_32,
+MUTANTS = {"4": mutant_4, "4-control": control_4, "30": mutant_30, "30-control": control_30,
            "92": mutant_92}
 
 if __name__ == "__main__":
