@@ -10,7 +10,9 @@ D). Code bytes and pass lengths leave on one 32-bit link, each word tagged
 with its code-block.
 
 The block is built flat as one level, ``mortirolo_bpc``, in IHP SG13G2 at
-120 MHz (8.333 ns). It was planned at about 32,000 cells and has 8 SRAMs.
+150 MHz (6.667 ns). Release 1.1 was signed off at 120 MHz (8.333 ns), and
+the figures marked as release 1.0 or 1.1 measurements were taken at that
+clock. The block was planned at about 32,000 cells and has 8 SRAMs.
 Release 1.1 synthesizes to 79,674 cells with 12,938 flops and places
 97,934 cells with the clock tree, repair buffers and spares (the release
 1.1 run, commit d4bbcd1, see `Outline and area`_). We keep it flat because
@@ -253,7 +255,7 @@ Context formation
 The plan asked for a context unit that takes one stripe column a cycle and
 evaluates all three passes at once. The lane is built coefficient-serial
 instead, because a whole column in one cycle chains the four rows'
-significance updates through one 8.333 ns stage. The scan fetches only the
+significance updates through one 6.667 ns stage. The scan fetches only the
 stripe columns that the current pass can code, plus their significant
 neighbours, and the context unit codes in each cycle up to two
 coefficients in SP and CU, a whole refinement column, or a run-length
@@ -449,7 +451,7 @@ and its own tests.
 Clocks, resets and crossings
 ----------------------------
 
-``clk`` (core, 120 MHz) and ``pclk`` (APB, 40 MHz) are asynchronous. There
+``clk`` (core, 150 MHz) and ``pclk`` (APB, 40 MHz) are asynchronous. There
 is no divided or generated clock. Each reset is asserted asynchronously and
 released through a two-flop synchronizer (``bpc_reset_sync``) in its own
 domain.
@@ -706,7 +708,7 @@ Modes and scan
    * - ``func``
      - 0
      - 0
-     - 8.333 ns
+     - 6.667 ns
      - 25 ns
    * - ``scan_shift``
      - 1
@@ -733,11 +735,15 @@ resets bypass their synchronizers.
 Timing budgets
 --------------
 
-The SRAMs set the tightest paths. Every SRAM input is driven straight from
-a register, and every SRAM output goes straight into a register placed at
-the macro's pin edge. The bus from the scaler to the lanes and the bus from
-the lanes to the merger are registered at both ends, so no path crosses the
-die in one cycle.
+The budgets below are for the 6.667 ns core clock at the slow corner, with
+the derates late on the launching side and early on the capturing side.
+The SRAMs set the tightest paths. Every SRAM input is driven from a
+register, through at most the AND gate that the single-port wrappers put
+on ``A_WEN`` and ``A_REN``, and every SRAM output goes straight into a
+register placed at the macro's pins. The bus from the scaler to the lanes
+and the bus from the lanes to the merger are registered at both ends, so
+no path crosses the die in one cycle. The flop and SRAM figures used here
+are listed under `Macro clock skew`_.
 
 .. list-table::
    :header-rows: 1
@@ -746,35 +752,356 @@ die in one cycle.
    * - Path
      - Budget
      - Derivation
+   * - register to register
+     - 5.5 ns
+     - 6.667 - 0.25 uncertainty - 0.37 setup - 0.46 clock to output
+       (0.44 derated) - 0.10 clock OCV = 5.49 ns, or 5.2 ns before the
+       late derate
    * - south inputs to their first register
-     - 4.3 ns
-     - 8.333 - 3.3 outside - 0.25 uncertainty = 4.78 ns, less about
-       0.45 ns for setup and the early derate on the capturing clock
+     - 3.3 ns
+     - 6.667 - 2.64 outside - 0.25 uncertainty = 3.78 ns, less about
+       0.49 ns for setup and the early derate on the capturing clock
    * - ``cs_ready`` to its pin register
-     - 3.9 ns
-     - 8.333 - 3.75 - 0.25 = 4.33 ns, less the same 0.45 ns
+     - 2.9 ns
+     - 6.667 - 3.0 - 0.25 = 3.42 ns, less the same 0.49 ns
+   * - register to ``coef_ready`` and ``mask_ready``
+     - 3.2 ns
+     - 6.667 - 2.64 - 0.25 - 0.46 clock to output - 0.12 late derate on
+       the launching clock
+   * - register to the ``cs_*`` outputs
+     - 2.8 ns
+     - 6.667 - 3.0 - 0.25 - 0.46 - 0.12
    * - APB inputs and outputs
      - 12.75 ns
      - 25 - 12 - 0.25, before setup and derate
    * - 512 x 64 and 512 x 32 read data to register
-     - 1.15 ns
-     - 8.333 - 6.6 x 1.05 clock to output - 0.25, for wire, setup and skew
+     - 0.07 ns
+     - 6.667 + 0.95 x 1.25 SRAM clock lead - 0.10 clock OCV - 6.73 x
+       1.05 - 0.37 - 0.25, left for the wire
    * - 256 x 16 read data to register
-     - 2.52 ns
-     - 8.333 - 5.3 x 1.05 - 0.25
+     - 0.29 ns
+     - 6.667 - 0.10 - 5.39 x 1.05 - 0.37 - 0.25, left for the wire
+   * - single-port SRAM inputs
+     - 3.4 to 4.5 ns
+     - what is left after the SRAM clock lead, 2.9 ns at the top of its
+       window, see `Macro clock skew`_
    * - crossings and asynchronous resets
-     - 8.333 ns
+     - 6.667 ns
      - bounded by a maximum delay of one core period, hold not timed
 
-The outside delays are taken at the mean arrival of the clock at the port
-registers. The SRAM clock-to-output figures are read from the kit's
-slow-corner Liberty files, near the top of their slew and load range. The
-SRAMs' input hold is large, so their input registers need hold margin at
-the fast corner.
+The DWT engine and the packetizer run on the same faster clock, so each
+port keeps the share of the period that it had at 120 MHz. The south
+ports get 2.64 ns of outside delay (3.3 ns of 8.333 ns) and the code
+stream 3.0 ns (3.75 ns of 8.333 ns). The outside delays are taken at the
+mean arrival of the clock at the port registers. The early and late
+derates on a port register's clock are 5% of its latency of about 2.4 ns.
+The clock OCV of 0.10 ns on a register-to-register path is 5% of the two
+branches below the point where the launching and the capturing clock
+part, about 1 ns each.
+
+Macro clock skew
+~~~~~~~~~~~~~~~~
+
+A single-port SRAM delivers its read data 6.27 to 6.73 ns after its clock
+at the slow corner. The data goes into a bare register, so there is no
+logic to take off the path, and a two-cycle read would halve the lane's
+fetch rate. At equal clock latency the 512 x 64 read misses 6.667 ns by
+about 1.2 ns at the top of its table. We therefore clock the five
+single-port macros (three lane SRAMs and two mask SRAMs) earlier than the
+registers that capture their read data, by a fixed lead.
+
+Each lane SRAM has its own clock gate, ``g_lane[N].u_sram_gate``, with the
+same enable as the lane gate ``g_lane[N].u_gate``. The lane gate's clock
+pin sits at about 1.0 ns and the gate adds up to 0.26 ns, so a lane SRAM
+behind it could not be clocked before about 1.3 ns, while its capture
+registers sit at about 2.4 ns. The clock tree stage hangs the SRAM gate on
+the trunk ahead of the lane gate instead. The mask SRAMs' clock is
+ungated and is taken straight from the trunk. For each macro the stage
+tries the trunk nets nearest to the macro's clock pin, or to its gate's,
+and keeps the first on which the macro leads the mean arrival of its
+capture registers by the SRAM clock lead, from 0.15 ns below it to 0.5 ns
+above it. The stage reads both arrivals as maximum arrivals, with the late
+derate, and reports the lead that it reached. Only nets that drive buffers
+and clock gates alone are candidates, so no flop shares a macro's early
+branch. A flop there,
+a spare flop included, would lose the lead from its hold margin, and a
+metal-only change could not restore it. The three two-port state SRAMs
+stay at equal latency.
+
+Liberty figures. ``scripts/liberty_figures.py`` reads these figures from
+the kit's Liberty files and prints both tables, with the fast-corner delay
+of the clock tree's cells that the hold figures below use. The SRAM
+figures span each whole table (clock transitions up to 0.595 ns, read
+loads up to 0.064 pF). The flop and clock gate figures are taken at
+transitions up to 0.1 ns and loads up to 0.0234 pF, which covers a clock
+leaf and a register driving a few gates. For the two-port macro,
+``ADDR`` and ``MEN`` cover both ports, ``DIN`` and ``WEN`` the write port
+A, and ``REN`` and the read data the read port B. ``A_BM`` is tied high in
+the single-port wrappers and is not timed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure (ns)
+     - 512x64
+     - 512x32
+     - 256x16
+   * - clock to read data, slow
+     - 6.31 to 6.73
+     - 6.27 to 6.69
+     - 4.96 to 5.39
+   * - clock to read data, fast
+     - 2.32 to 2.48
+     - 2.30 to 2.46
+     - 1.82 to 1.98
+   * - ``ADDR`` setup, slow
+     - -1.27 to -0.07
+     - -1.27 to -0.07
+     - -1.27 to -0.07
+   * - ``ADDR`` hold, fast
+     - -0.01 to 0.64
+     - -0.01 to 0.64
+     - -0.01 to 0.64
+   * - ``DIN`` setup, slow
+     - -1.10 to -0.31
+     - -0.96 to -0.22
+     - -0.87 to -0.12
+   * - ``DIN`` hold, fast
+     - 0.07 to 0.48
+     - 0.04 to 0.43
+     - 0.00 to 0.39
+   * - ``MEN`` setup, slow
+     - -0.21 to 0.97
+     - -0.21 to 0.97
+     - -0.21 to 0.97
+   * - ``MEN`` hold, fast
+     - -0.14 to 0.48
+     - -0.14 to 0.48
+     - -0.14 to 0.48
+   * - ``WEN`` setup, slow
+     - -0.22 to 0.97
+     - -0.22 to 0.97
+     - -0.22 to 0.97
+   * - ``WEN`` hold, fast
+     - -0.14 to 0.48
+     - -0.14 to 0.48
+     - -0.14 to 0.48
+   * - ``REN`` setup, slow
+     - -0.61 to 0.65
+     - -0.61 to 0.65
+     - -0.61 to 0.65
+   * - ``REN`` hold, fast
+     - -0.12 to 0.49
+     - -0.12 to 0.49
+     - -0.12 to 0.49
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 20 20
+
+   * - Cell
+     - Figure
+     - Slow (ns)
+     - Fast (ns)
+   * - ``sg13g2_sdfrbpq_1``
+     - ``D`` setup at slow, hold at fast
+     - 0.30 to 0.37
+     - -0.12 to -0.08
+   * -
+     - ``CLK`` to ``Q``
+     - 0.27 to 0.44
+     - 0.12 to 0.20
+   * - ``sg13g2_sdfrbpq_2``
+     - ``D`` setup at slow, hold at fast
+     - 0.30 to 0.37
+     - -0.12 to -0.08
+   * -
+     - ``CLK`` to ``Q``
+     - 0.31 to 0.43
+     - 0.14 to 0.20
+   * - ``sg13g2_slgcp_1``
+     - ``CLK`` to ``GCLK``
+     - 0.09 to 0.26
+     - 0.04 to 0.12
+   * -
+     - ``GATE`` setup at slow, hold at fast
+     - 0.10 to 0.22
+     - -0.06 to -0.02
+
+Address and data setup are negative because the macros latch them late,
+which is also why their hold is large. The SRAM files are characterized
+at the slow, typical and fast corners, so none of these figures rests on a
+typical-only model.
+
+Read. Let ``B`` be the macro's clock branch below the point where it parts
+from the clock of its capture registers, and ``L`` the lead, so the
+capture registers' branch is ``B + L``. With the read, the macro's branch
+and the wire derated late and the capture branch derated early, setup
+holds when
+
+::
+
+    T + 0.95 (B + L)  >=  1.05 (B + t_read + w) + s + u
+
+    L  >=  (1.05 (t_read + w) + s + u + 0.10 B - T) / 0.95
+
+with ``T`` = 6.667 ns, ``t_read`` the top of the macro's clock-to-data
+range at slow, ``s`` = 0.37 ns for the capture flop's setup and
+``u`` = 0.25 ns. We allow ``w`` = 0.05 ns for the wire from the macro pin
+to its register at the pins (estimate). The macro's clock arrives at about
+1.2 ns, of which the clock pin and the root buffer (about 0.2 ns) are
+common to every sink, so ``B`` is at most about 1.0 ns (estimate).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 70
+
+   * - Macro
+     - ``t_read``
+     - Lead needed
+   * - 512 x 64
+     - 6.73 ns
+     - (1.05 x 6.78 + 0.37 + 0.25 + 0.10 - 6.667) / 0.95 = 1.23 ns
+   * - 512 x 32
+     - 6.69 ns
+     - (1.05 x 6.74 + 0.37 + 0.25 + 0.10 - 6.667) / 0.95 = 1.19 ns
+
+One setting serves all five macros. Rounded up to 0.05 ns, the SRAM clock
+lead is 1.25 ns (``sram_clock_lead`` in ``flow/settings.tcl``). The lead is
+the difference of the two clock arrivals before derating. A report that
+reads both arrivals with the late derate, as a maximum-arrival query does,
+shows it 5% larger (1.31 ns for 1.25 ns).
+
+We take the top of each table on purpose, because a longer lead only
+costs input setup, of which there is plenty. A placed macro sees a clock
+transition of about 0.1 ns and a read load under 0.01 pF, where the
+512 x 64 reads in at most 6.48 ns and its read path has +0.28 ns. That
+covers a lead landed 0.1 ns short and the spread of the capture registers
+around their mean. A lead landed up to 0.5 ns long costs only input setup.
+The clock tree stage keeps every single-port macro between 1.10 and
+1.75 ns ahead of the mean of its capture registers, read with the late
+derate (about 1.05 to 1.67 ns before derating). The upper trunk has few
+nets, and the nearest one with a suitable arrival is often 400 to 800 um
+from the macro, whose branch then costs 0.2 to 0.6 ns of wire and gate
+delay. Sign-off's setup on the read paths is the final check.
+
+Inputs. The registers that drive a macro's inputs have the same clock
+latency as its capture registers, so every input path gives the lead
+away. The wrapper's AND gate, any logic and the wire in front of an input
+with setup ``s_in`` get
+
+::
+
+    d  <=  (T - 1.05 L - 0.10 B - s_in - u) / 1.05 - t_cq
+
+with ``t_cq`` = 0.44 ns for the launching flop. The table takes the top of
+each setup range, and for the data the 512 x 32's, which is the larger.
+The last column is at the top of the lead's window.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Input
+     - Setup at slow
+     - ``d`` at L = 1.25 ns
+     - ``d`` at L = 1.75 ns
+   * - ``A_ADDR``
+     - -0.07 ns
+     - 4.39 ns
+     - 3.89 ns
+   * - ``A_DIN``
+     - -0.22 ns
+     - 4.54 ns
+     - 4.04 ns
+   * - ``A_MEN``, ``A_WEN``
+     - 0.97 ns
+     - 3.40 ns
+     - 2.90 ns
+   * - ``A_REN``
+     - 0.65 ns
+     - 3.71 ns
+     - 3.21 ns
+
+An input path is a register, at most the AND gate and the wire to the
+macro's pins, so even the enables stay far inside their 2.9 ns.
+
+The SRAM gate's enable loses the lead too. The gate's clock pin is at
+about 0.95 ns (the macro's 1.2 ns less the gate's delay), and the
+registers that form the enable are at about 2.4 ns. Below the root these
+are branches of 0.75 and 2.2 ns, and with the gate's ``GATE`` setup of
+0.22 ns the enable's OR gate and wire get (6.667 + 0.95 x 0.75 - 1.05 x
+2.2 - 0.46 - 0.22 - 0.25) / 1.05 = 3.9 ns. That is about what the lane
+gate beside it has.
+
+Hold. Hold is checked at the fast corner with the derates the other way
+round. The tree's buffers and gates there take 0.44 to 0.55 of their slow
+delay, so the lead shrinks to between 0.44 x 1.05 = 0.46 ns and
+0.55 x 1.75 = 0.96 ns, and ``B`` to at most 0.55 ns (estimates).
+
+At the capture registers the macro's fastest read must outlast the lead:
+
+::
+
+    0.95 t_read,fast - 0.10 B - 1.05 L - h - 0.05  >=  0
+
+The scan flop's hold ``h`` is negative at fast and is taken as 0. With the
+512 x 32's 2.30 ns, and even with the lead and ``B`` kept at their slow
+1.75 and 1.0 ns, the margin is 0.95 x 2.30 - 0.10 - 1.05 x 1.75 - 0.05 =
++0.20 ns. With the lead at 0.96 ns it is about +1.1 ns. At the slow corner
+the read's 6.27 ns leaves about 4 ns.
+
+At the macro inputs the launching register is clocked the lead after the
+macro, which adds the lead to the input's hold margin:
+
+::
+
+    0.95 (L + t_cq,fast) - 0.10 B - h_in - 0.05  >=  0
+
+With the smallest lead (0.46 ns), ``t_cq,fast`` = 0.12 ns and ``B`` =
+0.55 ns, the left side comes to 0.45 ns before ``h_in``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Input
+     - Hold at fast, top of table
+     - Margin from the lead alone
+   * - ``A_ADDR``
+     - 0.64 ns
+     - -0.19 ns
+   * - ``A_DIN``
+     - 0.48 ns
+     - -0.03 ns
+   * - ``A_MEN``, ``A_WEN``, ``A_REN``
+     - 0.48 to 0.49 ns
+     - -0.04 to -0.03 ns
+
+At equal latency the address would be 0.63 ns short, so the lead pays for
+most of the macros' large input hold. At the slow corner the address and
+data hold reach 1.38 and 1.22 ns against a lead of at least 1.05 ns,
+which leaves them 0.33 and 0.17 ns short. The hold repair adds the rest
+on the input paths, which have over 3 ns of setup to spare. With
+transitions up to 0.12 ns at the macro pins, the hold falls to 0.42 ns at
+fast and 1.08 ns at slow, and the lead alone covers every input but the
+address at slow.
+
+Two-port macros. The 256 x 16 state SRAMs read in 4.96 to 5.39 ns and need
+no skew. With their clock and capture branches at equal latency (``B`` on
+both sides) the read leaves 6.667 - 0.10 - 1.05 x 5.39 - 0.37 - 0.25 =
+0.29 ns for the wire, so their capture registers are placed at their pins
+too. Their inputs keep the full period, and the hold repair meets their
+input hold (up to 0.64 ns at fast) as it did at 120 MHz.
+
+The latencies (1.2 ns at a macro, 2.4 ns at the registers, 0.2 ns at the
+root) are estimates from the clock trees built so far. Sign-off's timing
+on the extracted layout replaces every figure derived from them.
 
 Before the RTL is frozen, placed timing at the slow corner with scan flops,
 clock gates, OCV and uncertainty must be within 5% of the period, that is
-a setup WNS no worse than -0.42 ns in ``func``.
+a setup WNS no worse than -0.33 ns in ``func``.
 
 Floorplan
 ---------
