@@ -52,7 +52,7 @@ $(BUILD)/stamps/pdn: $(BUILD)/floorplan/$(TOP).def flow/pdn.tcl FORCE
 $(BUILD)/stamps/spares: $(BUILD)/pdn/$(TOP).def flow/spares.tcl FORCE
 	$(call stamp,design kit floorplan spares views)
 
-$(BUILD)/stamps/place: $(BUILD)/spares/$(TOP).def $(SDC) flow/place.tcl flow/scan.tcl flow/respin_reserve.tcl FORCE
+$(BUILD)/stamps/place: $(BUILD)/spares/$(TOP).def $(SDC) flow/place.tcl flow/scan.tcl flow/respin_reserve.tcl flow/causal_spares.tcl FORCE
 	$(call stamp,design kit spares scan placement clock views)
 
 $(BUILD)/%/$(TOP).def: $(BUILD)/stamps/%

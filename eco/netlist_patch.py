@@ -235,9 +235,10 @@ class Patcher:
         self.plan = []
         self.fanout = None
 
-    def hold_cells(self, register, depth=2):
-        """Cells that take the register's output back to its D pin as the held value: single-load
-        cells within depth of D, on a path that starts at the output."""
+    def hold_path(self, register, depth=3):
+        """Cells that take the register's output back to its D pin as the held value, on a path
+        that starts at the output, and the buffers and inverters on that path whose output also
+        feeds other logic, each as (cell, its output net, the next cell towards D, inverted)."""
         q = self.netlist.instances[register][1]["Q"]
         if self.fanout is None:
             self.fanout = {}
@@ -246,6 +247,7 @@ class Patcher:
                     if pin not in self.library.get(cell, ([], {}, 0))[1]:
                         self.fanout[net] = self.fanout.get(net, 0) + 1
         found = set()
+        shared = []
         level = [(self.netlist.instances[register][1]["D"], [])]
         for _ in range(depth + 1):
             following = []
@@ -255,13 +257,22 @@ class Patcher:
                     continue
                 cell, pins = self.netlist.instances[driver[0]]
                 inputs, _, sequential = self.library[cell]
-                if sequential or (path and self.fanout.get(net, 0) != 1):
+                repeater = cell.startswith(("sg13g2_buf_", "sg13g2_inv_"))
+                if sequential or (path and self.fanout.get(net, 0) != 1 and not repeater):
                     continue
+                step = path + [(driver[0], net)]
                 if q in (pins.get(pin) for pin in inputs):
-                    found.update(path + [driver[0]])
-                following.extend((pins[pin], path + [driver[0]]) for pin in inputs if pin in pins)
+                    found.update(instance for instance, _ in step)
+                    # Walk from the output towards D and note the repeaters that others share.
+                    inverted = False
+                    for index in range(len(step) - 1, 0, -1):
+                        instance, output = step[index]
+                        inverted ^= self.netlist.instances[instance][0].startswith("sg13g2_inv_")
+                        if self.fanout.get(output, 0) > 1:
+                            shared.append((instance, output, step[index - 1][0], inverted))
+                following.extend((pins[pin], step) for pin in inputs if pin in pins)
             level = following
-        return found
+        return found, shared
 
     def loads_of(self, net, own):
         """Input pins on a net, but for scan data, spares and the cells in own."""
@@ -285,22 +296,27 @@ class Patcher:
 
     def with_room(self, net, pending=()):
         """The net, or where it already drives the kit's fanout limit, another net of its buffer
-        tree that can take one more load: first below it, then below each buffer above it.
+        and inverter tree with the same value that can take one more load: first below it,
+        then below each buffer above it.
         Repair and scan can fill a register's own net. Pending nets are those that the cell
         being added already takes on its other pins."""
         def room(candidate):
             return self.pin_count(candidate) + list(pending).count(candidate) < MAX_FANOUT
 
         def below(top):
-            level = [top]
+            # Buffers keep the value and inverters flip it, so a net an even number of
+            # inverters below also serves.
+            level = [(top, False)]
             while level:
                 following = []
-                for candidate in level:
-                    if room(candidate):
+                for candidate, inverted in level:
+                    if not inverted and room(candidate):
                         return candidate
                     for cell, pins in sorted(self.netlist.instances.values(), key=lambda entry: str(entry[1])):
                         if cell.startswith("sg13g2_buf_") and pins.get("A") == candidate:
-                            following.append(pins["X"])
+                            following.append((pins["X"], inverted))
+                        elif cell.startswith("sg13g2_inv_") and pins.get("A") == candidate:
+                            following.append((pins["Y"], not inverted))
                 level = following
             return None
 
@@ -370,15 +386,39 @@ class Patcher:
                 sys.exit("patch moves a port net: " + old)
             # The register's own hold multiplexer keeps the ungated value, as do scan data pins.
             own = set()
+            shared = []
             if rest.startswith("q:"):
                 register = self.register(rest[2:])
-                own = self.hold_cells(register)
-                for instance in own:
+                own, shared = self.hold_path(register)
+                shared_cells = {instance for instance, _, _, _ in shared}
+                for instance in own - shared_cells:
                     cell, cell_pins = self.netlist.instances[instance]
                     (out_pin,) = self.library[cell][1]
                     if self.loads_of(cell_pins[out_pin], own | {register}):
                         sys.exit("%s: %s of the hold multiplexer also feeds other logic" % (name, instance))
             moved = self.loads_of(old, own)
+            # A buffer or inverter that the hold path shares with other logic stays on the ungated
+            # value, and its other loads take a gated copy of its output: the same multiplexer with
+            # the forced value inverted behind an odd number of inverters.
+            for index, (instance, output, towards_d, inverted) in enumerate(shared):
+                if kind != "mux2" or pins.get("A0") != rest or pins.get("A1") not in ("low", "high"):
+                    sys.exit("%s: the hold path of %s shares %s, which only a gating mux2 can copy"
+                             % (name, rest, instance))
+                forced = pins["A1"]
+                if inverted:
+                    forced = "high" if forced == "low" else "low"
+                held = {"S": connections["S"], "A0": output, "A1": "@" + forced}
+                held_net = "eco_%s_held%d" % (name, index)
+                held_moved = [(load, pin) for load, pin in self.loads_of(output, own) if load != towards_d]
+                for load, pin in held_moved:
+                    self.netlist.instances[load][1][pin] = held_net
+                live = dict(held)
+                for pin, value in live.items():
+                    if value.startswith("@"):
+                        live[pin] = "1'b1" if value == "@high" else "1'b0"
+                live["X"] = held_net
+                self.netlist.instances["spare_%s_held%d" % (name, index)] = [SPARE_CELLS["mux2"], live]
+                self.plan.append(("%s_held%d" % (name, index), "mux2", held_net, held, held_moved))
         elif target in ("pin", "drv"):
             moved.append(self.location(rest))
         elif target != "new":
@@ -484,7 +524,8 @@ def main():
             patcher = Patcher(candidate, library, resolve_taps(candidate, library, taps, constants, args.seed))
             for cell in cells:
                 patcher.add(*cell)
-            gate_count += len(cells)
+            gate_count += len(patcher.plan)
+            print("%s: %d cells" % (path, len(patcher.plan)))
             plans.append(patcher)
         if args.plan:
             with open(args.plan, "w") as handle:

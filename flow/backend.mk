@@ -36,7 +36,7 @@ $(BUILD)/cts/$(TOP).def: $(BUILD)/stamps/cts
 	$(LAYOUT_ENV) $(LAYOUT) flow/cts.tcl > $(BUILD)/cts/cts.log 2>&1 || { tail -20 $(BUILD)/cts/cts.log; exit 1; }
 
 # global and detailed route
-$(BUILD)/stamps/route: $(BUILD)/cts/$(TOP).def $(MODES_SDC) flow/route.tcl flow/respin_reserve.tcl FORCE
+$(BUILD)/stamps/route: $(BUILD)/cts/$(TOP).def $(MODES_SDC) flow/route.tcl flow/respin_reserve.tcl flow/causal_spares.tcl FORCE
 	$(call stamp,design kit placement clock routing views)
 
 $(BUILD)/route/$(TOP).def: $(BUILD)/stamps/route
@@ -90,11 +90,15 @@ doc/images/units.png: $(FINAL)/$(TOP).def scripts/unit_picture.py
 		$(foreach sram,$(SRAMS),--lef $(SRAM_KIT)/lef/$(sram).lef) --out $@
 
 # own checks on the final database and netlist
-clock-report: $(FINAL)/$(TOP).def $(FINAL)/$(TOP).spef scripts/clock_report.tcl scripts/gate_enable_paths.tcl
+clock-report: $(FINAL)/$(TOP).def $(FINAL)/$(TOP).spef scripts/clock_report.tcl scripts/gate_enable_paths.tcl scripts/sram_skew.tcl
 	$(LAYOUT_ENV) STAGE=final $(LAYOUT) scripts/clock_report.tcl > $(FINAL)/clock_report.log 2>&1 || { tail -30 $(FINAL)/clock_report.log; exit 1; }
 	sed -n '/^clock /,/^clock_report/p' $(FINAL)/clock_report.log
 	$(LAYOUT_ENV) STAGE=final $(LAYOUT) scripts/gate_enable_paths.tcl > $(FINAL)/gate_enable_paths.log 2>&1 || { tail -30 $(FINAL)/gate_enable_paths.log; exit 1; }
 	sed '/^Startpoint:/,$$d' $(FINAL)/gate_enable_paths.txt
+	for corner in slow typ fast; do \
+	  $(LAYOUT_ENV) STAGE=final CORNER=$$corner $(LAYOUT) scripts/sram_skew.tcl > $(FINAL)/sram_skew_$$corner.log 2>&1 || { tail -30 $(FINAL)/sram_skew_$$corner.log; exit 1; }; \
+	  cat $(FINAL)/sram_skew_$$corner.txt; \
+	done
 
 scan-shift: $(FINAL)/$(TOP).v scripts/scan_shift.py scripts/scan_shift_tb.sv scripts/scan_shift_gate.v
 	$(MAKE) scan-shift-check

@@ -79,7 +79,11 @@ set_mode func
 # repair against the tree
 # The SRAM inputs have a long hold time at the fast corner, so hold is padded by a margin.
 estimate_parasitics -placement
+# The test pins are constant under case analysis, which keeps repair off their nets, so their slew
+# is repaired with the case analysis lifted for the call.
+unset_case_analysis [get_ports {test_mode scan_en}]
 repair_design
+set_case_analysis 0 [get_ports {test_mode scan_en}]
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -137,8 +137,10 @@ if {$lane_regions} {
 }
 
 # change 1 spares
-# Each register that respin change 1 cuts gets a spare multiplexer of its own cluster at the middle of
-# its output net, so the change's multiplexers stay within a few microns of the nets.
+# Every register that respin change 1 cuts gets spare multiplexers of one cluster a lane at the point
+# where the change will want them, so the change's multiplexers stay within a few microns of their
+# nets. The routing stage moves them again once repair has settled the loads.
+source flow/causal_spares.tcl
 set tie_master [[ord::get_db] findMaster sg13g2_tielo]
 set mux_master [[ord::get_db] findMaster $causal_spare]
 set cluster [llength [get_cells spare_tie_*]]
@@ -147,39 +149,56 @@ foreach register [get_cells -hierarchical $causal_registers] {
   regexp {g_lane\\?\[(\d+)\\?\]} [get_full_name $register] -> lane
   dict lappend causal_by_lane $lane [$block findInst [get_full_name $register]]
 }
+set select_of {}
+foreach register [get_cells -hierarchical $causal_select] {
+  set name [get_full_name $register]
+  if {[regexp [format {g_lane\\?\[(\d+)\\?\].*\\?\[%d\\?\]$} $causal_select_bit] [lindex [split $name {$}] 0] -> lane]} {
+    dict set select_of $lane [$block findInst $name]
+  }
+}
+
+# The select bit has no load of its own in the base, so global placement leaves its register
+# anywhere, up to 700 um from the coder. It moves beside the registers that the change cuts, which
+# keeps the select net of the change short.
+dict for {lane select} $select_of {
+  set points [lmap register [dict get $causal_by_lane $lane] { inst_center $register }]
+  $select setLocation [expr {round([tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / double([llength $points]))}] \
+    [expr {round([tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / double([llength $points]))}]
+}
+
+set causal_file [open $build/place/causal_spares.txt w]
 foreach lane [lsort -integer [dict keys $causal_by_lane]] {
+  if {![dict exists $select_of $lane]} { error "place: no select register of change 1 in lane $lane" }
+  set select [dict get $select_of $lane]
   set tie [odb::dbInst_create $block $tie_master spare_tie_$cluster]
   set tie_net [odb::dbNet_create $block spare_low_$cluster]
   [$tie findITerm L_LO] connect $tie_net
   set index 0
   foreach register [dict get $causal_by_lane $lane] {
-    set net [[$register findITerm Q] getNet]
-    set xs {}
-    set ys {}
-    foreach iterm [$net getITerms] {
-      lassign [$iterm getAvgXY] found x y
-      lappend xs $x
-      lappend ys $y
+    lassign [causal_anchor $register $select] x y
+    set spares {}
+    for {set copy 0} {$copy < $causal_spares_each} {incr copy} {
+      set mux [odb::dbInst_create $block $mux_master spare_${cluster}_$index]
+      foreach iterm [$mux getITerms] {
+        if {[$iterm isInputSignal]} { $iterm connect $tie_net }
+      }
+      $mux setLocation $x $y
+      $mux setPlacementStatus PLACED
+      set_dont_touch [get_cells spare_${cluster}_$index]
+      lappend spares [$mux getName]
+      incr index
     }
-    set mux [odb::dbInst_create $block $mux_master spare_${cluster}_$index]
-    foreach iterm [$mux getITerms] {
-      if {[$iterm isInputSignal]} { $iterm connect $tie_net }
-    }
-    $mux setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
-      [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
-    $mux setPlacementStatus PLACED
-    if {$index == 0} {
-      $tie setLocation {*}[$mux getLocation]
-      $tie setPlacementStatus PLACED
-    }
-    set_dont_touch [get_cells spare_${cluster}_$index]
-    incr index
+    puts $causal_file [list [$register getName] [$select getName] {*}$spares]
   }
+  $tie setLocation $x $y
+  $tie setPlacementStatus PLACED
   set_dont_touch [get_cells spare_tie_$cluster]
   set_dont_touch [get_nets spare_low_$cluster]
   puts "place: lane $lane, spare cluster $cluster holds $index [$mux_master getName] for respin change 1"
   incr cluster
 }
+close $causal_file
+
 global_connect
 
 # Each lane SRAM's own clock gate goes to the macro's clock pin, below the keep-out, so the early

@@ -40,9 +40,26 @@ puts "route: $overflow_edges gcell edges over the adjusted capacity"
 # repair on the global routes
 estimate_parasitics -global_routing
 global_route -start_incremental
+# The test pins are constant under case analysis, which keeps repair off their nets, so their slew
+# is repaired with the case analysis lifted for the call.
+unset_case_analysis [get_ports {test_mode scan_en}]
 repair_design
+set_case_analysis 0 [get_ports {test_mode scan_en}]
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
+
+# Repair has settled the loads of the registers that respin change 1 cuts, so their spare
+# multiplexers move to where the change will want them now.
+source flow/causal_spares.tcl
+set block [ord::get_db_block]
+set causal_file [open $build/place/causal_spares.txt]
+foreach line [split [string trim [read $causal_file]] "\n"] {
+  set spares [lassign $line register_name select_name]
+  lassign [causal_anchor [$block findInst $register_name] [$block findInst $select_name]] x y
+  foreach spare $spares { [$block findInst $spare] setLocation $x $y }
+}
+close $causal_file
+
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $build/route/congestion_repair.rpt

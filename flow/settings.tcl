@@ -56,9 +56,14 @@ set spare_slack 6.0
 set sample_step 5.0
 set spare_cells {sg13g2_sdfrbpq_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_mux2_1 sg13g2_a21o_1}
 set pclk_reach 200.0
-# Change 1 of the respin puts a multiplexer behind these registers of every lane's coder.
+# Change 1 of the respin puts a multiplexer behind these registers of every lane's coder, selected
+# by this bit of the lane's descriptor. Each register gets two spare multiplexers beside it, the second
+# for a gated copy where its hold path shares a buffer or inverter.
 set causal_registers {g_lane*.u_lane.u_coder.below_sig*}
+set causal_select {g_lane*.u_lane.code_desc_style*}
+set causal_select_bit 3
 set causal_spare sg13g2_mux2_1
+set causal_spares_each 2
 
 # scan
 set clk_chains 7
@@ -81,10 +86,10 @@ set cts_cluster_size 8
 set cts_max_skew 0.2
 # The single-port SRAMs read in up to 6.73 ns at the slow corner, so their clock leads the registers
 # that capture the read data by this much (the specification's "Macro clock skew").
-set sram_clock_lead 1.2
+set sram_clock_lead 1.25
 # An SRAM takes the nearest trunk net that gives it a lead between these bounds around the target.
 # A larger lead only costs the macro's inputs, which keep over 1 ns of slack even then.
-set sram_lead_below 0.1
+set sram_lead_below 0.15
 set sram_lead_above 0.5
 # Change 1's multiplexer took 0.77 ns in release 1.0 and 0.85 ns in release 1.1, and a metal-only
 # change cannot retime, so the paths from the registers that it taps keep this much in the base.

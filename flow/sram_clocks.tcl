@@ -59,7 +59,7 @@ while {[llength $queue]} {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend queue [$output getNet] }
       }
-    } else {
+    } elseif {![string match sg13g2_*gcp_* $master_name]} {
       set drives_sink 1
     }
   }
@@ -71,8 +71,8 @@ while {[llength $queue]} {
 if {[dict size $trunk] == 0} { error "sram_clocks: no trunk net without sinks on clk" }
 
 # Each pin takes the nearest trunk net whose arrival, with the branch below the pin, gives a lead
-# within the bounds. The branch delay (the lane SRAM's gate and the wire) is measured on the first
-# pick, and the pick is made again with it.
+# within the bounds. The branch (the lane SRAM's gate and the wire) is estimated from the last net
+# tried, and a net is kept only once the lead measured on it is within the bounds.
 set dbu [$block getDbUnitsPerMicron]
 set rows {}
 dict for {pin macro} $early_pins {
@@ -81,26 +81,40 @@ dict for {pin macro} $early_pins {
   set capture_mean [expr {[tcl::mathop::+ {*}[lmap capture $captures { arrival_of [iterm_name $capture] }]] / double([llength $captures])}]
   set macro_pin "[$macro getName]/A_CLK"
   lassign [location_of [$pin getInst]] pin_x pin_y
+  set by_distance {}
+  foreach {net entry} $trunk {
+    lassign $entry arrival pins
+    set distance [tcl::mathfunc::min {*}[lmap location $pins {
+      lassign $location x y
+      expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}
+    }]]
+    lappend by_distance [list $net $arrival $distance]
+  }
+  set low [expr {$sram_clock_lead - $sram_lead_below}]
+  set high [expr {$sram_clock_lead + $sram_lead_above}]
   set branch 0.0
-  for {set round 0} {$round < 2} {incr round} {
-    set target [expr {$capture_mean - $sram_clock_lead - $branch}]
-    set best ""
-    foreach {net entry} $trunk {
-      lassign $entry arrival pins
-      if {$arrival > $target + $sram_lead_below || $arrival < $target - $sram_lead_above} continue
-      set distance [tcl::mathfunc::min {*}[lmap location $pins {
-        lassign $location x y
-        expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}
-      }]]
-      if {$best eq "" || $distance < [lindex $best 1]} { set best [list $net $distance] }
-    }
-    if {$best eq ""} { error [format "sram_clocks: no trunk net between %.3f and %.3f ns for %s" [expr {$target - $sram_lead_above}] [expr {$target + $sram_lead_below}] $macro_pin] }
-    lassign $best net distance
+  set kept ""
+  set tries 0
+  foreach candidate [lsort -real -index 2 $by_distance] {
+    lassign $candidate net arrival distance
+    set expected [expr {$capture_mean - $arrival - $branch}]
+    if {$expected < $low || $expected > $high} continue
     if {[$pin getNet] ne "NULL"} { $pin disconnect }
     $pin connect $net
     estimate_parasitics -placement
-    set branch [expr {[arrival_of $macro_pin] - [lindex [dict get $trunk $net] 0]}]
+    set lead [expr {$capture_mean - [arrival_of $macro_pin]}]
+    puts [format "sram_clocks: %s on %s (%.0f um): lead %.3f ns" $macro_pin [$net getName] $distance $lead]
+    if {$lead >= $low && $lead <= $high} {
+      set kept $candidate
+      break
+    }
+    set branch [expr {[arrival_of $macro_pin] - $arrival}]
+    if {[incr tries] == 40} break
   }
+  if {$kept eq ""} {
+    error [format "sram_clocks: no trunk net gives %s a lead of %.2f to %.2f ns" $macro_pin $low $high]
+  }
+  lassign $kept net arrival distance
   set macro_arrival [arrival_of $macro_pin]
   lappend rows [list $macro_pin [$net getName] $distance $macro_arrival [llength $captures] $capture_mean \
     [expr {$capture_mean - $macro_arrival}]]

@@ -2,8 +2,9 @@
 source flow/settings.tcl
 set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "final"}]
 set report_file $build/$stage/clock_report.txt
-# An SRAM clock pin may lie as far from the mean of its capture registers as sign-off lets a port
-# register lie from the clock's mean arrival.
+# A two-port SRAM clock pin may lie as far from the mean of its capture registers as sign-off lets a
+# port register lie from the clock's mean arrival. A single-port SRAM must lead its capture registers
+# by the clock tree's SRAM clock lead, within its bounds.
 set sram_offset_limit 0.3
 
 if {![file exists $build/$stage/$top.odb]} {
@@ -231,9 +232,10 @@ foreach row [lrange $rows 0 [expr {$worst_gates - 1}]] {
     [format %.3f $pin_arrival] [format %.3f $sink_mean] [format %.3f $subtree] $parent]
 }
 
-# The read data of an SRAM goes straight into registers, so its clock pin must reach it near their mean.
+# The read data of an SRAM goes straight into registers. A two-port SRAM is clocked with them, and a
+# single-port SRAM ahead of them, from a trunk net that clocks no register (its early branch).
 puts $out ""
-puts $out [format "%-52s %9s %9s %9s %9s" sram_clock_pin sram_ns capture capture_ns offset_ns]
+puts $out [format "%-52s %9s %9s %9s %9s %s" sram_clock_pin sram_ns capture capture_ns offset_ns early_branch]
 foreach row $sram_rows {
   lassign $row clock iterm arrival
   set inst [$iterm getInst]
@@ -267,8 +269,28 @@ foreach row $sram_rows {
   set capture_latencies [lmap clock_pin [dict values $captures] { latency $clock_pin }]
   set capture_mean [mean $capture_latencies]
   set offset [expr {$arrival - $capture_mean}]
-  puts $out [format "%-52s %9.3f %9d %9.3f %9.3f" [pin_name $iterm] $arrival [llength $capture_latencies] $capture_mean $offset]
-  if {abs($offset) > $sram_offset_limit} {
+  set single_port [expr {[[$inst getMaster] getName] in [list $lane_sram $mask_sram]}]
+  set branch "-"
+  if {$single_port} {
+    # the trunk net above the macro, through the lane SRAM's own gate where it has one
+    set net [$iterm getNet]
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [is_clock_gate [[[$driver getInst] getMaster] getName]]} {
+      set net [[[$driver getInst] findITerm CLK] getNet]
+    }
+    set branch [$net getName]
+    foreach load [$net getITerms] {
+      set load_inst [$load getInst]
+      set load_master [[$load_inst getMaster] getName]
+      if {[$load isInputSignal] && ![is_buffer $load_master] && ![is_clock_gate $load_master] && ![[$load_inst getMaster] isBlock]} {
+        lappend faults "[pin_name $load] is clocked from the early branch [plain $branch] of [plain [$inst getName]]"
+      }
+    }
+  }
+  puts $out [format "%-52s %9.3f %9d %9.3f %9.3f %s" [pin_name $iterm] $arrival [llength $capture_latencies] $capture_mean $offset [plain $branch]]
+  if {$single_port && -$offset < $sram_clock_lead - $sram_lead_below} {
+    lappend faults [format "%s leads its capture registers by %.3f ns, under %.2f" [pin_name $iterm] [expr {-$offset}] [expr {$sram_clock_lead - $sram_lead_below}]]
+  } elseif {!$single_port && abs($offset) > $sram_offset_limit} {
     lappend faults [format "%s reaches its SRAM %.3f ns away from its capture registers" [pin_name $iterm] $offset]
   }
 }
