@@ -91,7 +91,8 @@ unless some net other than a port computes it.
 Repair and scan stitching leave many register outputs at the kit's fanout
 limit of 8 pins. A source net that is already at the limit is therefore
 replaced by another net of its buffer tree with room for one more load,
-first below it and then below each buffer above it. A net that the new
+first below it (through buffers, or through pairs of inverters) and then
+below each buffer above it. A net that the new
 cell takes on two pins counts twice. Clock pins are taken as they are,
 because the spare flops already sit on their leaves.
 
@@ -99,7 +100,15 @@ Two points need care in the base netlist:
 
 - The coder's ``below_sig`` registers have an enable, so their own hold
   multiplexer reads the output too. Those cells keep the ungated value, and
-  only the other loads move to the gate. Scan data pins stay as well.
+  only the other loads move to the gate. Scan data pins stay as well. In
+  the release 1.2 base two of the nine hold paths run through a buffer or
+  inverter that also feeds other logic (an inverter that synthesis shares
+  in lane 0, an inverter pair of repair in lane 2). Such a cell stays on
+  the ungated value, and its other loads take a gated copy of its output:
+  one more multiplexer of the same select, forcing 1 instead of 0 behind
+  an odd number of inverters. The patch script adds these copies itself
+  (``lane0_below1_held0`` and so on), so change 1 has 12 cells there
+  instead of 9.
 - ``STATUS`` bit 3 is read back through an A21O in front of the D pin of
   ``prdata[3]``. It passes the base's value, which is 0 for a ``STATUS``
   read, and ORs in the snapshot bit in the cycle in which a ``STATUS`` read

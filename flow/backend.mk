@@ -127,8 +127,10 @@ signoff-timing: $(FINAL)/$(TOP).def $(FINAL)/$(TOP).gds
 
 # setup endpoints by path class on a stage database, at the slow corner
 PATH_STAGE ?= final
+PATH_MODE ?= func
 SLACK_LIMIT ?= 0.0
 .PHONY: path-classes
 path-classes:
-	$(LAYOUT_ENV) STAGE=$(PATH_STAGE) SLACK_LIMIT=$(SLACK_LIMIT) $(LAYOUT) scripts/path_classes.tcl > $(BUILD)/$(PATH_STAGE)/path_classes.log 2>&1 || { tail -20 $(BUILD)/$(PATH_STAGE)/path_classes.log; exit 1; }
-	cat $(BUILD)/$(PATH_STAGE)/path_classes_func.txt
+	$(LAYOUT_ENV) STAGE=$(PATH_STAGE) MODE=$(PATH_MODE) SLACK_LIMIT=$(SLACK_LIMIT) $(LAYOUT) scripts/path_classes.tcl \
+		> $(BUILD)/$(PATH_STAGE)/path_classes_$(PATH_MODE).log 2>&1 || { tail -20 $(BUILD)/$(PATH_STAGE)/path_classes_$(PATH_MODE).log; exit 1; }
+	cat $(BUILD)/$(PATH_STAGE)/path_classes_$(PATH_MODE).txt

@@ -40,24 +40,29 @@ proc worst_slack {ends} {
   tcl::mathfunc::min {*}[lmap end $ends { get_property $end slack }]
 }
 
-# capture registers: the flops that the macro's outputs reach through buffers
+# capture registers: the flops that the macro's outputs reach through buffers, each with the
+# distance from the macro pin that it reads (um)
 proc capture_pins {macro} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set found {}
   set frontier [lmap iterm [$macro getITerms] {
-    expr {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" ? [$iterm getNet] : [continue]}
+    expr {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" ? [list [$iterm getNet] [lrange [$iterm getAvgXY] 1 2]] : [continue]}
   }]
   for {set depth 0} {$depth < 4 && [llength $frontier]} {incr depth} {
     set next {}
-    foreach net $frontier {
+    foreach entry $frontier {
+      lassign $entry net origin
       foreach load [$net getITerms] {
         if {![$load isInputSignal]} continue
         set inst [$load getInst]
         set clock_pin [$inst findITerm CLK]
         if {$clock_pin ne "NULL" && ![string match sg13g2_*gcp_* [[$inst getMaster] getName]]} {
-          dict set found [$inst getName] "[$inst getName]/CLK"
+          lassign [lrange [$load getAvgXY] 1 2] x y
+          lassign $origin ox oy
+          dict set found [$inst getName] [list "[$inst getName]/CLK" [expr {(abs($x - $ox) + abs($y - $oy)) / double($dbu)}]]
         } elseif {![[$inst getMaster] isBlock]} {
           foreach output [$inst getITerms] {
-            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend next [$output getNet] }
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend next [list [$output getNet] $origin] }
           }
         }
       }
@@ -68,8 +73,8 @@ proc capture_pins {macro} {
 }
 
 set out [open $report_file w]
-puts $out "corner $corner_name: SRAM clock against the mean of its capture registers, worst slack at each end"
-puts $out [format "%-44s %8s %10s %8s %10s %9s %10s" sram sram_ns capture_ns lead_ns read_setup read_hold input_hold]
+puts $out "corner $corner_name: SRAM clock against the mean of its capture registers, worst slack at each end,\nand the farthest capture register from the pin that it reads"
+puts $out [format "%-44s %8s %10s %8s %10s %9s %10s %10s" sram sram_ns capture_ns lead_ns read_setup read_hold input_hold capture_um]
 set macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} { dict set macros [$inst getName] $inst }
@@ -84,15 +89,16 @@ foreach name [lsort -dictionary [dict keys $macros]] {
     lappend faults "$name: no capture register found"
     continue
   }
-  set capture_mean [expr {[tcl::mathop::+ {*}[lmap pin $captures { arrival_of $pin }]] / double([llength $captures])}]
+  set capture_mean [expr {[tcl::mathop::+ {*}[lmap capture $captures { arrival_of [lindex $capture 0] }]] / double([llength $captures])}]
+  set farthest [tcl::mathfunc::max {*}[lmap capture $captures { lindex $capture 1 }]]
   set lead [expr {$capture_mean - $sram_arrival}]
   set outputs [get_pins -of_objects [get_cells $name] -filter "direction == output"]
   set inputs [get_pins -of_objects [get_cells $name] -filter "direction == input"]
   set read_setup [worst_slack [find_timing_paths -through $outputs -path_delay max -group_path_count 1000 -endpoint_path_count 1]]
   set read_hold [worst_slack [find_timing_paths -through $outputs -path_delay min -group_path_count 1000 -endpoint_path_count 1]]
   set input_hold [worst_slack [find_timing_paths -to $inputs -path_delay min -group_path_count 1000 -endpoint_path_count 1]]
-  puts $out [format "%-44s %8.3f %10.3f %8.3f %10s %9s %10s" $name $sram_arrival $capture_mean $lead \
-    [format %.3f $read_setup] [format %.3f $read_hold] [format %.3f $input_hold]]
+  puts $out [format "%-44s %8.3f %10.3f %8.3f %10s %9s %10s %10.1f" $name $sram_arrival $capture_mean $lead \
+    [format %.3f $read_setup] [format %.3f $read_hold] [format %.3f $input_hold] $farthest]
   if {$corner_name eq "slow" && $master_name ne $state_sram && $lead < $sram_clock_lead - $sram_lead_below} {
     lappend faults [format "%s leads its capture registers by %.3f ns, under %.2f" $name $lead [expr {$sram_clock_lead - $sram_lead_below}]]
   }
