@@ -8,7 +8,10 @@ review. S1 to S4 are the cases of a second review of the same plan, read
 against the requirements without running anything. P1 to P4 are the
 findings of the review of release 1.1 (power recovery), which read the
 requirements, the plan's release 1.1 section and the figures of release
-1.0. The fixes are part of
+1.0. The review of release 1.2 (the 150 MHz speed grade) read the
+requirements, the plan's release 1.2 section and the figures of release
+1.1, and recomputed the budgets at 6.667 ns. Its findings, also numbered
+S1 to S5, stand in a table of their own at the end. The fixes are part of
 the specification. A finding counts as closed only when the run in the
 last column has passed.
 
@@ -238,3 +241,82 @@ testbench's README.
        enable is tied low), and sign-off's timing in ``scan_capture``
      - passed (run record of the own checks on the first 1.1 layout),
        sign-off in the release 1.1 run record
+
+Release 1.2 review
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 27 23 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Run and passed
+   * - S1
+     - Change 1's multiplexer took 0.85 ns in release 1.1 and the change
+       0.77 ns in release 1.0, so a reserve of 0.5 to 0.8 ns leaves the
+       respin at -0.05 to -0.35 ns. The layout's extraction read the 1.1
+       respin 0.19 ns better than sign-off, so a trial that passes at
+       +0.15 ns there signs off negative.
+     - serious
+     - The layout stages hold every path from the coder's row-below
+       registers 1.0 ns inside the period, a target that sign-off's
+       constraints do not carry. One spare cluster a lane puts
+       multiplexers where the change wants them, and the select register
+       sits beside the registers that it gates. The trial runs on the
+       base to be frozen and is timed by sign-off's extraction.
+     - the respin trial (run record "Respin trial at 150 MHz") and the
+       respin's sign-off
+     - passed in the trial (+0.272 ns), see the release 1.2 run record
+   * - S2
+     - A copy of next-MPS, next-LPS and Qe beside each context adds about
+       1,600 flops on lane clocks that are open 96 to 99% of the
+       workload, about 10 mW, which takes the 75.5 mW estimate past
+       85 mW.
+     - serious
+     - No copy was built. The MQ coder loop kept +0.32 ns at 6.667 ns on
+       the release 1.1 RTL, so its RTL is unchanged and adds no flop.
+     - the first run's path classes (run record "First run at 150 MHz:
+       where the time goes") and sign-off's power check against 85 mW
+     - see the release 1.2 run record
+   * - S3
+     - A lane SRAM clocked from its lane gate (clock pin at 0.96 to
+       1.08 ns, plus 0.26 to 0.33 ns) cannot be clocked before about
+       1.3 ns, which leaves 0.65 to 0.75 ns of skew against capture
+       registers at 2.4 ns, and the read ends near -0.1 ns.
+     - serious
+     - Each lane SRAM has its own gate with the lane gate's enable, hung
+       on the trunk by the clock tree stage at the point that gives the
+       derived lead of 1.25 ns; its enable is timed there.
+     - the clock report's SRAM table at every corner, the gate enable
+       paths, and sign-off's setup on the read paths
+     - passed (run record "Macro clock skew at 150 MHz"), see the release
+       1.2 run record
+   * - S4
+     - The plan's skew figures used 0.1 ns of capture setup, a 6.6 ns
+       read, six single-port macros, small macro input setup and 6.0 ns
+       for register-to-register logic.
+     - minor
+     - The specification derives the budgets and the lead from the kit's
+       Liberty (scan flop setup 0.30 to 0.37 ns, reads up to 6.73 ns,
+       five single-port macros, macro input setup up to 0.97 ns,
+       5.5 ns between registers).
+     - the specification's section Timing budgets, with the figures
+       printed by ``scripts/liberty_figures.py``
+     - done
+   * - S5
+     - The mask SRAMs' clock is ungated, so their early branch would count
+       as an ungated leaf, and a spare flop there loses about 0.44 ns of
+       hold at fast, which metal cannot fix.
+     - minor
+     - The clock tree stage hangs the single-port SRAMs only on trunk nets
+       that clock no register, and the clock report fails on a register
+       on such a branch.
+     - the clock report (early branch column) and the respin's hold in
+       every mode
+     - passed (run record "Macro clock skew at 150 MHz"), see the release
+       1.2 run record
+

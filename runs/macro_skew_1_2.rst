@@ -111,3 +111,21 @@ every sink below. The lead after routing can leave the window that the
 clock tree stage held (lane 1 reads 1.816 ns on the final database), and
 the clock report holds only its lower bound. A dedicated early trunk,
 built with its own buffers at the macros, was not tried.
+
+Checks seen to fail
+-------------------
+
+Both reports were run once on a damaged copy of the final database
+(``tests/faults/sram_branch.tcl`` on a copy in ``build/fault_sram``), with
+``word_q[0]`` of lane 0 clocked from its SRAM's early branch and mask SRAM
+0 moved onto a leaf of the tree. Both exit 1::
+
+  FAULT g_lane\[0\].u_lane.word_q\[0\]$_DFF_PP0_/CLK is clocked from the early branch clknet_2_0__f_clk of g_lane[0].u_lane.u_block_sram.u_macro
+  FAULT u_mask_prop.g_sram\[0\].u_sram.u_macro/A_CLK leads its capture registers by -0.001 ns, under 1.10
+  clock_report: FAIL, 7 fault(s)
+  FAULT g_lane\[0\].u_lane.u_block_sram.u_macro: read setup slack -1.026456
+  FAULT u_mask_prop.g_sram\[0\].u_sram.u_macro leads its capture registers by -0.001 ns, under 1.10
+  sram_skew: FAIL, 3 fault(s)
+
+These damaged runs are not among sign-off's fault entries, so no release
+run repeats them.
