@@ -108,9 +108,18 @@ respin change 1 and the 1.0 ns reserve have to work with.
      - above +1.2
      -
 
-The two scan modes and the macro inputs have no endpoint within 1.2 ns at
-any stage (``make path-classes`` on ``scan_shift`` and ``scan_capture``
-lists none either, see below).
+The macro inputs have no endpoint within 1.2 ns. Neither have the two scan
+modes on the final database, at their 40 ns period::
+
+  stage final, mode scan_shift, slow corner: setup endpoints with slack below 1.2 ns, by class
+  class                  ends  worst_ns     tns_ns  worst path
+
+  stage final, mode scan_capture, slow corner: setup endpoints with slack below 1.2 ns, by class
+  class                  ends  worst_ns     tns_ns  worst path
+
+The run was made twice, on the working tree that became commit c22635f and
+again on a clean checkout of that commit, with the same figures at every
+stage. The scan-mode tables are from the second.
 
 What follows
 ------------
