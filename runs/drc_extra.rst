@@ -97,3 +97,46 @@ date stamps that the merge writes.
 The respin of release 1.1 was not run with the extra rules or the
 stricter deck. Its base layers are those of this GDS (XOR empty), and only
 its metal differs.
+
+Release 1.2
+-----------
+
+The extra rules and the stricter antenna deck ran on both release 1.2 GDS
+files, the base and the respin, each copied out of the build of commit
+8faa94e before the release run (``build/frozen_1_2``), beside the other
+runs of that hour::
+
+  signoff run signoff/mortirolo_bpc_drc_extra.toml -D db=build/frozen_1_2/final --only drc --out build/signoff/drc_extra_base
+  signoff run signoff/mortirolo_bpc_drc_extra.toml -D db=build/frozen_1_2/respin --only drc --out build/signoff/drc_extra_respin
+  scripts/antenna_strict.sh build/frozen_1_2/final/mortirolo_bpc.gds mortirolo_bpc build/antenna_1_2/base
+  scripts/antenna_strict.sh build/frozen_1_2/respin/mortirolo_bpc.gds mortirolo_bpc build/antenna_1_2/respin
+
+The sign-off command now splits the extra rule set into parts, which took
+the time from over two hours to about one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Rules
+     - Markers
+     - Time
+   * - release 1.2 base, extra rules
+     - 862
+     - 0
+     - 3,749 s
+   * - release 1.2 respin, extra rules
+     - 862
+     - 0
+     - 3,767 s
+   * - release 1.2 base, stricter antenna deck
+     - the kit's antenna rules
+     - 0
+     - about 29 minutes
+   * - release 1.2 respin, stricter antenna deck
+     - the kit's antenna rules
+     - 0
+     - about 27 minutes
+
+The release run rebuilt both databases from the same commit's files. How
+its files compare with these copies is in the run record "Release 1.2".

@@ -2,32 +2,32 @@ name,figure,value
 mortirolo_bpc,bench_coded_planes_per_coefficient,21.781
 mortirolo_bpc,bench_cycles_per_coefficient,4.916
 mortirolo_bpc,bench_mq_decisions_per_coefficient,14.302
-mortirolo_bpc,cell_area_um2,1.60506e+06
+mortirolo_bpc,cell_area_um2,1.61828e+06
 mortirolo_bpc,core_area_um2,4.21629e+06
 mortirolo_bpc,die_area_um2,4.36179e+06
 mortirolo_bpc,excepted_endpoints,13274
 mortirolo_bpc,exceptions,19
-mortirolo_bpc,hold_slack_ns,0.086676
-mortirolo_bpc,max_delays_ns,8.333
-mortirolo_bpc,period_ns,8.333
-mortirolo_bpc,power_mw,60.4172
-mortirolo_bpc,setup_slack_ns,1.04955
-mortirolo_bpc,synth_cells,79674
-mortirolo_bpc,timed_endpoints,131092
-mortirolo_bpc,wire_length_um,4.85432e+06
+mortirolo_bpc,hold_slack_ns,0.077218
+mortirolo_bpc,max_delays_ns,6.667
+mortirolo_bpc,period_ns,6.667
+mortirolo_bpc,power_mw,74.5508
+mortirolo_bpc,setup_slack_ns,0.274152
+mortirolo_bpc,synth_cells,80042
+mortirolo_bpc,timed_endpoints,131101
+mortirolo_bpc,wire_length_um,4.93303e+06
 mortirolo_bpc_respin,bench_coded_planes_per_coefficient,21.781
 mortirolo_bpc_respin,bench_cycles_per_coefficient,4.916
 mortirolo_bpc_respin,bench_mq_decisions_per_coefficient,14.302
-mortirolo_bpc_respin,cell_area_um2,1.60506e+06
+mortirolo_bpc_respin,cell_area_um2,1.61828e+06
 mortirolo_bpc_respin,core_area_um2,4.21629e+06
 mortirolo_bpc_respin,die_area_um2,4.36179e+06
 mortirolo_bpc_respin,excepted_endpoints,13283
 mortirolo_bpc_respin,exceptions,19
-mortirolo_bpc_respin,hold_slack_ns,0.086693
-mortirolo_bpc_respin,max_delays_ns,8.333
-mortirolo_bpc_respin,period_ns,8.333
-mortirolo_bpc_respin,power_mw,60.4173
-mortirolo_bpc_respin,setup_slack_ns,0.378801
-mortirolo_bpc_respin,synth_cells,79689
-mortirolo_bpc_respin,timed_endpoints,131116
-mortirolo_bpc_respin,wire_length_um,4.86993e+06
+mortirolo_bpc_respin,hold_slack_ns,0.077224
+mortirolo_bpc_respin,max_delays_ns,6.667
+mortirolo_bpc_respin,period_ns,6.667
+mortirolo_bpc_respin,power_mw,74.5416
+mortirolo_bpc_respin,setup_slack_ns,0.271613
+mortirolo_bpc_respin,synth_cells,80238
+mortirolo_bpc_respin,timed_endpoints,131125
+mortirolo_bpc_respin,wire_length_um,4.94183e+06
