@@ -2,7 +2,7 @@ Mortirolo-BPC documents
 =======================
 
 Mortirolo-BPC is the max-shift ROI scaler and JPEG 2000 bit-plane coder of
-the Earth-observation image compressor, built in IHP SG13G2 at 120 MHz.
+the Earth-observation image compressor, built in IHP SG13G2 at 150 MHz.
 
 - `Mortirolo-BPC specification <spec.rst>`_ describes how the block works,
   its memories, clocks and modes, its floorplan, power grid and spare

@@ -9,20 +9,22 @@ flight lot, and the metal-only respin, which ships to the later lots. Both
 have the same outline, pins, abstract and constraints, so the chip's
 floorplan and timing set-up serve both.
 
-Release 1.1 lowers the workload power from 113.3 mW to 60.4 mW with 102
-more clock gates inside the block. Its outline, macro positions and pins
-are those of release 1.0, so the chip swaps the views without a change to
-its floorplan. The function, the registers and the respin's changes are
-the same.
+Release 1.2 is the 150 MHz speed grade of the same design. The function,
+the registers, the outline, the macro positions, the pins and the
+respin's changes are those of release 1.1, so the chip keeps its floorplan
+and changes only its clock and its port budgets, which keep their share
+of the shorter period. The abstract equals release 1.1's but for its
+antenna data.
 
-The figures below come from the release 1.1 run (commit d4bbcd1), ``make
+The figures below come from the release 1.2 run (commit a59a1b3), ``make
 signoff SIGNOFF_FLAGS=--release`` on a clean clone. It rebuilt the base
 from synthesis to GDS, ran sign-off on the base and the respin, ran the
-project's own checks and built the hand-off (run record "Release 1.1").
-Its final DEF has a checksum that begins ``cf32006e``, and the hand-off's
-manifest names commit d4bbcd1 with a clean tree. Figures of release
-1.0 come from its release run (commit 66072b7, run record "Release 1.0")
-and are given for comparison only.
+project's own checks and built the hand-off (run record "Release 1.2").
+Its final DEF has a checksum that begins ``56a7202f``, and the hand-off's
+manifest names commit a59a1b3 with a clean tree. Figures of releases 1.0
+and 1.1 come from their release runs (commits 66072b7 and d4bbcd1, run
+records "Release 1.0" and "Release 1.1") and are given for comparison
+only.
 
 Hand-off views
 --------------
@@ -83,12 +85,13 @@ The respin's abstract is equal to the base's, line for line, and so are its
 three mode constraints. Its netlist, parasitics, timing models and chain
 order differ.
 
-Against release 1.0, the abstract of release 1.1 has the same outline, the
+Against release 1.1, the abstract of release 1.2 has the same outline, the
 same 181 signal pins and 2 supply pins with the same shapes, layers and
-positions, and the same obstructions. Only the antenna data of 146 pins
+positions, and the same obstructions. Only the antenna data of pins
 differs, because the block was routed again (``scripts/lef_compare.py`` on
-the two final abstracts reports LEF EQUAL BUT FOR ANTENNA DATA). A
-chip-level antenna check must read the release 1.1 abstract.
+the two final abstracts reports LEF EQUAL BUT FOR ANTENNA DATA). No macro
+moved. A chip-level antenna check must read the release 1.2 abstract.
+Release 1.1's abstract compared the same way with release 1.0's.
 
 Outline and pins
 ----------------
@@ -312,73 +315,86 @@ analysis took those crossings as ideal sources, 282 for ``VDD`` and 288 for
 ``VSS``, one on every block strap in every row (``[power]`` in
 ``signoff/mortirolo_bpc.common.toml``, written by ``scripts/feed_points.py``).
 
-The release 1.1 run (commit d4bbcd1) measured a static drop of 0.65 mV on
-``VDD`` (0.054%, at a clock buffer near the east end) and 0.87 mV on
-``VSS`` (0.073%, at a clock leaf buffer in the south-west) at 1.2 V with
-these sources. Release 1.0 drew almost twice the power and had 1.00 mV and
-1.14 mV (release run of commit 66072b7). The drops of the block and of the
-chip add up, so the 3% per rail (36 mV) is shared. We reserve 0.1%
-(1.2 mV) of it for the block, which leaves the chip 2.9% (34.8 mV) from its
-pads to the feed points. A chip grid with a coarser pitch or other rows
+The release 1.2 run measured a static drop of 1.18 mV on ``VDD`` (0.099%,
+at a cell near the east end) and 1.05 mV on ``VSS`` (0.087%, at the root
+buffer of lane 1's tree) at 1.2 V with these sources, at 150 MHz. Release
+1.1 had 0.65 mV and 0.87 mV at 120 MHz, and release 1.0 1.00 mV and
+1.14 mV (release runs of commits d4bbcd1 and 66072b7). The drops of the
+block and of the chip add up, so the 3% per rail (36 mV) is shared. We
+reserve 0.1% (1.2 mV) of it for the block, which leaves the chip 2.9%
+(34.8 mV) from its pads to the feed points. At 150 MHz the block uses
+almost all of its share. A chip grid with a coarser pitch or other rows
 moves the feed points, and the block's drop must then be computed again
 with the real ones.
 
 Power
 -----
 
-The block draws 60.4 mW on the testbench's workload at the typical corner
-(1.20 V, 25 C), in the base and in the respin alike. The figure comes from
-sign-off's power check in the release 1.1 run (commit d4bbcd1), with the
+The block draws 74.6 mW on the testbench's workload at the typical corner
+(1.20 V, 25 C) with ``clk`` at 150 MHz, and the respin 74.5 mW. The figure
+comes from sign-off's power check in the release 1.2 run, with the
 activity of a zero-delay simulation of the routed netlist over the whole
-workload run (2,104 us). The specification's limit is 85 mW.
+workload run (1,684 us at 6.667 ns). The specification's limit is 85 mW at
+the signed-off period.
 
 .. list-table::
    :header-rows: 1
 
    * - Group
-     - Release 1.0 (mW)
-     - Release 1.1 (mW)
+     - Release 1.0, 120 MHz (mW)
+     - Release 1.1, 120 MHz (mW)
+     - Release 1.2, 150 MHz (mW)
    * - flops
      - 64.30
      - 26.61
+     - 33.11
    * - clock network (tree buffers and clock gates)
      - 33.10
      - 18.64
+     - 22.32
    * - combinational logic
      - 5.91
      - 5.21
+     - 6.70
    * - SRAMs
      - 9.95
      - 9.95
+     - 12.42
    * - total
      - 113.25
      - 60.42
+     - 74.55
 
-The release 1.0 column is from its release run (commit 66072b7). The
-saving is in the flops and the clock network, whose clock pins and leaf
-buffers stop toggling while their bank gate is closed.
+The release 1.0 and 1.1 columns are from their release runs (commits
+66072b7 and d4bbcd1). The workload takes 125.5 uJ in release 1.2 and
+127.1 uJ in release 1.1 (60.42 mW over 252,456 cycles of 8.333 ns), so the
+power rises with the clock and the energy a cycle stays within 1.3%.
 
 Clocks
 ------
 
-``clk`` is the core clock at 120 MHz and ``pclk`` the APB clock at 40 MHz.
-They are asynchronous and need no phase relation. Neither is divided or
-generated inside the block, and the crossings between them are inside it.
-Each has its own buffered tree inside the block, and the chip sees only the
-clock pin. The ``clk`` tree passes through 106 clock gates
-(``sg13g2_slgcp_1``), one over the scaler and each lane and 102 over
-register banks, and it is balanced through them. ``pclk`` has no gate.
+``clk`` is the core clock at 150 MHz (6.667 ns) and ``pclk`` the APB
+clock at 40 MHz. They are asynchronous and need no phase relation. Neither
+is divided or generated inside the block, and the crossings between them
+are inside it. Each has its own buffered tree inside the block, and the
+chip sees only the clock pin. The ``clk`` tree passes through 109 clock
+gates (``sg13g2_slgcp_1``): one over the scaler and each lane, one in front
+of each lane's block SRAM, and 102 over register banks. The tree is
+balanced through the gates, but the five single-port SRAMs are clocked
+about 1.2 to 1.8 ns ahead of the registers that capture their reads, from
+the upper part of the tree, because their read takes up to 6.73 ns at the
+slow corner. This skew is inside the block, and the chip sees only the
+port registers' latency below. ``pclk`` has no gate.
 
 For clock balancing, the table gives the latency from the clock pin to the
 port registers, the registers that an interface input reaches or that
 drive an interface output (150 on ``clk``, 51 on ``pclk``). Each latency is
 the mean of the early and late arrival, with the ``sg13g2_buf_4`` driver of
 the constraints on the clock pin. ``scripts/clock_latency.tcl`` measured it
-in the hand-off of the release 1.1 run (commit d4bbcd1), one corner a
-session, with the parasitics of the hand-off views
-(``base/clock_latency.txt``). The last two columns are from sign-off in the
-same run: its mean arrival over all registers and the largest distance of
-a port register from that mean.
+in the hand-off of the release 1.2 run, one corner a session, with the
+parasitics of the hand-off views (``base/clock_latency.txt``). The last two
+columns are from sign-off in the same run: its mean arrival over all
+registers and the largest distance of a port register from that mean.
 
 .. list-table::
    :header-rows: 1
@@ -389,35 +405,35 @@ a port register from that mean.
      - Sign-off mean arrival, ``clk`` / ``pclk`` (ns)
      - Sign-off port skew, ``clk`` / ``pclk`` (ps)
    * - slow
-     - 2.193 / 2.280 / 2.315
-     - 0.503 / 0.510 / 0.517
-     - 2.380 / 0.523
-     - 93 / 4
+     - 2.346 / 2.435 / 2.479
+     - 0.512 / 0.516 / 0.519
+     - 2.542 / 0.531
+     - 68 / 7
    * - typical
-     - 1.376 / 1.438 / 1.464
-     - 0.313 / 0.317 / 0.320
-     - 1.535 / 0.331
-     - 55 / 3
+     - 1.490 / 1.563 / 1.581
+     - 0.317 / 0.320 / 0.322
+     - 1.662 / 0.338
+     - 57 / 5
    * - fast
-     - 0.921 / 0.960 / 0.976
-     - 0.207 / 0.208 / 0.210
-     - 1.046 / 0.224
-     - 34 / 5
+     - 1.001 / 1.056 / 1.076
+     - 0.208 / 0.210 / 0.211
+     - 1.148 / 0.229
+     - 52 / 4
 
-The ``clk`` port registers are about 0.35 ns later than in release 1.0
-(1.932 ns mean at the slow corner in its release run, commit 66072b7),
-because the tree was built again through the new gates. The chip must
-balance its neighbours' clocks to the new figures. ``pclk`` is about 25 ps
-earlier.
+The ``clk`` port registers are about 0.16 ns later than in release 1.1
+(2.280 ns mean at the slow corner in its release run, commit d4bbcd1),
+because the tree was built again with the lane SRAM gates and the SRAMs
+hung on its trunk. The chip must balance its neighbours' clocks to the new
+figures. ``pclk`` is within 6 ps of release 1.1's.
 
 Sign-off extracts the wires again with its own rules. Its mean ``clk``
-arrival over all registers is 74 to 83 ps later than the same mean on the
-views' parasitics (2.307, 1.452 and 0.963 ns), and its ``pclk`` arrival 14
-to 16 ps later. The chip should balance to the views that it reads and keep
+arrival over all registers is 108 to 110 ps later than the same mean on the
+views' parasitics (2.433, 1.552 and 1.040 ns), and its ``pclk`` arrival 14
+to 18 ps later. The chip should balance to the views that it reads and keep
 that difference as margin. The timing models also carry the latency as a
 function of the clock pin's slew (``min_clock_tree_path`` and
 ``max_clock_tree_path``). The respin's clock tree is the base's, and its
-port register latencies are within 3 ps of these (the new ``pclk`` flop of
+port register latencies are within 1 ps of these (the new ``pclk`` flop of
 change 2 makes 52 ``pclk`` port registers).
 
 Port budgets
@@ -439,38 +455,42 @@ change at that edge and no earlier.
      - Output delay, max (ns)
    * - ``coef_*``, ``mask_*``
      - ``clk``
-     - 3.3
-     - 3.3
+     - 2.64
+     - 2.64
    * - ``cs_*``
      - ``clk``
-     - 3.75
-     - 3.75
+     - 3.0
+     - 3.0
    * - ``apb_*``
      - ``pclk``
      - 12.0
      - 12.0
    * - ``scan_in[6:0]``, ``scan_out[6:0]``
      - ``clk``
-     - 3.333
-     - 3.333
+     - 2.667
+     - 2.667
    * - ``scan_in[7]``, ``scan_out[7]``
      - ``pclk``
      - 10.0
      - 10.0
    * - ``scan_en``, ``test_mode``
      - ``clk`` and ``pclk``
-     - 3.333 and 10.0
+     - 2.667 and 10.0
      -
 
 The budgets assume that every input, the clock pins included, is driven by
-an ``sg13g2_buf_4`` and that every output drives at most 10 fF. ``rst_n``
-and ``presetn`` are asynchronous. They need only reach their synchronizers
-within 8.333 ns, and have no hold requirement. In both scan modes every
+an ``sg13g2_buf_4`` and that every output drives at most 10 fF. The
+DWT engine and the packetizer run on the same 150 MHz clock, so their
+ports keep the share of the period that they had at 120 MHz (3.3 and
+3.75 ns of 8.333 ns). Every 150 MHz budget is at most its 120 MHz one, so
+the block also meets the 120 MHz grade. ``rst_n`` and ``presetn`` are
+asynchronous. They need only reach their synchronizers within 6.667 ns,
+and have no hold requirement. In both scan modes every
 port is timed at 40% of the 40 ns tester period (16 ns) on the clock of the
 logic behind it.
 
-Sign-off in the release 1.1 run (commit d4bbcd1) found these worst slacks
-over all paths, the port paths included:
+Sign-off in the release 1.2 run found these worst slacks over all paths,
+the port paths included, at 6.667 ns:
 
 .. list-table::
    :header-rows: 1
@@ -479,14 +499,14 @@ over all paths, the port paths included:
      - Base
      - Respin
    * - setup, functional mode, slow corner
-     - +1.050 ns
-     - +0.379 ns
+     - +0.274 ns
+     - +0.272 ns
    * - hold, functional mode, fast corner
-     - +0.087 ns
-     - +0.087 ns
+     - +0.077 ns
+     - +0.077 ns
    * - setup, both scan modes, slow corner
-     - +6.645 ns
-     - +5.602 ns
+     - +5.314 ns
+     - +4.108 ns
 
 Every output comes from a register through a port buffer, and ``cs_ready``
 is registered at the north pins.
@@ -549,7 +569,7 @@ a chain. ``scan_in[n]`` feeds chain ``n`` and ``scan_out[n]`` ends it.
    * - functional
      - 0
      - 0
-     - ``clk`` 8.333 ns, ``pclk`` 25 ns
+     - ``clk`` 6.667 ns, ``pclk`` 25 ns
    * - scan shift
      - 1
      - 1
@@ -560,7 +580,7 @@ a chain. ``scan_in[n]`` feeds chain ``n`` and ``scan_out[n]`` ends it.
      - both 40 ns
 
 ``test_mode`` opens the four unit clock gates (the scaler and the lanes)
-and connects ``rst_n`` and ``presetn`` straight to the flops, bypassing
+and the three lane SRAM gates, and connects ``rst_n`` and ``presetn`` straight to the flops, bypassing
 their synchronizers, so the tester must hold both resets high during shift
 and capture unless it means to reset. ``scan_en`` selects the scan data of
 every scan flop through its own buffer tree, and it is also the test enable
@@ -571,12 +591,11 @@ logic. Both pins must be held at 0 in functional use.
 Every chain of the base was shifted through in a gate-level simulation of
 the final netlist (``make scan-shift``, log in ``build/final/scan_shift``),
 and every chain of the respin in its new order (``make respin-scan-shift``),
-with no error, in the release 1.1 run (commit d4bbcd1). The respin's three
-new flops join chains of their own clock (one each in chains 0, 1 and 7),
-so the tester must use the chain order that matches the part. Both orders
-are in the hand-off. The chain lengths are those of release 1.0, but the
-order within each chain is new, so test programs of release 1.0 do not
-apply.
+with no error, in the release 1.2 run. The respin's three new flops join
+chains of their own clock (two in chain 0, one in chain 7), so the tester
+must use the chain order that matches the part. Both orders are in the
+hand-off. The chain lengths are those of release 1.0, but the order within
+each chain is new, so test programs of earlier releases do not apply.
 
 What the chip must add
 ----------------------

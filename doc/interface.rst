@@ -22,7 +22,7 @@ the rising edge of ``pclk``. The two clocks are asynchronous.
    * - ``clk``
      - in
      -
-     - core clock, 120 MHz
+     - core clock, 150 MHz
    * - ``rst_n``
      - in
      - async

@@ -13,9 +13,9 @@ The block is built flat as one level, ``mortirolo_bpc``, in IHP SG13G2 at
 150 MHz (6.667 ns). Release 1.1 was signed off at 120 MHz (8.333 ns), and
 the figures marked as release 1.0 or 1.1 measurements were taken at that
 clock. The block was planned at about 32,000 cells and has 8 SRAMs.
-Release 1.1 synthesizes to 79,674 cells with 12,938 flops and places
-97,934 cells with the clock tree, repair buffers and spares (the release
-1.1 run, commit d4bbcd1, see `Outline and area`_). We keep it flat because
+Release 1.2 synthesizes to 80,042 cells with 12,938 flops and places
+99,584 cells with the clock tree, repair buffers and spares (the release
+1.2 run, commit a59a1b3, see `Outline and area`_). We keep it flat because
 even that size is small for the flow, timing stays in one database, and
 the metal-only respin becomes a single edit. Flat timing across a hierarchy
 therefore does not apply to this block.
@@ -502,15 +502,19 @@ on. Blocks already admitted finish, and the tile in progress keeps its
 captured shift and style. The interface document (section Resets) gives
 the full table.
 
-``clk`` reaches its flops through 106 clock gates (``bpc_clock_gate``): a
-unit gate over the scaler and each lane, and 102 bank gates over register
-banks of the lanes, the mask propagator, the scaler and the merger (see
-`Clock gating`_ below). ``test_mode`` holds the four unit gates open. The
-bank gates take ``scan_en`` on their test enable, so they are open in scan
-shift and follow their functional enables in capture. ``pclk`` has no
-gate. The tree is balanced through the gates. The clock report of the
-release 1.1 run (commit d4bbcd1) gives these figures for the extracted
-layout at the slow corner:
+``clk`` reaches its flops and SRAMs through 109 clock gates
+(``bpc_clock_gate``): a unit gate over the scaler and each lane, a gate in
+front of each lane's block SRAM with the lane gate's enable, and 102 bank
+gates over register banks of the lanes, the mask propagator, the scaler and
+the merger (see `Clock gating`_ below). ``test_mode`` holds the four unit
+gates and the three SRAM gates open. The bank gates take ``scan_en`` on
+their test enable, so they are open in scan shift and follow their
+functional enables in capture. ``pclk`` has no gate. The tree is balanced
+through the gates, except that the five single-port SRAMs hang on its
+upper trunk, ahead of their capture registers (`Macro clock skew`_). The
+clock report of the release 1.2 run gives these figures for the extracted
+layout at the slow corner, for registers (the SRAMs' shallow branches make
+the two-level minimum):
 
 .. list-table::
    :header-rows: 1
@@ -1144,36 +1148,44 @@ scan flops the flops take 1.405 mm2, so the core is (1.405 + 0.782) / 0.52
 Sign-off measures the sizes below on the final base. Logic cells leave
 out buffers and ties, and placed cells include the clock tree, repair
 buffers and spares. Utilization is taken after the clock tree, repair and
-spares. The outline is the same in both releases.
+spares. The outline is the same in every release.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 31 23 23 23
 
    * - Figure
      - Release 1.0 run (commit 66072b7)
      - Release 1.1 run (commit d4bbcd1)
+     - Release 1.2 run (commit a59a1b3)
    * - cells at synthesis
      - 80,117
      - 79,674
+     - 80,042
    * - logic cells
      - 75,144
      - 74,477
+     - 75,395
    * - flops
+     - 12,938
      - 12,938
      - 12,938
    * - clock gates
      - 4
      - 106
+     - 109
    * - placed cells
      - 96,317
      - 97,934
+     - 99,584
    * - cell area
      - 1.586 mm2
      - 1.605 mm2
+     - 1.618 mm2
    * - utilization
      - 56.2%
      - 56.6%
+     - 56.9%
 
 The synthesis at the RTL freeze had 80,211 cells. The plan's
 estimate before any synthesis was 32,000 cells (6,000 flops), a core of

@@ -140,11 +140,12 @@ that gained loads drives more than 8 pins.
 Status on the frozen base
 -------------------------
 
-Release 1.1 froze a new base: 102 more clock gates, a new clock tree, and
-the pins of release 1.0. The release 1.1 run (commit d4bbcd1, run record
-"Release 1.1") built the respin on it with ``make respin`` and signed it
-off with the base's placement, base layers, clock tree, pins and outline
-frozen.
+Release 1.2 froze a new base at 150 MHz: the same RTL but for the lane
+SRAM gates, a clock tree with the single-port SRAMs hung on its trunk, the
+respin reserve and the change 1 clusters, and the pins of release 1.0. The
+release 1.2 run (run record "Release 1.2") built the respin on it with
+``make respin`` and signed it off with the base's placement, base layers,
+clock tree, pins and outline frozen.
 
 .. list-table::
    :header-rows: 1
@@ -153,7 +154,7 @@ frozen.
    * - Check
      - Result
    * - Patch check, both changes
-     - PATCH EQUAL at all 12,941 registers with 36 cells
+     - PATCH EQUAL at all 12,941 registers with 39 cells
    * - Equivalence with the patched RTL, both changes and each alone
      - EQUIVALENT (exit 0)
    * - XOR below Metal1 (11 layers), both changes and each alone
@@ -167,7 +168,7 @@ frozen.
        pins and outline
 
 Timing of the respin's whole sign-off run against the base's, both in the
-release 1.1 run (commit d4bbcd1):
+release 1.2 run at 6.667 ns:
 
 .. list-table::
    :header-rows: 1
@@ -176,31 +177,34 @@ release 1.1 run (commit d4bbcd1):
      - Base
      - Respin
    * - setup slack, func, slow
-     - +1.050 ns
-     - +0.379 ns
+     - +0.274 ns
+     - +0.272 ns
    * - setup slack, scan shift and scan capture, slow
-     - +6.645 ns
-     - +5.602 ns
+     - +5.314 ns
+     - +4.108 ns
    * - hold slack, func, fast
-     - +0.087 ns
-     - +0.087 ns
+     - +0.077 ns
+     - +0.077 ns
    * - router violations, DRC markers
      - 0, 0
      - 0, 0
    * - power on the workload, typical corner
-     - 60.4 mW
-     - 60.4 mW
+     - 74.6 mW
+     - 74.5 mW
 
-The respin's worst setup path runs through change 1. It starts at
-``g_lane[2].u_lane.code_desc_style[3]``, passes the multiplexer
-``lane2_below1`` on ``spare_406_3`` (0.853 ns, 23 um from its nets) and 23
-cells of context formation, and ends at ``u_coder.above_sign`` of the same
-lane. Sign-off gives it +0.379 ns, and the layout script's own extraction
-+0.573 ns (``eco_setup.txt``). The worst hold path through a new cell is
-the scan path from the snapshot flop ``spare_184_0`` into
-``g_lane[0].u_lane.u_summary.scan_all_sig[20]``, +0.144 ns at the fast
-corner on the layout script's extraction. The worst hold path of the
-whole respin is the base's.
+The respin's worst setup path is the base's, a summary path of lane 0
+(``pass_kind[1]`` to ``u_summary.scan_cleanup[29]``). Every multiplexer of
+change 1 sits within 8.4 um of its nets but one gated copy (50.3 um), and
+the paths through change 1 keep more than the base's worst, because the
+base held them 1.0 ns inside the period (run record "Respin trial at
+150 MHz"). Its scan setup falls to +4.108 ns on change 2's crossing from
+the clear-mask flop (``spare_144_0``, on ``pclk``) to the status flop
+(``spare_225_0``, on ``clk``), which the constraints bound to one core
+period in every mode.
+
+In release 1.1 (release run of commit d4bbcd1) the respin took 36 cells (9
+and 27) and signed off at +0.379 ns of setup against the base's +1.050 ns,
+at 8.333 ns, through a change 1 multiplexer 23 um from its nets.
 
 In release 1.0 (release run of commit 66072b7, run record "Release 1.0")
 the respin took 33 cells (9 and 24). Its sign-off gave +0.243 ns of setup
@@ -211,10 +215,13 @@ Cells
 -----
 
 Every cell of both changes is a spare of the base: ``spare_C_N`` is slot
-``N`` of cluster ``C``. Change 1 uses 9 gates, and change 2 uses 24 gates
-and 3 flops, so each stays within 30. The spare flops are stitched into
-scan chains 0, 1 and 7 in metal, one each. The tables are taken from the
-layout step's ``cells.txt`` in the release 1.1 run (commit d4bbcd1).
+``N`` of cluster ``C``. Change 1 uses 12 gates (nine multiplexers and three
+gated copies of shared hold paths), and change 2 uses 24 gates and 3 flops,
+so each stays within 30. The spare flops are stitched in metal into scan
+chain 0 (two) and chain 7 (one). Clusters 594 to 596 are the change 1 clusters
+that the placement puts beside each lane's row-below registers. The
+tables are taken from the layout step's ``cells.txt`` in the release 1.2
+run.
 
 .. list-table::
    :header-rows: 1
@@ -229,10 +236,10 @@ layout step's ``cells.txt`` in the release 1.1 run (commit d4bbcd1).
    * - Vertically causal context
      - 0
      - 0
-     - 9
+     - 12
      - 0
      - 0
-     - 9
+     - 12
    * - Shift underrun
      - 2
      - 3
@@ -252,31 +259,40 @@ Change 1:
      - Spare used
    * - ``lane0_below0``
      - MUX2
-     - ``spare_229_3``
+     - ``spare_594_1``
+   * - ``lane0_below1_held0``
+     - MUX2
+     - ``spare_594_0``
    * - ``lane0_below1``
      - MUX2
-     - ``spare_228_3``
+     - ``spare_594_2``
    * - ``lane0_below2``
      - MUX2
-     - ``spare_267_3``
+     - ``spare_594_4``
    * - ``lane1_below0``
      - MUX2
-     - ``spare_281_3``
+     - ``spare_595_0``
    * - ``lane1_below1``
      - MUX2
-     - ``spare_280_3``
+     - ``spare_595_3``
    * - ``lane1_below2``
      - MUX2
-     - ``spare_243_3``
+     - ``spare_595_1``
    * - ``lane2_below0``
      - MUX2
-     - ``spare_405_3``
+     - ``spare_596_1``
+   * - ``lane2_below1_held0``
+     - MUX2
+     - ``spare_368_3``
+   * - ``lane2_below1_held1``
+     - MUX2
+     - ``spare_369_3``
    * - ``lane2_below1``
      - MUX2
-     - ``spare_406_3``
+     - ``spare_596_2``
    * - ``lane2_below2``
      - MUX2
-     - ``spare_444_3``
+     - ``spare_596_0``
 
 Change 2:
 
@@ -289,88 +305,90 @@ Change 2:
      - Spare used
    * - ``compare0``
      - MUX2
-     - ``spare_197_3``
+     - ``spare_389_3``
    * - ``and1``
      - A21O
-     - ``spare_197_4``
+     - ``spare_389_4``
    * - ``or1``
      - A21O
-     - ``spare_198_4``
+     - ``spare_390_4``
    * - ``compare1``
      - MUX2
-     - ``spare_198_3``
+     - ``spare_350_3``
    * - ``and2``
      - A21O
-     - ``spare_199_4``
+     - ``spare_350_4``
    * - ``or2``
      - A21O
-     - ``spare_237_4``
+     - ``spare_349_4``
    * - ``compare2``
      - MUX2
-     - ``spare_237_3``
+     - ``spare_349_3``
    * - ``and3``
      - A21O
-     - ``spare_238_4``
+     - ``spare_313_4``
    * - ``or3``
      - A21O
-     - ``spare_276_4``
+     - ``spare_388_4``
    * - ``compare3``
      - MUX2
-     - ``spare_276_3``
+     - ``spare_348_3``
    * - ``idle01``
      - NOR2
-     - ``spare_236_2``
+     - ``spare_350_2``
    * - ``idle``
      - MUX2
-     - ``spare_236_3``
+     - ``spare_351_3``
    * - ``reached``
      - NAND2
-     - ``spare_276_1``
+     - ``spare_349_1``
    * - ``underrun``
      - NOR2
-     - ``spare_237_2``
+     - ``spare_351_2``
    * - ``take``
      - MUX2
-     - ``spare_538_3``
+     - ``spare_535_3``
    * - ``keep``
      - NAND2
-     - ``spare_538_1``
+     - ``spare_535_1``
    * - ``next``
      - A21O
      - ``spare_229_4``
    * - ``status``
      - scan flop
-     - ``spare_187_0``
+     - ``spare_225_0``
    * - ``snap``
      - MUX2
-     - ``spare_184_3``
+     - ``spare_145_3``
    * - ``snapshot``
      - scan flop
-     - ``spare_184_0``
+     - ``spare_145_0``
    * - ``write``
      - MUX2
-     - ``spare_143_3``
+     - ``spare_538_3``
    * - ``clear``
      - MUX2
-     - ``spare_535_3``
+     - ``spare_143_3``
    * - ``hold``
      - MUX2
-     - ``spare_534_3``
+     - ``spare_144_3``
    * - ``mask``
      - scan flop
-     - ``spare_104_0``
+     - ``spare_144_0``
    * - ``ack_wait``
      - NOR2
-     - ``spare_538_2``
+     - ``spare_143_2``
    * - ``load``
      - A21O
      - ``spare_143_4``
    * - ``read``
      - A21O
-     - ``spare_145_4``
+     - ``spare_144_4``
 
 Change 1 is three multiplexers a lane, with ``A1`` on the cluster's tie net,
-so the mux passes ``below_sig`` only while style bit 3 is clear.
+so the mux passes ``below_sig`` only while style bit 3 is clear, and a
+gated copy for each buffer or inverter that a hold path shares (one in
+lane 0, two in lane 2).
 ``below_sign`` needs no gate, because every context reads it together with
 ``below_sig[1]``. The equivalence proof below covers that.
 
@@ -456,7 +474,10 @@ sources. It took 9 and 24 cells, and the respin's sign-off timing gave
 first layout of the gated lanes (run record "Respin trial on the first
 release 1.1 base"). It took 9 and 25 cells and left +0.556 ns of setup on
 the layout script's extraction, positive as finding P2 of the release 1.1
-design review requires.
+design review requires. In release 1.2 the trials ran on each candidate
+base at 150 MHz and were timed by sign-off's own extraction, as finding S1
+asks, until one left +0.272 ns (at least +0.2 ns was required); that base
+was frozen (run record "Respin trial at 150 MHz").
 
 The release 1.1 trial needed three fixes to the change files and the patch
 script, none to the design. The final base needed four more, described

@@ -40,3 +40,16 @@ first_layout_1_1,final (lane gates only),1.052,0,0.096,,0,,release_1_1.rst
 whole_run_1_1_first,sign-off (all gates; pins moved),0.955,0,0.070,0,0,,release_1_1.rst
 record_1_1,sign-off --record (base and respin),1.050,0,0.087,0,0,2387372,release_1_1.rst
 release_1_1,release sign-off,1.050,0,0.087,0,0,2387372,release_1_1.rst
+first_run_1_2,final (release 1.1 RTL at 6.667 ns),-0.676,-150.024,0.095,1,0,,first_run_1_2.rst
+macro_skew_first,sign-off timing (SRAM lead 1.2 ns within 0.15),0.221,0,0.085,,,,macro_skew_1_2.rst
+respin_trial_1_2_lattice,respin trial (change 1 on lattice spares),-0.217,,0.086,,,,respin_trial_1_2.rst
+respin_trial_1_2_clusters,respin trial (change 1 clusters at the mean),-0.112,,0.092,,,,respin_trial_1_2.rst
+respin_trial_1_2_upsized,respin trial (select flop upsized; undone by repair),-0.128,,0.094,,,,respin_trial_1_2.rst
+respin_trial_1_2,respin trial (select register moved; frozen base),0.272,0,0.077,,0,,respin_trial_1_2.rst
+macro_skew_kept,sign-off timing (frozen base),0.274,0,0.077,0,0,,macro_skew_1_2.rst
+formal_mutants_1_2,formal proofs,,,,,,,formal_mutants_1_2.rst
+record_1_2,sign-off --record (base and respin),0.274,0,0.077,0,0,2400587,release_1_2.rst
+release_1_2,release sign-off,0.274,0,0.077,0,0,2400587,release_1_2.rst
+drc_extra_base_1_2,DRC extra rules (1.2 base),,,,,0,,drc_extra.rst
+drc_extra_respin_1_2,DRC extra rules (1.2 respin),,,,,0,,drc_extra.rst
+antenna_strict_1_2,antenna (stricter deck; 1.2 base and respin),,,,,0,,drc_extra.rst

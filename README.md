@@ -7,100 +7,126 @@ coefficients above the background by the max-shift method, codes every
 code-block with the JPEG 2000 block coder (context formation and MQ coder)
 in three coding lanes, and sends code bytes and pass lengths to the
 packetizer on one 32-bit link. It is closed flat as the level
-`mortirolo_bpc` in IHP SG13G2 at 120 MHz, with 8 SRAMs, in two revisions:
+`mortirolo_bpc` in IHP SG13G2 at 150 MHz, with 8 SRAMs, in two revisions:
 the base for the first flight lot and a metal-only respin for later lots.
 
 ![Units of the final layout](doc/images/units.png)
 
-*The final database of release 1.1 by unit, drawn by `make unit-picture`
+*The final database of release 1.2 by unit, drawn by `make unit-picture`
 (`scripts/unit_picture.py`). Coefficients and mask enter at the south, code
 words leave at the north, and the APB, clocks, resets and scan pins are on
-the west edge, every pin where release 1.0 had it. Lane 0 lies under its
-SRAMs. Lane 1 spreads east of its state SRAM and lane 2 wraps over lane 1's
-state SRAM, as in release 1.0. Placement regions that held each lane
-between its own SRAMs lengthened the wire by a third and lost 1.7 ns of
-setup, so they were not kept (run record "Lane placement regions").*
+the west edge, every pin where releases 1.0 and 1.1 had it. Lane 0 lies
+under its SRAMs. Lane 1 spreads east of its state SRAM and lane 2 wraps
+over lane 1's state SRAM, as in the earlier releases. The single-port
+SRAMs are clocked about 1.2 to 1.8 ns ahead of the registers that capture
+their reads, from the upper clock trunk (run record "Macro clock skew at
+150 MHz").*
 
 ## Targets and results
 
-Release 1.1 is commit d4bbcd1. Its figures come from the release run (run
-record "Release 1.1"): `make signoff SIGNOFF_FLAGS=--release` on a clean
-checkout of that commit, which rebuilt both databases and ran the sign-off
-command on each. "Base" and "respin" name its two whole runs, each ended by
-SIGNOFF PASS. The last column gives release 1.0's base from its own release
-run (commit 66072b7).
+Release 1.2 is commit a59a1b3, the 150 MHz speed grade. Its figures
+come from the release run (run record "Release 1.2"): `make signoff
+SIGNOFF_FLAGS=--release` on a clean checkout of that commit, which rebuilt
+both databases and ran the sign-off command on each. "Base" and "respin"
+name its two whole runs, each ended by SIGNOFF PASS. The last column gives
+release 1.1's base at 120 MHz from its own release run (commit d4bbcd1).
 
-| Target | Specification | Base | Respin | Release 1.0 base | Run |
+| Target | Specification | Base | Respin | Release 1.1 base | Run |
 |---|---|---|---|---|---|
-| Workload power, typical corner | at most 85 mW | 60.4 mW | 60.4 mW | 113.3 mW | `power`, `goals` |
-| Core clock, setup | 8.333 ns (120 MHz) at slow, 1.08 V, 125 C, 5% OCV | +1.050 ns (typ +2.616, fast +3.402) | +0.379 ns | +1.011 ns | `slack` |
-| Scan modes, setup | 40 ns | +6.645 ns | +5.602 ns | +6.758 ns | `slack` |
-| Hold, every mode and corner, gate enables included | no negative slack | +0.087 ns (fast) | +0.087 ns (fast) | +0.085 ns | `slack` |
+| Core clock, setup | 6.667 ns (150 MHz) at slow, 1.08 V, 125 C, 5% OCV | +0.274 ns (typ +1.746, fast +2.467) | +0.272 ns | +1.050 ns at 8.333 ns | `slack` |
+| Scan modes, setup | 40 ns | +5.314 ns | +4.108 ns | +6.645 ns | `slack` |
+| Hold, every mode and corner | no negative slack | +0.077 ns (fast) | +0.077 ns (fast) | +0.087 ns | `slack` |
+| Port budgets | coefficient and mask 2.64 ns, code stream 3.0 ns, APB 12 ns, crossings 6.667 ns | met (port registers within 68 ps of the mean clock arrival) | met | 3.3, 3.75, 12, 8.333 ns, met | `slack`, `clocks`, `sdc` |
+| Workload power, typical corner, at the signed-off period | at most 85 mW | 74.6 mW at 150 MHz | 74.5 mW | 60.4 mW at 120 MHz | `power`, `goals` |
 | Throughput | at most 5 cycles a coefficient | 4.916 | 4.916 | 4.916 | `bench`, run `workload` |
 | Coded planes, MQ decisions a coefficient | at least 20, at least 14 | 21.78, 14.30 | 21.78, 14.30 | 21.78, 14.30 | `bench` |
-| Cells | about 80,000 (the plan's corrected size); sign-off: at most 96,000 cells, buffers and ties aside, 1.5 times the 64,000 planned in the limits | 74,477 cells, buffers and ties aside; 79,674 at synthesis, 97,934 placed | 74,441 (patched RTL), same placement | 75,144; 80,117 at synthesis | `size` |
+| Cells | about 80,000 (the plan's corrected size); sign-off: at most 96,000 cells, buffers and ties aside | 75,395 cells, buffers and ties aside; 80,042 at synthesis, 99,584 placed | 75,651 (patched RTL), same placement | 74,477; 79,674 at synthesis, 97,934 placed | `size` |
 | SRAMs | 8 | 8 | 8 | 8 | `macros` |
-| Outline, pins, macros | frozen at RTL freeze | 3,617.28 x 1,205.82 um, pins, macros and keep-outs as in release 1.0 | frozen | 3,617.28 x 1,205.82 um | `goals`, `frozen`, `make check-floorplan` |
-| Clock gates | idle lanes gated | 4 unit gates and 102 bank gates | frozen tree | 4 unit gates | `make clock-report` |
-| Clock tree | fanout 8, clock slew 150 ps | latency 2.380 ns, skew 223 ps, port skew 118 ps, slew 56 ps | same | 2.008 ns, 137 ps, 85 ps | `clocks` |
-| Utilization | 52% at floorplan | 51.9% at floorplan, 56.6% final | same | 52.0%, 56.2% | `make check-floorplan` |
-| Spare cells | 3%, every cell within 60 um | 2,834 of 91,880 cells (3.08%), 53.1 um | 36 used | 3.08%, 53.3 um | `make check-floorplan`, `eco/README.rst` |
-| IR drop | 3% per rail | VDD 0.054% (0.65 mV), VSS 0.073% (0.87 mV) | same | 1.00 mV, 1.14 mV | `ir` |
+| Outline, pins, macros | frozen at RTL freeze | 3,617.28 x 1,205.82 um; pins, macros and keep-outs as in release 1.1, abstract equal but for antenna data | frozen | same | `goals`, `frozen`, `make check-floorplan` |
+| Clock gates | idle lanes gated | 4 unit gates, 3 lane SRAM gates and 102 bank gates | frozen tree | 4 unit and 102 bank gates | `make clock-report` |
+| Clock tree | fanout 8, clock slew 150 ps | latency 2.542 ns, skew 233 ps, port skew 116 ps, slew 56 ps | same | 2.380 ns, 223 ps, 118 ps, 56 ps | `clocks` |
+| SRAM clock lead | 1.25 ns derived (the specification's Macro clock skew) | single-port SRAMs 1.23 to 1.82 ns ahead of their capture registers, hold at both ends at least +0.23 ns (fast) | same | none | `make clock-report` |
+| Utilization | 52% at floorplan | 51.9% at floorplan, 56.9% final | same | 51.9%, 56.6% | `make check-floorplan`, `placement` |
+| Spare cells | 3%, every cell within 60 um | 2,871 of 92,643 cells (3.10%), 53.3 um | 39 used | 3.08%, 53.1 um | `make check-floorplan`, `eco/README.rst` |
+| IR drop | 3% per rail | VDD 0.099% (1.18 mV), VSS 0.087% (1.05 mV) | same | 0.65 mV, 0.87 mV | `ir` |
 | Routing, DRC, LVS | 0 violations | 0, 0, clean | 0, 0, clean | 0, 0, clean | `routing`, `drc`, `lvs` |
 | Base layers of the respin | identical to the base | | XOR empty on 11 layers | | `frozen`, `make respin-xor` |
-| Each respin change | at most 30 gates, spares only | | 9 and 27 cells, all spares | 9 and 24 | `eco/README.rst` |
-| Coverage | 90% of lines and branches | 99.0%, 96.6% | 99.0%, 96.6% | 99.0%, 98.1% | `coverage` |
+| Each respin change | at most 30 gates, spares only | | 12 and 27 cells, all spares | 9 and 27 | `eco/README.rst` |
+| Coverage | 90% of lines and branches | 99.0%, 96.6% | 99.0%, 96.6% | 99.0%, 96.6% | `coverage` |
 | Mutants | 85% all, 70% control | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 | `mutants` |
 
 The project's own checks ran in the same `make signoff`: the clock report
-with its gate table and gate-enable paths, the scan shift through all 8
-chains of each revision, the four-state run after reset with every clock
-gate enable, the floorplan, pin and spare check, and the hand-off with each
-change's equivalence proof and the XOR.
+with its gate table, gate-enable paths and the SRAM clock and hold table
+at every corner, the scan shift through all 8 chains of each revision, the
+four-state run after reset with every clock gate enable, the floorplan,
+pin and spare check, and the hand-off with each change's equivalence proof
+and the XOR.
 
 ## Releases
 
-Releases are named by their commit. The repository carries no tags, and
-the earlier text that called release 1.0 tagged was wrong.
+Releases are named by their commit. The repository carries no tags.
 
-Release 1.1 is commit d4bbcd1. It cuts the workload power from 113.3 to
-60.4 mW with 102 clock gates over the register banks that hold their value
-in most cycles, each following the write address of its group (the
-specification's Clocking section lists them). The function, testbench and
-cases, outline, macro positions, pins and layers are those of release 1.0,
-and the abstract equals release 1.0's but for its antenna data. Later
-commits change only documents and run records.
+Release 1.2 is commit a59a1b3. It closes the same design at 150 MHz,
+with the same function, testbench and cases, cycle counts, outline and
+pins as release 1.1, so the chip changes only its clock. The port budgets
+keep their share of the period (2.64 ns for the coefficient and mask
+ports, 3.0 ns for the code stream). The five single-port SRAMs, whose
+reads take up to 6.73 ns at the slow corner, are clocked ahead of their
+capture registers, each lane SRAM through a clock gate of its own on the
+clock trunk. The layout stages keep 1.0 ns in hand on the paths that
+respin change 1 lengthens, and spare multiplexers wait beside them. The
+abstract equals release 1.1's but for its antenna data. Later commits
+change only documents and run records.
 
-Release 1.0 is commit 66072b7, which still builds from its own checkout
-with `make signoff SIGNOFF_FLAGS=--release` (run record "Release 1.0").
+Release 1.1 is commit d4bbcd1 (120 MHz, 60.4 mW), and release 1.0 is
+commit 66072b7 (120 MHz, 113.3 mW). Each was built and signed off by
+`make signoff SIGNOFF_FLAGS=--release` on a clean checkout of its own
+commit (run records "Release 1.1" and "Release 1.0"), and release 1.2
+changes neither commit. A part signed off at 150 MHz also meets the 120 MHz grade,
+because every 150 MHz budget is at most its 120 MHz one.
 
-Closed in release 1.1: the power goal, the power study of release 1.0, the
-gates and their open shares, the abstract against release 1.0, the respin
-re-applied to the new base with its trial on the first routed database, the
-respin case that clears the underrun flag with the scaler idle, the cycle
-check that catches mutant 103, and the review findings P1 to P4
-(`doc/design_review.rst`). `signoff/pending` is empty.
+Closed in release 1.2: the lock at 150 MHz and the constraints of every
+mode; the first run's path classes; the SRAM clock lead derived from the
+kit's Liberty and built into the clock tree, with the clock report's SRAM
+table at every corner; the respin reserve, its spares and the trial of
+both changes on the base that was then frozen (+0.272 ns by sign-off's
+extraction); the formal proofs of mutants 4, 30 and 92 on the release 1.2
+RTL; extra-rules DRC on both release 1.2 GDS files; the review findings S1
+to S5 of release 1.2 (`doc/design_review.rst`). `signoff/pending` is
+empty.
 
 Open or not run:
 
-- DRC with the kit's extra rules runs on one core for over two hours, so
-  the whole runs leave it out. It was run once on both final GDS files of
-  release 1.0 and on the base GDS of release 1.1, not on its respin, as was
-  a stricter antenna deck, and found 0 markers each time
-  (`runs/drc_extra.rst`). Density
-  was not checked, because the block has no metal fill and the chip adds
-  it (`doc/integration.rst`).
+- The clock tree was not shortened. Its latency grew from 2.380 to
+  2.542 ns with the lane SRAM gates and the macros hung on the trunk, and
+  timing closed without a shorter tree, so its cost in OCV was not
+  measured.
+- The SRAMs' early branches are long: 468 to 1,476 um of clock wire from an
+  upper trunk net to a macro or its gate, and lane 1's gate hangs on the
+  root buffer's own net. Sign-off's slew, capacitance and clock checks pass
+  on them. A dedicated early trunk with buffers at the macros was not tried
+  (`runs/macro_skew_1_2.rst`).
+- The MQ coder's successor rows were not looked up ahead, because its loop
+  kept +0.32 ns at 150 MHz without it (`runs/first_run_1_2.rst`).
+- DRC with the kit's extra rules runs for about an hour, so the whole runs
+  leave it out. It ran on both release 1.2 GDS files, copied out of the
+  build whose DEF equals the release run's, and found 0 markers; the
+  stricter antenna deck too (`runs/drc_extra.rst`). Density was not
+  checked, because the block has no metal fill and the chip adds it
+  (`doc/integration.rst`).
 - The design is flat, so sign-off's `levels` check does not apply.
 - Six mutants survive sign-off's bench in each revision (the bars are
-  met). Mutants 2 and 25 only add column fetches, and mutant 102 (103 in
-  release 1.0) adds a cycle after a quiet column. The lane fetch check and
-  the lane cycle check catch these three, but sign-off's bench may not reach
-  inside the design, so both checks run in CI (`make units`). Mutants 4, 30
-  (32 in release 1.0) and 92 were proven equivalent by our own proofs
-  (`tb/formal/`) on the release 1.0 RTL. Those proofs were not run again on
-  release 1.1, whose summary module of mutant 92 now has its stripe gates.
+  met). Mutants 2 and 25 only add column fetches, and mutant 103 adds a
+  cycle after a quiet column. The lane fetch check and the lane cycle check
+  catch these three, but sign-off's bench may not reach inside the design,
+  so both checks run in CI (`make units`). Mutants 4, 30 and 92 were proven
+  equivalent again on the release 1.2 RTL by our own proofs
+  (`tb/formal/prove_mutants.sh`, `runs/formal_mutants_1_2.rst`), which run
+  by hand and not in CI.
 - The lane cycle check compares lane cycles with figures recorded from the
   RTL, because the model counts no cycles.
+- The clock report and the SRAM report were seen to fail on a damaged copy
+  once, by hand; sign-off's fault entries do not repeat that.
 - No chip-level run has read the hand-off views.
 
 The run records in `runs/` give the paths, figures and fixes of every run
