@@ -1,7 +1,15 @@
 # Mortirolo-BPC build: synthesis through placement, checks and sign-off
 
 TOP := mortirolo_bpc
-BUILD := build
+# The level names the outline: mortirolo_bpc as released, or the compact derivative in build/compact.
+# Each has its metal-only respin, LEVEL_respin.
+LEVEL ?= mortirolo_bpc
+OUTLINES := mortirolo_bpc mortirolo_bpc_compact
+ifeq ($(filter $(LEVEL),$(OUTLINES)),)
+$(error LEVEL must be one of $(OUTLINES))
+endif
+BUILD := $(if $(filter mortirolo_bpc_compact,$(LEVEL)),build/compact,build)
+PIN_TABLE := $(if $(filter mortirolo_bpc_compact,$(LEVEL)),flow/compact_pins.tcl,flow/frozen_pins.tcl)
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC := constraints/func.sdc
 MODES_SDC := constraints/func.sdc constraints/scan_shift.sdc constraints/scan_capture.sdc
@@ -9,7 +17,7 @@ SETTINGS := flow/settings.tcl
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan pdn spares place picture check-floorplan ci-flow equivalence early signoff clean FORCE ci model-check bench units
+.PHONY: all synth floorplan pdn spares place picture check-floorplan ci-flow equivalence early early-respin signoff signoff-level clean FORCE ci ci-level model-check bench units
 .DELETE_ON_ERROR:
 
 all: place
@@ -22,7 +30,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
 endef
 
-LAYOUT_ENV = BUILD_DIR=$(BUILD) NETLIST=$(BUILD)/synth/$(TOP).v LAYOUT_THREADS=$(THREADS)
+LAYOUT_ENV = LEVEL=$(LEVEL) BUILD_DIR=$(BUILD) NETLIST=$(BUILD)/synth/$(TOP).v LAYOUT_THREADS=$(THREADS)
 
 # synthesis
 synth: $(BUILD)/synth/$(TOP).v
@@ -43,7 +51,7 @@ pdn: $(BUILD)/pdn/$(TOP).def
 spares: $(BUILD)/spares/$(TOP).def
 place: $(BUILD)/place/$(TOP).def
 
-$(BUILD)/stamps/floorplan: $(BUILD)/synth/$(TOP).v $(SDC) flow/floorplan.tcl flow/frozen_pins.tcl flow/scan.tcl FORCE
+$(BUILD)/stamps/floorplan: $(BUILD)/synth/$(TOP).v $(SDC) flow/floorplan.tcl $(PIN_TABLE) flow/scan.tcl FORCE
 	$(call stamp,design kit floorplan scan views)
 
 $(BUILD)/stamps/pdn: $(BUILD)/floorplan/$(TOP).def flow/pdn.tcl FORCE
@@ -66,22 +74,31 @@ $(BUILD)/place/placed.png: $(BUILD)/place/$(TOP).def flow/picture.tcl
 
 # checks
 check-floorplan: place
-	python3 scripts/check_floorplan.py --build $(BUILD)
+	python3 scripts/check_floorplan.py --build $(BUILD) --level $(LEVEL)
 
 ci-flow: place
 	$(CHECK_LOGS) $(BUILD)/synth/synth.log $(BUILD)/floorplan/floorplan.log $(BUILD)/pdn/pdn.log $(BUILD)/spares/spares.log $(BUILD)/place/place.log
 	@if [ -s $(BUILD)/place/check_setup.txt ]; then echo "unconstrained or unclocked endpoints:"; head -20 $(BUILD)/place/check_setup.txt; exit 1; fi
 	@if [ -s $(BUILD)/place/unpowered.txt ]; then echo "supply pins on no net:"; head -20 $(BUILD)/place/unpowered.txt; exit 1; fi
-	python3 scripts/check_floorplan.py --build $(BUILD)
+	python3 scripts/check_floorplan.py --build $(BUILD) --level $(LEVEL)
 
 equivalence: $(BUILD)/place/$(TOP).def
 	$(EQUIVALENCE) $(BUILD)/equivalence $(BUILD)/synth/$(TOP).v $(BUILD)/synth/stages $(BUILD)/place/$(TOP).v $(RTL)
 
 early: $(BUILD)/place/$(TOP).def
-	signoff run signoff/$(TOP).toml --early $(BUILD)/place/$(TOP).def --out $(BUILD)/signoff/early
+	signoff run signoff/$(LEVEL).toml --early $(BUILD)/place/$(TOP).def --out $(BUILD)/signoff/early
 
-# what CI runs on every landing
-ci: model-check bench units ci-flow equivalence early
+# The respin is never placed on its own, so its early run takes the synthesized patched RTL.
+early-respin: respin-synth
+	signoff run signoff/$(LEVEL)_respin.toml --early $(RESPIN)/synth/$(TOP).v --out $(BUILD)/signoff/early_respin
+
+# what CI runs on every landing: the bench once, since both outlines have the same RTL, and the
+# flow through placement, equivalence and the early sign-off of every level
+ci: model-check bench units
+	$(MAKE) ci-level LEVEL=mortirolo_bpc
+	$(MAKE) ci-level LEVEL=mortirolo_bpc_compact
+
+ci-level: ci-flow equivalence early early-respin
 
 model-check:
 	python3 model/bpc_model.py check
@@ -91,7 +108,7 @@ model-check:
 	  echo "the self-test passed a corrupted stream"; exit 1; fi
 
 bench:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/bench
+	signoff run signoff/$(LEVEL).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/bench
 
 units:
 	python3 tb/unit/bpc_mq_run.py --quick --build $(CURDIR)/$(BUILD)/units/mq
@@ -109,10 +126,16 @@ units:
 -include flow/handoff.mk
 
 # every level from a clean checkout to GDS, the sign-off command and the project's own checks
-# (SIGNOFF_FLAGS=--release judges both configurations by the release bars)
-signoff: gds views
+# (SIGNOFF_FLAGS=--release judges every configuration by the release bars)
+signoff:
 	status=0; \
-	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full || status=1; \
+	for level in $(OUTLINES); do $(MAKE) signoff-level LEVEL=$$level || status=1; done; \
+	exit $$status
+
+# one outline, its base and its respin
+signoff-level: gds views
+	status=0; \
+	signoff run signoff/$(LEVEL).toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full || status=1; \
 	$(MAKE) backend-checks || status=1; \
 	$(MAKE) respin respin-signoff || status=1; \
 	$(MAKE) handoff || status=1; \

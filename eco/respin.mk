@@ -12,7 +12,7 @@ RESPIN_CHAINS ?= $(BUILD)/place/scan_chains.txt
 RESPIN_PATCHES ?= eco/vcausal.patch eco/underrun.patch
 RESPIN_CHANGES ?= eco/vcausal.eco eco/underrun.eco
 RESPIN_BENCH_PATCH ?= eco/bench.patch
-RESPIN_DESIGN := designs/mortirolo_bpc_respin.json
+RESPIN_DESIGN := designs/$(LEVEL)_respin.json
 RESPIN_BENCH_LOGS ?= $(RESPIN)/bench
 RESPIN_RTL = $(addprefix $(RESPIN)/,$(RTL))
 RESPIN_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
@@ -142,6 +142,6 @@ respin-patch-check:
 		$(foreach change,$(RESPIN_CHANGES),--patch $(change)) --plan $(RESPIN)/plan_check.txt --report $(RESPIN)/patch_check.txt
 
 respin-signoff: respin-layout $(RESPIN)/rtl/.patched $(RESPIN)/tb/.patched
-	signoff run signoff/mortirolo_bpc_respin.toml -D base=$(RESPIN_BASE) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/respin
+	signoff run signoff/$(LEVEL)_respin.toml -D base=$(RESPIN_BASE) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/respin
 
 endif

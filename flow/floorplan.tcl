@@ -143,10 +143,12 @@ for {set lane 0} {$lane < $lanes - 1} {incr lane} {
 }
 
 # pins
-# Every signal pin stands where release 1.0 had it, so the chip takes a new abstract without a
-# change. The table was written once from release 1.0's floorplan, whose pins place_pins had put
-# by edge: coefficients and mask in the middle third of the south edge, the code stream in the
-# channel between lanes 0 and 1 on the north edge, the rest on the west edge.
-source flow/frozen_pins.tcl
+# Every signal pin of mortirolo_bpc stands where release 1.0 had it, so the chip takes a new
+# abstract without a change. The table was written once from release 1.0's floorplan, whose pins
+# place_pins had put by edge: coefficients and mask in the middle third of the south edge, the code
+# stream in the channel between lanes 0 and 1 on the north edge, the rest on the west edge. The
+# compact derivative's table keeps those edges and the order along each, and is frozen for its respin.
+if {![file exists $pin_table]} { error "floorplan: no pin table $pin_table" }
+source $pin_table
 
 save_stage floorplan

@@ -2,6 +2,10 @@
 
 # design
 set top mortirolo_bpc
+# The level picks the outline: mortirolo_bpc as released, or the compact derivative, whose
+# settings follow the released ones in each stage below and override only what the outline changes.
+set level [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : "mortirolo_bpc"}]
+if {$level ni {mortirolo_bpc mortirolo_bpc_compact}} { error "settings: unknown level $level" }
 set build [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build"}]
 set netlist [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "$build/synth/$top.v"}]
 set sdc_file constraints/func.sdc
@@ -35,6 +39,13 @@ set track_x_pitch 0.48
 set track_y_pitch 0.42
 set pin_vertical_layer Metal2
 set pin_horizontal_layer Metal3
+set pin_table flow/frozen_pins.tcl
+if {$level eq "mortirolo_bpc_compact"} {
+  # 281 rows under the die-area limit (the specification's "Compact derivative"), 63.5% at floorplan.
+  set utilization 0.635
+  set frozen_die {3277.44 1092.42}
+  set pin_table flow/compact_pins.tcl
+}
 
 # power
 set rail_width 0.44
@@ -45,6 +56,11 @@ set strap_m5_offset 12.6
 set strap_tm1_width 5.0
 set strap_tm1_pitch 75.6
 set strap_tm1_offset 18.9
+if {$level eq "mortirolo_bpc_compact"} {
+  # 86 straps at half the pitch span 3,213 um of the 3,246.72 um core, so this offset leaves
+  # 16.9 um at both ends and the last strap of each net lies within one pitch of the east edge.
+  set strap_tm1_offset 16.8
+}
 
 # spares
 set spare_pitch 92.0
@@ -76,6 +92,10 @@ set scan_twins {
 
 # placement
 set place_density 0.55
+if {$level eq "mortirolo_bpc_compact"} {
+  # The movable cells fill about 58% of the free rows (the specification's "Compact derivative").
+  set place_density 0.64
+}
 # Off, because lane regions lengthened the wires by a third and cost 1.7 ns of setup in this floorplan.
 set lane_regions 0
 set max_fanout 8
@@ -94,6 +114,13 @@ set sram_lead_above 0.5
 # Change 1's multiplexer took 0.77 ns in release 1.0 and 0.85 ns in release 1.1, and a metal-only
 # change cannot retime, so the paths from the registers that it taps keep this much in the base.
 set respin_reserve 1.0
+# No clock net of a single-port SRAM's early branch may be longer than this (0 leaves it unbounded).
+set early_branch_max 0
+if {$level eq "mortirolo_bpc_compact"} {
+  # Change 1's multiplexer at 25 um (0.85 ns), the extraction difference (0.19 ns) and the trial's margin (0.2 ns)
+  set respin_reserve 1.25
+  set early_branch_max 400.0
+}
 set hold_margin 0.1
 set routed_hold_margin 0.05
 

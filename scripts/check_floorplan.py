@@ -7,7 +7,7 @@ import re
 import sys
 
 TARGETS = {
-    "utilization": 0.52,
+    "utilization": None,
     "utilization_tolerance": 0.01,
     "macro_halo": 10.0,
     "min_channel": 60.0,
@@ -16,6 +16,12 @@ TARGETS = {
     "spare_reach": 60.0,
     "signal_layers": "Metal1-Metal5",
     "chains": 8,
+}
+# Utilization at floorplan of each outline: the 52% rule that froze mortirolo_bpc, and the compact
+# derivative's own figure from its die-area limit (the specification's "Compact derivative").
+LEVELS = {
+    "mortirolo_bpc": {"utilization": 0.52, "pins": "flow/frozen_pins.tcl"},
+    "mortirolo_bpc_compact": {"utilization": 0.635, "pins": "flow/compact_pins.tcl"},
 }
 LANE_SRAM = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 STATE_SRAM = "RM_IHPSG13_2P_256x16_c2_bm_bist"
@@ -26,11 +32,22 @@ PIN_LAYERS = {"Metal2", "Metal3"}
 ROUTING_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 
 
-def read_settings(path):
+def read_settings(path, level):
+    """Top-level settings, then the overrides in the blocks that the level selects."""
     settings = {}
+    selected = False
     for line in open(path):
+        if re.match(r"^if \{\$level eq \"(\w+)\"\} \{\s*$", line):
+            selected = re.match(r"^if \{\$level eq \"(\w+)\"\}", line)[1] == level
+            continue
+        if line.startswith("}"):
+            selected = False
+            continue
         found = re.match(r"^set (\w+) \{?([^{}]*?)\}?\s*$", line)
         if found:
+            settings[found[1]] = found[2].strip()
+        found = re.match(r"^  set (\w+) \{?([^{}]*?)\}?\s*$", line)
+        if found and selected:
             settings[found[1]] = found[2].strip()
     return settings
 
@@ -204,7 +221,7 @@ def check_pins(report, layout, lanes):
 
 
 def check_frozen_pins(report, layout, table):
-    """Every signal pin where the frozen table of release 1.0 puts it, on its layer."""
+    """Every signal pin where the level's frozen table puts it, on its layer."""
     frozen = {}
     for line in open(table):
         found = re.match(r"place_pin -pin_name (\S+) -layer (\S+) -location \{(\S+) (\S+)\}", line)
@@ -292,8 +309,11 @@ def main():
     parser.add_argument("--floorplan", help="floorplan DEF (default BUILD/floorplan/mortirolo_bpc.def)")
     parser.add_argument("--chains", help="chain order (default BUILD/place/scan_chains.txt)")
     parser.add_argument("--settings", default="flow/settings.tcl")
-    parser.add_argument("--pins", default="flow/frozen_pins.tcl", help="pin table frozen at release 1.0")
+    parser.add_argument("--level", default="mortirolo_bpc", choices=sorted(LEVELS))
+    parser.add_argument("--pins", help="frozen pin table (default: the level's)")
     args = parser.parse_args()
+    TARGETS.update({"utilization": LEVELS[args.level]["utilization"]})
+    pins = args.pins or LEVELS[args.level]["pins"]
     placed_def = args.placed or f"{args.build}/place/mortirolo_bpc.def"
     floorplan_def = args.floorplan or f"{args.build}/floorplan/mortirolo_bpc.def"
     chains = args.chains or f"{args.build}/place/scan_chains.txt"
@@ -301,7 +321,7 @@ def main():
     srams = os.path.expandvars("$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef")
     try:
         sizes = read_lef_sizes([f"{platform}/sg13g2_stdcell.lef"] + [f"{srams}/{m}.lef" for m in FACING])
-        settings = read_settings(args.settings)
+        settings = read_settings(args.settings, args.level)
         floorplan = read_def(floorplan_def)
         layout = read_def(placed_def)
     except (OSError, TypeError, KeyError) as error:
@@ -317,10 +337,11 @@ def main():
     lanes = check_macros(report, layout, sizes, placed)
     check_keepouts(report, layout, placed)
     check_pins(report, layout, lanes)
-    check_frozen_pins(report, layout, args.pins)
+    check_frozen_pins(report, layout, pins)
     check_layers(report, layout)
     check_spares(report, layout, placed)
     check_chains(report, chains, layout)
+    print(f"level {args.level}")
     print(f"check_floorplan: {'FAIL' if report.failures else 'PASS'} ({report.failures} failed)")
     return 1 if report.failures else 0
 

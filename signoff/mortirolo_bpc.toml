@@ -1,5 +1,5 @@
 # Mortirolo-BPC sign-off configuration, flat level mortirolo_bpc
-include = ["signoff/mortirolo_bpc.limits.toml", "signoff/mortirolo_bpc.common.toml"]
+include = ["signoff/mortirolo_bpc.limits.toml", "signoff/mortirolo_bpc.common.toml", "signoff/mortirolo_bpc.power.toml"]
 design = "design.json"
 
 [files]

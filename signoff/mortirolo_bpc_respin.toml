@@ -1,5 +1,5 @@
 # Mortirolo-BPC metal-only respin: the routed base database with both changes made in spare cells
-include = ["signoff/mortirolo_bpc.limits.toml", "signoff/mortirolo_bpc.common.toml"]
+include = ["signoff/mortirolo_bpc.limits.toml", "signoff/mortirolo_bpc.common.toml", "signoff/mortirolo_bpc.power.toml"]
 design = "designs/mortirolo_bpc_respin.json"
 
 # the routed base database that the respin starts from (make respin-signoff passes it)
