@@ -53,3 +53,4 @@ release_1_2,release sign-off,0.274,0,0.077,0,0,2400587,release_1_2.rst
 drc_extra_base_1_2,DRC extra rules (1.2 base),,,,,0,,drc_extra.rst
 drc_extra_respin_1_2,DRC extra rules (1.2 respin),,,,,0,,drc_extra.rst
 antenna_strict_1_2,antenna (stricter deck; 1.2 base and respin),,,,,0,,drc_extra.rst
+early_branch_check,clock report early branches (1.2 base copy),,,,,,,early_branch_check.rst

@@ -1,4 +1,4 @@
-# Clock trees, clock gates, spare flops, the scan_en tree and SRAM clock balance, measured on a stage database
+# Clock trees, clock gates, spare flops, the scan_en tree, SRAM clock balance and early branches, measured on a stage database
 source flow/settings.tcl
 set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "final"}]
 set report_file $build/$stage/clock_report.txt
@@ -234,6 +234,7 @@ foreach row [lrange $rows 0 [expr {$worst_gates - 1}]] {
 
 # The read data of an SRAM goes straight into registers. A two-port SRAM is clocked with them, and a
 # single-port SRAM ahead of them, from a trunk net that clocks no register (its early branch).
+set branch_rows {}
 puts $out ""
 puts $out [format "%-52s %9s %9s %9s %9s %s" sram_clock_pin sram_ns capture capture_ns offset_ns early_branch]
 foreach row $sram_rows {
@@ -272,12 +273,29 @@ foreach row $sram_rows {
   set single_port [expr {[[$inst getMaster] getName] in [list $lane_sram $mask_sram]}]
   set branch "-"
   if {$single_port} {
-    # the trunk net above the macro, through the lane SRAM's own gate where it has one
+    # Climb to the trunk net through the branch buffers and the lane SRAM's own gate, which are
+    # the cells whose output net has a single load.
     set net [$iterm getNet]
-    set driver [$net getFirstOutput]
-    if {$driver ne "NULL" && [is_clock_gate [[[$driver getInst] getMaster] getName]]} {
-      set net [[[$driver getInst] findITerm CLK] getNet]
+    set tap $iterm
+    set branch_nets {}
+    set buffers 0
+    while {[llength [lmap load [$net getITerms] { expr {[$load isInputSignal] ? $load : [continue]} }]] == 1} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} break
+      set driver_inst [$driver getInst]
+      set driver_master [[$driver_inst getMaster] getName]
+      if {[is_clock_gate $driver_master]} {
+        set tap [$driver_inst findITerm CLK]
+      } elseif {[is_buffer $driver_master]} {
+        set tap [lindex [lmap input [$driver_inst getITerms] { expr {[$input isInputSignal] ? $input : [continue]} }] 0]
+        incr buffers
+      } else {
+        break
+      }
+      set branch_nets [linsert $branch_nets 0 $net]
+      set net [$tap getNet]
     }
+    lappend branch_rows [list [plain [$inst getName]] $net $tap $buffers $branch_nets]
     set branch [$net getName]
     foreach load [$net getITerms] {
       set load_inst [$load getInst]
@@ -294,6 +312,78 @@ foreach row $sram_rows {
     lappend faults [format "%s reaches its SRAM %.3f ns away from its capture registers" [pin_name $iterm] $offset]
   }
 }
+
+# Early branches. Every net below the tap, and the tap stub to the trunk net's nearest other pin,
+# is held to the level's bound. Where the SRAM or its gate sits on the trunk net itself, the whole
+# trunk net is the branch.
+set bound [expr {[info exists ::env(EARLY_BRANCH_MAX)] ? $::env(EARLY_BRANCH_MAX) : $early_branch_max}]
+set dbu [$block getDbUnitsPerMicron]
+
+proc pin_places {net} {
+  set places [lmap iterm [$net getITerms] { list $iterm {*}[lrange [$iterm getAvgXY] 1 2] }]
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend places [list $bterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  return $places
+}
+
+# routed length, or the half-perimeter of the pins for a net without wire
+proc net_length {net} {
+  global dbu
+  set wire [$net getWire]
+  if {$wire ne "NULL" && [$wire getLength] > 0} {
+    return [list [expr {[$wire getLength] / double($dbu)}] wire]
+  }
+  set xs [lmap place [pin_places $net] { lindex $place 1 }]
+  set ys [lmap place [pin_places $net] { lindex $place 2 }]
+  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  list [expr {$span / double($dbu)}] pins
+}
+
+set branch_format "%-42s %-24s %8s %7s %10s %s"
+set branch_lines [list [expr {$bound > 0 ? "early branches, bound $bound um" : "early branches, unbounded"}] \
+  [format $branch_format sram trunk_net stub_um buffers longest_um branch_nets_um]]
+foreach row [lsort -dictionary -index 0 $branch_rows] {
+  lassign $row sram trunk tap buffers branch_nets
+  lassign [lrange [$tap getAvgXY] 1 2] tap_x tap_y
+  set stub [tcl::mathfunc::min {*}[lmap place [pin_places $trunk] {
+    lassign $place pin x y
+    expr {$pin eq $tap ? [continue] : (abs($x - $tap_x) + abs($y - $tap_y)) / double($dbu)}
+  }]]
+  if {$bound > 0 && $stub > $bound} {
+    lappend faults [format "early branch of %s: tap stub %.1f um from %s to the nearest pin of %s, over %s um" \
+      $sram $stub [plain [pin_name $tap]] [plain [$trunk getName]] $bound]
+  }
+
+  set measured {}
+  if {$buffers == 0} {
+    lappend measured [list $trunk trunk]
+  }
+  foreach net $branch_nets { lappend measured [list $net ""] }
+  set lengths {}
+  set longest 0.0
+  foreach item $measured {
+    lassign $item net role
+    lassign [net_length $net] length source
+    set longest [expr {max($longest, $length)}]
+    set notes {}
+    if {$role eq "trunk"} { lappend notes trunk }
+    if {$source eq "pins"} { lappend notes "half-perimeter, no wire" }
+    lappend lengths [expr {[llength $notes] ? [format "%.1f (%s)" $length [join $notes ", "]] : [format %.1f $length]}]
+    if {$bound > 0 && $length > $bound} {
+      lappend faults [format "early branch of %s: %snet %s has %.1f um of clock wire, over %s um" \
+        $sram [expr {$role eq "trunk" ? "trunk " : ""}] [plain [$net getName]] $length $bound]
+    }
+  }
+  lappend branch_lines [format $branch_format $sram [plain [$trunk getName]] [format %.1f $stub] $buffers \
+    [format %.1f $longest] [join $lengths " "]]
+}
+set branch_file [open $build/$stage/early_branches.txt w]
+puts $branch_file [join $branch_lines \n]
+close $branch_file
+puts $out ""
+puts $out [join $branch_lines \n]
 
 puts $out ""
 foreach fault $faults { puts $out "FAULT $fault" }
