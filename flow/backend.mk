@@ -134,3 +134,12 @@ path-classes:
 	$(LAYOUT_ENV) STAGE=$(PATH_STAGE) MODE=$(PATH_MODE) SLACK_LIMIT=$(SLACK_LIMIT) $(LAYOUT) scripts/path_classes.tcl \
 		> $(BUILD)/$(PATH_STAGE)/path_classes_$(PATH_MODE).log 2>&1 || { tail -20 $(BUILD)/$(PATH_STAGE)/path_classes_$(PATH_MODE).log; exit 1; }
 	cat $(BUILD)/$(PATH_STAGE)/path_classes_$(PATH_MODE).txt
+
+# Placement and pin density of the clock-tree database, with the gcell edges that overflowed at the
+# first global route. It draws the files as they stand and never remakes a stage, so that a picture
+# can be taken while another make runs on the same build. Run the route stage first.
+.PHONY: congestion-map
+congestion-map:
+	$(PYTHON_EXE) scripts/congestion_map.py --def $(BUILD)/cts/$(TOP).def --lef $(KIT)/lef/sg13g2_stdcell.lef \
+		$(foreach sram,$(SRAMS),--lef $(SRAM_KIT)/lef/$(sram).lef) \
+		--report $(BUILD)/route/congestion.rpt --summary $(BUILD)/route/summary.txt --out $(BUILD)/route/congestion_map.png
