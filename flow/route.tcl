@@ -43,7 +43,7 @@ global_route -start_incremental
 # The test pins are constant under case analysis, which keeps repair off their nets, so their slew
 # is repaired with the case analysis lifted for the call.
 unset_case_analysis [get_ports {test_mode scan_en}]
-repair_design
+repair_design {*}$route_repair_options
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin

@@ -111,6 +111,8 @@ set sram_clock_lead 1.25
 # A larger lead only costs the macro's inputs, which keep over 1 ns of slack even then.
 set sram_lead_below 0.15
 set sram_lead_above 0.5
+# The stage keeps a lead only this far inside the bounds, since routing moves it by a few tens of ps.
+set sram_lead_margin 0.0
 # Change 1's multiplexer took 0.77 ns in release 1.0 and 0.85 ns in release 1.1, and a metal-only
 # change cannot retime, so the paths from the registers that it taps keep this much in the base.
 set respin_reserve 1.0
@@ -120,12 +122,19 @@ if {$level eq "mortirolo_bpc_compact"} {
   # Change 1's multiplexer at 25 um (0.85 ns), the extraction difference (0.19 ns) and the trial's margin (0.2 ns)
   set respin_reserve 1.25
   set early_branch_max 400.0
+  set sram_lead_margin 0.05
 }
 set hold_margin 0.1
 set routed_hold_margin 0.05
 
 # routing
 set routing_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set route_repair_options {}
+if {$level eq "mortirolo_bpc_compact"} {
+  # Sign-off's slow extraction reads about 12% more wire capacitance than the global routes, and
+  # one mask SRAM capture register ended at 349 fF against its 300 fF limit.
+  set route_repair_options {-cap_margin 20}
+}
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 
 # views
