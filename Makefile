@@ -23,10 +23,11 @@ include tools/tools.mk
 all: place
 
 # Stages redo when the content of their inputs changes, not their dates. Each stamp holds the
-# hashes of its inputs and of its own sections of the settings, and is rewritten only on a change.
+# hashes of its inputs and of its own sections of the settings (from its heading, a comment of one
+# word, to the next), and is rewritten only on a change.
 define stamp
 	@mkdir -p $(dir $@)
-	@{ sha256sum $(filter-out FORCE,$^); for part in $(1); do sed -n "/^# $$part$$/,/^# [a-z]/p" $(SETTINGS); done; } > $@.new
+	@{ sha256sum $(filter-out FORCE,$^); for part in $(1); do sed -n "/^# $$part$$/,/^# [a-z]*$$/p" $(SETTINGS); done; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
 endef
 
