@@ -38,6 +38,9 @@ remove_fillers
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 global_route -start_incremental
 
+if {$eco_repair_design} {
+  repair_design {*}$eco_repair_options
+}
 repair_timing -setup -skip_pin_swap -skip_gate_cloning
 repair_timing -hold -hold_margin $routed_hold_margin
 

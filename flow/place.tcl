@@ -117,6 +117,36 @@ if {$lane_regions} {
   }
 }
 
+# Cells in the fan-in cones of the named registers, back to the registers, macros and ports that
+# feed them, get padding.
+if {$cone_padding_sites > 0} {
+  set cone_cells {}
+  set frontier {}
+  foreach inst [$block getInsts] {
+    if {[$inst findITerm CLK] eq "NULL"} continue
+    foreach pattern $cone_padding_patterns {
+      if {![string match $pattern [$inst getName]]} continue
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getMTerm] getName] ne "CLK"} { lappend frontier [$iterm getNet] }
+      }
+      break
+    }
+  }
+  while {[llength $frontier]} {
+    set net [lindex $frontier end]
+    set frontier [lrange $frontier 0 end-1]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    if {[$inst findITerm CLK] ne "NULL" || [[$inst getMaster] isBlock] || [dict exists $cone_cells [$inst getName]]} continue
+    dict set cone_cells [$inst getName] $inst
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend frontier [$iterm getNet] }
+    }
+  }
+  set_placement_padding -instances [dict values $cone_cells] -left $cone_padding_sites -right $cone_padding_sites
+  puts "place: [dict size $cone_cells] cells in the padded cones, $cone_padding_sites site(s) each side"
+}
 global_placement -timing_driven -density $place_density
 
 # Repair and clock tree buffers join no group, so the groups end with global placement, to avoid

@@ -69,6 +69,15 @@ set spare_share 0.03
 set spare_growth 1.15
 set spare_cluster_width 32.0
 set spare_slack 6.0
+# Where set, each lattice site moves to where its cluster will stand, inside its row, before the
+# rows are checked for gaps.
+set spare_site_in_row 0
+if {$level eq "mortirolo_bpc_compact"} {
+  # A cluster of six cells with its tie cell is 47.5 um wide. Beside mask SRAM 1 the end of a cut
+  # row pushed one 7.5 um off its site, and a register ended 70.5 um from every cluster.
+  set spare_cluster_width 48.0
+  set spare_site_in_row 1
+}
 set sample_step 5.0
 set spare_cells {sg13g2_sdfrbpq_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_mux2_1 sg13g2_a21o_1}
 set pclk_reach 200.0
@@ -95,6 +104,17 @@ set place_density 0.55
 if {$level eq "mortirolo_bpc_compact"} {
   # The movable cells fill about 58% of the free rows (the specification's "Compact derivative").
   set place_density 0.64
+}
+# Padding in sites on each side of every cell in the fan-in cone of registers matching these
+# patterns, set before global placement.
+set cone_padding_patterns {}
+set cone_padding_sites 0
+if {$level eq "mortirolo_bpc_compact"} {
+  # The gcell edges over capacity at global route lie in the lanes' scan units, in the logic from
+  # the summary's scan registers to the column search registers (run record "Compact derivative,
+  # first run").
+  set cone_padding_patterns {*.u_lane.u_scan.*}
+  set cone_padding_sites 1
 }
 # Off, because lane regions lengthened the wires by a third and cost 1.7 ns of setup in this floorplan.
 set lane_regions 0
@@ -134,6 +154,16 @@ if {$level eq "mortirolo_bpc_compact"} {
   # Sign-off's slow extraction reads about 12% more wire capacitance than the global routes, and
   # one mask SRAM capture register ended at 349 fF against its 300 fF limit.
   set route_repair_options {-cap_margin 20}
+}
+# The timing ECO on the routed database repairs slew and capacitance against its own extraction
+# only where the level asks for it.
+set eco_repair_design 0
+set eco_repair_options {}
+if {$level eq "mortirolo_bpc_compact"} {
+  # With the 20% margin at route repair, sign-off's slow extraction still read 305.8 fF on
+  # u_mask_prop.g_sram[1].capture_q[23] against its 300 fF limit.
+  set eco_repair_design 1
+  set eco_repair_options {-cap_margin 10}
 }
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 

@@ -54,6 +54,47 @@ for {set row 0} {$core_y0 + $row * $row_pitch < $core_y1} {incr row} {
   }
 }
 
+proc row_at {x y} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set best ""
+  set best_distance 1e9
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {$x * $dbu < [$box xMin] || $x * $dbu > [$box xMax]} continue
+    set distance [expr {abs(($y * $dbu) - ([$box yMin] + [$box yMax]) / 2.0)}]
+    if {$distance < $best_distance} { set best $row; set best_distance $distance }
+  }
+  return $best
+}
+
+# Where the level asks for it, each site moves to the centre that its cluster will take: inside its
+# row and clear of the clusters settled before it, for a cluster of spare_cluster_width. Lattice
+# points moved off one macro can land 46 um apart in one row, and the end of a cut row pushes a
+# cluster back, so the gaps are then judged from where the clusters will stand.
+set settled {}
+proc settle_site {x y} {
+  global settled spare_cluster_width dbu track_x_pitch
+  set row [row_at $x $y]
+  if {$row eq ""} { error "no row near spare site $x $y" }
+  set box [$row getBBox]
+  set site_width [expr {round($track_x_pitch * $dbu)}]
+  set width [expr {round($spare_cluster_width * $dbu / $site_width) * $site_width}]
+  set place_x [expr {int(round($x * $dbu / $site_width) * $site_width) - $width / 2 / $site_width * $site_width}]
+  set place_x [expr {max(min($place_x, [$box xMax] - $width), [$box xMin])}]
+  set row_name [$row getName]
+  foreach taken [expr {[dict exists $settled $row_name] ? [dict get $settled $row_name] : {}}] {
+    lassign $taken taken_x0 taken_x1
+    if {$place_x < $taken_x1 && $place_x + $width > $taken_x0} { set place_x $taken_x1 }
+  }
+  if {$place_x + $width > [$box xMax]} { error "no room in row $row_name for a spare cluster near $x $y" }
+  dict lappend settled $row_name [list $place_x [expr {$place_x + $width}]]
+  list [expr {($place_x + $width / 2) / double($dbu)}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+}
+if {$spare_site_in_row} {
+  set sites [lmap site $sites { settle_site {*}$site }]
+}
+
 # Rows that the lattice leaves uncovered, at macro corners and core edges, get a site of their own.
 # Sites are kept in buckets of one pitch, so each sample point looks only at its neighbourhood.
 proc bucket_key {x y} {
@@ -86,6 +127,7 @@ foreach row [$block getRows] {
   for {set x [expr {[$box xMin] / double($dbu) + 1}]} {$x < [$box xMax] / double($dbu)} {set x [expr {$x + $sample_step}]} {
     if {[nearest_site $buckets $x $y] > $covered} {
       set site [list [expr {max(min($x + $covered / 2, [$box xMax] / double($dbu) - $step), [$box xMin] / double($dbu) + $step)}] $y]
+      if {$spare_site_in_row} { set site [settle_site {*}$site] }
       lappend sites $site
       dict lappend buckets [bucket_key {*}$site] $site
       incr added
@@ -100,20 +142,6 @@ set spares [expr {int(round($spare_share * $expected / (1 - $spare_share)))}]
 set base [expr {$spares / [llength $sites]}]
 set extra [expr {$spares % [llength $sites]}]
 puts "spares: $spares cells in [llength $sites] clusters ($added filling gaps) of $base or [expr {$base + 1}], for $cells cells now and [expr {round($expected)}] expected"
-
-proc row_at {x y} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set best ""
-  set best_distance 1e9
-  foreach row [$block getRows] {
-    set box [$row getBBox]
-    if {$x * $dbu < [$box xMin] || $x * $dbu > [$box xMax]} continue
-    set distance [expr {abs(($y * $dbu) - ([$box yMin] + [$box yMax]) / 2.0)}]
-    if {$distance < $best_distance} { set best $row; set best_distance $distance }
-  }
-  return $best
-}
 
 # The register file is placed beside the APB pins, so spare flops within reach of their centre take pclk.
 set clk_net [[$block findBTerm clk] getNet]
