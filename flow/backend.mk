@@ -82,10 +82,11 @@ routed-picture: $(FINAL)/routed.png
 $(FINAL)/routed.png: $(FINAL)/$(TOP).def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen BUILD_DIR=$(BUILD) STAGE=final IMAGE=$@ openroad -exit -no_splash flow/picture.tcl > $(FINAL)/picture.log 2>&1
 
-# units in colour, SRAMs labelled by the unit that they serve, for the README
-unit-picture: doc/images/units.png
+# units in colour, SRAMs labelled by the unit that they serve, for the README (one picture an outline)
+UNIT_PICTURE := doc/images/$(if $(filter mortirolo_bpc_compact,$(LEVEL)),units_compact,units).png
+unit-picture: $(UNIT_PICTURE)
 
-doc/images/units.png: $(FINAL)/$(TOP).def scripts/unit_picture.py
+$(UNIT_PICTURE): $(FINAL)/$(TOP).def scripts/unit_picture.py
 	$(PYTHON_EXE) scripts/unit_picture.py --def $< --lef $(KIT)/lef/sg13g2_stdcell.lef \
 		$(foreach sram,$(SRAMS),--lef $(SRAM_KIT)/lef/$(sram).lef) --out $@
 
