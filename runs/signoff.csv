@@ -15,6 +15,40 @@ mortirolo_bpc,setup_slack_ns,0.274152
 mortirolo_bpc,synth_cells,80042
 mortirolo_bpc,timed_endpoints,131101
 mortirolo_bpc,wire_length_um,4.93303e+06
+mortirolo_bpc_compact,bench_coded_planes_per_coefficient,21.781
+mortirolo_bpc_compact,bench_cycles_per_coefficient,4.916
+mortirolo_bpc_compact,bench_mq_decisions_per_coefficient,14.302
+mortirolo_bpc_compact,cell_area_um2,1.61654e+06
+mortirolo_bpc_compact,core_area_um2,3.4486e+06
+mortirolo_bpc_compact,die_area_um2,3.58034e+06
+mortirolo_bpc_compact,die_aspect,3.00016
+mortirolo_bpc_compact,excepted_endpoints,13274
+mortirolo_bpc_compact,exceptions,19
+mortirolo_bpc_compact,hold_slack_ns,0.086611
+mortirolo_bpc_compact,max_delays_ns,6.667
+mortirolo_bpc_compact,period_ns,6.667
+mortirolo_bpc_compact,power_mw,76.3626
+mortirolo_bpc_compact,setup_slack_ns,0.320079
+mortirolo_bpc_compact,synth_cells,80042
+mortirolo_bpc_compact,timed_endpoints,131101
+mortirolo_bpc_compact,wire_length_um,4.70245e+06
+mortirolo_bpc_compact_respin,bench_coded_planes_per_coefficient,21.781
+mortirolo_bpc_compact_respin,bench_cycles_per_coefficient,4.916
+mortirolo_bpc_compact_respin,bench_mq_decisions_per_coefficient,14.302
+mortirolo_bpc_compact_respin,cell_area_um2,1.61654e+06
+mortirolo_bpc_compact_respin,core_area_um2,3.4486e+06
+mortirolo_bpc_compact_respin,die_area_um2,3.58034e+06
+mortirolo_bpc_compact_respin,die_aspect,3.00016
+mortirolo_bpc_compact_respin,excepted_endpoints,13283
+mortirolo_bpc_compact_respin,exceptions,19
+mortirolo_bpc_compact_respin,hold_slack_ns,0.086615
+mortirolo_bpc_compact_respin,max_delays_ns,6.667
+mortirolo_bpc_compact_respin,period_ns,6.667
+mortirolo_bpc_compact_respin,power_mw,76.3512
+mortirolo_bpc_compact_respin,setup_slack_ns,0.320079
+mortirolo_bpc_compact_respin,synth_cells,80238
+mortirolo_bpc_compact_respin,timed_endpoints,131125
+mortirolo_bpc_compact_respin,wire_length_um,4.70982e+06
 mortirolo_bpc_respin,bench_coded_planes_per_coefficient,21.781
 mortirolo_bpc_respin,bench_cycles_per_coefficient,4.916
 mortirolo_bpc_respin,bench_mq_decisions_per_coefficient,14.302
