@@ -18,7 +18,9 @@ Release 1.2 synthesizes to 80,042 cells with 12,938 flops and places
 1.2 run, commit a59a1b3, see `Outline and area`_). We keep it flat because
 even that size is small for the flow, timing stays in one database, and
 the metal-only respin becomes a single edit. Flat timing across a hierarchy
-therefore does not apply to this block.
+therefore does not apply to this block. Release 1.3 adds a derivative in a
+smaller outline, ``mortirolo_bpc_compact``, with the same RTL (see `Compact
+derivative`_).
 
 What the block shows at its ports and registers is specified in the
 *Mortirolo-BPC interface* document. This document covers how the block
@@ -1148,7 +1150,7 @@ scan flops the flops take 1.405 mm2, so the core is (1.405 + 0.782) / 0.52
 Sign-off measures the sizes below on the final base. Logic cells leave
 out buffers and ties, and placed cells include the clock tree, repair
 buffers and spares. Utilization is taken after the clock tree, repair and
-spares. The outline is the same in every release.
+spares. The outline of ``mortirolo_bpc`` is the same in every release.
 
 .. list-table::
    :header-rows: 1
@@ -1331,10 +1333,14 @@ supply pins (``VDD!``, ``VDDARRAY!`` and ``VSS!``). TopMetal2 belongs to
 the chip. Signals use Metal1 to Metal5.
 
 Static IR drop must stay within 3% on each rail, which is 36 mV at the
-typical 1.2 V supply. That is the block's own share. It is measured from
-the feed points given in the integration notes, where the chip's assumed
-TopMetal2 straps meet the block's TopMetal1 straps. The chip's drop to
-those points adds to it and comes out of the chip's share.
+typical 1.2 V supply, from the chip's pads to every cell. The drops of the
+chip and of the block add, so the 3% is split between them. The block
+keeps 0.25% (3 mV) from its feed points to any cell, and the chip 2.75%
+(33 mV) from its pads to the feed points. The feed points are where the
+chip's assumed TopMetal2 straps meet the block's TopMetal1 straps, as
+given in the integration notes (section Power feed), which state the same
+split. Release 1.2 measured 0.099% (1.18 mV) in the released outline.
+Sign-off holds ``ir_drop_pct`` to at most 0.25 on every level, as a goal.
 
 Spare cells
 -----------
@@ -1420,6 +1426,232 @@ only. The respin's scan-shift simulation uses the new chain order.
 A trial of both changes runs on the first routed database, so that the
 spare clusters, the named nets and the clock leaves are proven before the
 RTL is frozen.
+
+Compact derivative
+------------------
+
+A later chip has less room for the block, so release 1.3 adds a
+derivative, ``mortirolo_bpc_compact``, with its metal-only respin
+``mortirolo_bpc_compact_respin``. It has the same RTL, function, testbench,
+clocks, port budgets and targets as ``mortirolo_bpc``, and only its outline
+differs: a 3:1 die of at most 3,600,000 um2, with a width-to-height ratio
+of 2.97 to 3.03. ``mortirolo_bpc`` and its respin stay exactly as released
+in 1.2 and are built and signed off beside the derivative. The same flow
+builds the derivative with ``make LEVEL=mortirolo_bpc_compact`` into
+``build/compact/``. In ``flow/settings.tcl`` each stage sets the released
+values first and then, for this level alone, the few that the outline
+changes. This section derives them.
+
+Outline
+~~~~~~~
+
+The die-area limit sets the outline, and the margins stay those of
+``mortirolo_bpc``: 15.36 um in x (32 tracks of 0.48 um) and 15.12 um in y
+(four rows of 3.78 um). A 3:1 die of 3,600,000 um2 is at most
+sqrt(3,600,000 / 3) = 1,095.4 um high, which leaves 1,095.4 - 30.24 =
+1,065.2 um, or 281.8 rows, for the core. The derivative has 281 rows, so the die is
+281 x 3.78 + 30.24 = 1,092.42 um high. Its width is three times that,
+3,277.26 um, rounded to the track pitch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure
+     - ``mortirolo_bpc``
+     - ``mortirolo_bpc_compact``
+   * - rows
+     - 311
+     - 281
+   * - core
+     - 3,586.56 x 1,175.58 um
+     - 3,246.72 x 1,062.18 um
+   * - die
+     - 3,617.28 x 1,205.82 um
+     - 3,277.44 x 1,092.42 um
+   * - die area
+     - 4,361,789 um2
+     - 3,580,341 um2
+   * - width over height
+     - 3.000
+     - 3.000
+   * - utilization at floorplan
+     - 51.9%
+     - 63.5%
+
+With 282 rows the die would be 3,288.48 x 1,096.20 um, or 3,604,832 um2,
+over the limit. The floorplan script's utilization rule at 0.635 gives
+exactly the 281-row die, and the level's settings also fix that die, so a
+later netlist cannot move it.
+
+The utilization at floorplan is the scan-inserted netlist's standard cells
+(1,407,820 um2) and macros (782,309 um2) over the core: 2,190,129 /
+(3,246.72 x 1,062.18) = 63.5%, against 51.9% for ``mortirolo_bpc``. The
+floorplan check holds each outline to its own figure within one point,
+52% for ``mortirolo_bpc`` and 63.5% for the derivative.
+
+Macro positions
+~~~~~~~~~~~~~~~
+
+The floorplan script places the macros by the rules of `Macro placement`_,
+with the die taken from the level's settings. The lane SRAMs form the
+north strip in R0 with equal gaps, so each channel is (3,246.72 - 3 x
+784.48) / 4 = 223.3 um wide (308.3 um in ``mortirolo_bpc``). Each state
+SRAM sits in its lane's column with 230 um of lane logic between it and
+the lane SRAM's keep-out, and the mask SRAMs flank the middle third of the
+south edge. The mask SRAMs' keep-outs end at y = 216.5 um and the state
+SRAMs' keep-outs begin at y = 496.5 um, which leaves a band of 280 um of
+rows (393 um in ``mortirolo_bpc``). The coefficient bus and the mask reads
+cross that band to every lane, so the routing was expected to be tightest
+there. In the first runs the gcell edges over capacity lay instead in the
+lanes' scan units, west of lane 0's state SRAM and between lanes 1 and 2
+(run record "Compact derivative, first run").
+
+Placement density
+~~~~~~~~~~~~~~~~~
+
+At global placement the free row area is what lies outside the macro
+keep-outs, the soft blockages of the lane channels and the fixed spares.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - ``mortirolo_bpc``
+     - ``mortirolo_bpc_compact``
+   * - free row area
+     - 3,153,048 um2
+     - 2,408,709 um2
+   * - movable cells, 1,365,514 um2
+     - 43.3%
+     - 56.7%
+   * - the same with the scan cones' padding (1,386,811 um2)
+     - no padding
+     - 57.6%
+   * - after the timing-driven inflation (the placer's minimum feasible density)
+     - 45.9%
+     - 60.8%
+
+The released target density of 0.55 is below the derivative's minimum
+feasible density of about 60%, so global placement would stop at its first
+step. The target must lie above that minimum and leave room for the
+inflation to grow at later timing-driven steps, so the derivative's
+``place_density`` is 0.64, about four points above the minimum. A target
+of 0.62 was tried and dropped: it spread the lanes so far that lane 2's
+SRAM found no trunk net for its lead (run record "Compact derivative,
+first run").
+
+The lanes' scan units pack the column search over a stripe (from the
+summary's scan registers to ``u_scan`` and the lane's ``mem_addr``) at
+110 to 160 signal pins in a 20 um bin, against a mean of 53, and the
+global route overflowed there. In the derivative alone, every cell in the
+fan-in cones of the ``u_scan`` registers (6,082 cells) gets one site of
+placement padding on each side before global placement
+(``cone_padding_patterns``, ``cone_padding_sites``), which took the
+tightest area of the global route from 113% to 101% of what detailed
+routing can fill.
+
+Pin positions
+~~~~~~~~~~~~~
+
+The pins keep their edges, layers and order along each edge.
+``scripts/compact_pins.py`` computes their positions once from the
+released table and the derivative's floorplan and writes
+``flow/compact_pins.tcl``, which is then frozen for the respin, as the
+released table is.
+
+- South (35 pins): the group keeps its spacing, and its centre is scaled
+  with the die width, so it stays in the middle third.
+- North (43 pins): the group keeps its spacing and is centred in the
+  channel between lane 0 and lane 1, where the merger sits.
+- West (103 pins): each position is scaled with the die height and put on
+  a Metal3 track, at least two tracks from its neighbour.
+
+Grid and feed points
+~~~~~~~~~~~~~~~~~~~~
+
+The grid keeps its layers, widths and pitches, and only the TopMetal1
+straps are laid out again. The 86 straps alternate between ``VSS`` and
+``VDD`` at half the 75.6 um pitch, so they span 85 x 37.8 = 3,213 um of the
+3,246.72 um core. An offset of 16.8 um (``strap_tm1_offset``, 18.9 um in
+``mortirolo_bpc``) leaves 16.8 um at the west end and 16.9 um at the east
+end, and the last strap of each net lies within one pitch of the east
+core edge (``VDD`` 16.9 um and ``VSS`` 54.7 um from it).
+
+``scripts/feed_points.py`` takes the feed points from the final DEF with
+the same assumed chip TopMetal2 pitch of 200 um, starting 100 um above the
+strap ends. The straps are about 113 um shorter than the released ones,
+so there are five feed rows (six in ``mortirolo_bpc``) and 215 points a
+net, against 282 for ``VDD`` and 288 for ``VSS``. Each point then carries
+about 30% more current. Each outline's feed points stand in its own
+sign-off power file (``signoff/NAME.power.toml``), generated by the script.
+The derivative is held to the same block share of the IR drop, 0.25%, as
+``mortirolo_bpc`` (`Power grid`_).
+
+Early clock branches
+~~~~~~~~~~~~~~~~~~~~
+
+The single-port SRAMs keep their lead of 1.25 ns over their capture
+registers, in the window of 1.10 to 1.75 ns (`Macro clock skew`_), and the
+two-port SRAMs none. In the derivative each early branch is buffered, so
+that no clock net from a driver to an SRAM's clock pin or to a lane SRAM
+gate is longer than 400 um (``early_branch_max``, unbounded in
+``mortirolo_bpc``). The clock report lists every early branch with the
+length of each net and fails when one is above the level's bound. A
+buffer adds delay, so a macro near the low end of the window may have to
+take an earlier trunk net. No flop goes on an early branch, buffered or
+not.
+
+The buffers (``sg13g2_buf_16``) stand at equal steps, at most 92% of the
+bound, along the shortest path from the trunk net's pin to the SRAM pin
+that keeps out of every macro's keep-out, since the router takes a net
+round a macro's blockage: two branches laid on straight lines across a
+state SRAM were routed at 533 and 798 um. The clock tree stage keeps each
+lead 0.05 ns inside the window where a trunk net allows it
+(``sram_lead_margin``), because routing moves it by a few tens of ps.
+
+Spares
+~~~~~~
+
+The spare lattice keeps its pitch of 92 um, its share of 3% and its reach
+of 60 um. A cluster of six cells with its tie cell is 47.5 um wide, and in
+the derivative's fuller floorplan clusters beside a macro's keep-out were
+pushed up to 12 um off their lattice sites (the end of a cut row, or
+sites moved off one macro 46 um apart in one row), which left a register
+70.5 um from every cluster. For the derivative alone the spare stage moves
+each site to the centre that its 48 um cluster will take before it looks
+for gaps (``spare_site_in_row``, ``spare_cluster_width``).
+
+Respin reserve
+~~~~~~~~~~~~~~
+
+The respin is applied to the derivative's base by the same scripts and
+rules as to ``mortirolo_bpc``. The reserve on the paths that change 1
+taps is derived again, because the fuller rows make a spare multiplexer
+about 25 um from its nets likely:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - ns
+   * - change 1's multiplexer at about 25 um (0.85 ns at 23 um in release
+       1.1)
+     - 0.85
+   * - sign-off's extraction against the layout's (release 1.1 respin)
+     - 0.19
+   * - margin that the trial must show
+     - 0.20
+   * - sum, 1.24 ns, rounded up to 0.05 ns
+     - 1.25
+
+That is ``respin_reserve`` for the derivative, and ``mortirolo_bpc`` keeps
+its 1.0 ns. A path that just met 1.0 ns would sign off at 1.0 - 0.85 -
+0.19 = -0.04 ns. The trial of both changes runs on the database that is
+to be frozen, is timed by sign-off's extraction, and must show +0.2 ns or
+more before that base is frozen.
 
 Decisions after review
 ----------------------

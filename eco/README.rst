@@ -475,7 +475,7 @@ first layout of the gated lanes (run record "Respin trial on the first
 release 1.1 base"). It took 9 and 25 cells and left +0.556 ns of setup on
 the layout script's extraction, positive as finding P2 of the release 1.1
 design review requires. In release 1.2 the trials ran on each candidate
-base at 150 MHz and were timed by sign-off's own extraction, as finding S1
+base at 150 MHz and were timed by sign-off's own extraction, as finding F1
 asks, until one left +0.272 ns (at least +0.2 ns was required); that base
 was frozen (run record "Respin trial at 150 MHz").
 

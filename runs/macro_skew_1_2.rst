@@ -27,7 +27,7 @@ that gives it the SRAM clock lead over the mean of its capture registers
 Liberty in the specification's section Macro clock skew, and a net is kept
 only once the lead measured on it lies between 1.10 and 1.75 ns. Trunk
 nets are those reached from the clock port through buffers that clock no
-register, so no flop shares a macro's early branch (review finding S5).
+register, so no flop shares a macro's early branch (review finding F5).
 
 Three versions of the selection ran before this one was kept. The first
 took the nearest net within 0.15 ns of a 1.2 ns lead, measured to the

@@ -17,7 +17,7 @@ the respin was timed by sign-off's own extraction::
   signoff run signoff/mortirolo_bpc_respin.toml -D base=build/final --only slack --out build/signoff/respin_trial
 
 The plan asks for at least +0.2 ns there before a base is frozen (review
-finding S1).
+finding F1).
 
 Trials
 ------

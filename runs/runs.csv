@@ -54,3 +54,15 @@ drc_extra_base_1_2,DRC extra rules (1.2 base),,,,,0,,drc_extra.rst
 drc_extra_respin_1_2,DRC extra rules (1.2 respin),,,,,0,,drc_extra.rst
 antenna_strict_1_2,antenna (stricter deck; 1.2 base and respin),,,,,0,,drc_extra.rst
 early_branch_check,clock report early branches (1.2 base copy),,,,,,,early_branch_check.rst
+compact_first,layout (compact first run; commit 8da0b13),0.188,0,0.102,3,0,,compact_first_run.rst
+compact_a,layout (compact; branches outside keep-outs),0.251,0,0.107,2,0,,compact_first_run.rst
+compact_b,layout (compact; routability-driven placement),0.273,0,0.099,6,0,,compact_first_run.rst
+compact_c,layout (compact; AOI padding),0.281,0,0.104,3,0,,compact_first_run.rst
+compact_d,layout (compact; commit 44e6cd7),0.317,0,0.103,4,0,,compact_first_run.rst
+compact_e,clock tree (compact; density 0.62),,,,,,,compact_first_run.rst
+compact_f,layout (compact; scan cones padded),0.285,0,0.100,5,0,,compact_first_run.rst
+compact_g,layout (compact; spare slack 14 um),0.251,0,0.093,0,0,,compact_first_run.rst
+compact_h,layout (compact; spare sites in rows),0.283,0,0.088,1,0,,compact_first_run.rst
+compact_kept,layout (compact; commit 8a6ce34),0.354,0,0.098,0,0,2398847,compact_first_run.rst
+respin_trial_1_3,respin trial (compact frozen base),0.320,0,0.087,,,,respin_trial_1_3.rst
+record_1_3,sign-off --record (compact base and respin),0.320,0,0.087,0,0,2398847,release_1_3.rst
