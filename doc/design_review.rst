@@ -3,17 +3,17 @@ Mortirolo-BPC design review
 
 The plan was reviewed before any design work by reviewers who had no part
 in it and worked from the requirements and the plan alone. Each finding
-comes with a case that fails. R1 to R12 are the findings of the first
-review. S1 to S4 are the cases of a second review of the same plan, read
-against the requirements without running anything. P1 to P4 are the
-findings of the review of release 1.1 (power recovery), which read the
-requirements, the plan's release 1.1 section and the figures of release
-1.0. The review of release 1.2 (the 150 MHz speed grade) read the
-requirements, the plan's release 1.2 section and the figures of release
-1.1, and recomputed the budgets at 6.667 ns. Its findings, also numbered
-S1 to S5, stand in a table of their own at the end. The fixes are part of
-the specification. A finding counts as closed only when the run in the
-last column has passed.
+comes with a case that fails. A second review read the same plan against
+the requirements without running anything. Each later release that
+changed the architecture was reviewed the same way, by a reviewer who read
+the requirements, the plan's section for that release and the figures of
+the release before: release 1.1 (power recovery), release 1.2 (the
+150 MHz speed grade, with the budgets recomputed at 6.667 ns) and release
+1.3 (the compact derivative, with its sizes, fills and budgets recomputed
+for the smaller outline). The findings of releases 1.2 and 1.3 stand in
+tables of their own at the end. The fixes are part of the specification.
+A finding counts as closed only when the run in the last column has
+passed.
 
 Bench runs are named by their ``+test`` name (workload, stalls, resets,
 config, framing, dwt_order, deep_flat, r2, idle, random), as listed in the
@@ -147,7 +147,7 @@ testbench's README.
        975 um, replaced by the first synthesis.
      - the first synthesis record in runs/ (cells and area)
      - done: 76,678 cells, 1.31 mm2 as scan flops (first synthesis)
-   * - S1
+   * - C1
      - ``s`` changes from 12 to 14 while a tile's ninth block loads. The
        tile can signal only one shift, so an ROI magnitude of 100 coded
        with 12 and decoded with 14 comes back as 25. An APB reset in
@@ -157,7 +157,7 @@ testbench's README.
        first block and used for all 19 blocks, also across an APB reset.
      - config (a write in mid-tile), resets (an APB reset in mid-tile)
      - passed, sign-off bench
-   * - S2
+   * - C2
      - The upper LH1 and HH1 blocks need mask line 65, one more than the
        wavelet needs for them. A source that stops taking pixels and mask
        while those blocks stall never sends line 65, and ``coef_ready``
@@ -168,7 +168,7 @@ testbench's README.
      - dwt_order, with the mask coupled to the coefficients as the rule
        allows
      - passed, sign-off bench
-   * - S3
+   * - C3
      - In a plane where rows 0 and 2 of every column are significant,
        cleanup has nothing to code but two summary bits cannot show it.
        256 reads without a decision idle the MQ coder for about 240
@@ -179,7 +179,7 @@ testbench's README.
        has nothing left there. It costs 768 flops.
      - workload (``cycles_per_coefficient``)
      - passed (4.916 cycles a coefficient)
-   * - S4
+   * - C4
      - ``presetn`` falls at the ``clk`` edge that captures the held
        configuration word (``s`` = 12), so the core takes a mixed or
        metastable value and codes with a shift nobody wrote. A core reset
@@ -242,6 +242,10 @@ testbench's README.
      - passed (run record of the own checks on the first 1.1 layout),
        sign-off in the release 1.1 run record
 
+Every finding has an identifier of its own: R for the first review of the
+plan, C for its second review, P for release 1.1, F for release 1.2 and A
+for release 1.3.
+
 Release 1.2 review
 ------------------
 
@@ -255,7 +259,7 @@ Release 1.2 review
      - Fix, or reason for none
      - Covered by
      - Run and passed
-   * - S1
+   * - F1
      - Change 1's multiplexer took 0.85 ns in release 1.1 and the change
        0.77 ns in release 1.0, so a reserve of 0.5 to 0.8 ns leaves the
        respin at -0.05 to -0.35 ns. The layout's extraction read the 1.1
@@ -271,7 +275,7 @@ Release 1.2 review
      - the respin trial (run record "Respin trial at 150 MHz") and the
        respin's sign-off
      - passed in the trial (+0.272 ns), see the release 1.2 run record
-   * - S2
+   * - F2
      - A copy of next-MPS, next-LPS and Qe beside each context adds about
        1,600 flops on lane clocks that are open 96 to 99% of the
        workload, about 10 mW, which takes the 75.5 mW estimate past
@@ -282,7 +286,7 @@ Release 1.2 review
      - the first run's path classes (run record "First run at 150 MHz:
        where the time goes") and sign-off's power check against 85 mW
      - see the release 1.2 run record
-   * - S3
+   * - F3
      - A lane SRAM clocked from its lane gate (clock pin at 0.96 to
        1.08 ns, plus 0.26 to 0.33 ns) cannot be clocked before about
        1.3 ns, which leaves 0.65 to 0.75 ns of skew against capture
@@ -295,7 +299,7 @@ Release 1.2 review
        paths, and sign-off's setup on the read paths
      - passed (run record "Macro clock skew at 150 MHz"), see the release
        1.2 run record
-   * - S4
+   * - F4
      - The plan's skew figures used 0.1 ns of capture setup, a 6.6 ns
        read, six single-port macros, small macro input setup and 6.0 ns
        for register-to-register logic.
@@ -307,7 +311,7 @@ Release 1.2 review
      - the specification's section Timing budgets, with the figures
        printed by ``scripts/liberty_figures.py``
      - done
-   * - S5
+   * - F5
      - The mask SRAMs' clock is ungated, so their early branch would count
        as an ungated leaf, and a spare flop there loses about 0.44 ns of
        hold at fast, which metal cannot fix.
@@ -320,3 +324,89 @@ Release 1.2 review
      - passed (run record "Macro clock skew at 150 MHz"), see the release
        1.2 run record
 
+
+Release 1.3 review
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 27 23 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Run and passed
+   * - A1
+     - In the derivative the rows left free by the macro keep-outs, the
+       soft blockages of the lane channels and the fixed spares are about
+       a quarter smaller, and the movable cells fill 57 to 60% of them
+       (45.9% in release 1.2). Release 1.2's density target of 0.55 is
+       below that, so global placement stops at its first step.
+     - serious
+     - The derivative's density target is derived from its fill in the
+       specification's section Compact derivative and set for that level
+       alone.
+     - the derivative's global placement in CI, and the floorplan check
+       (``make LEVEL=mortirolo_bpc_compact check-floorplan``)
+     - passed: placed at 0.64 with 57.6% of the free rows filled and
+       60.8% after timing repair (run record "Compact derivative, first
+       run"), and in the release 1.3 run
+   * - A2
+     - The floorplan check holds utilization at floorplan to 52% within
+       one point, and the derivative starts at 63.5%, so every landing
+       would fail. The 52% rule would also give back the released core.
+     - serious
+     - The derivative's outline follows from its die-area limit. Each
+       outline has its own utilization at floorplan, 52% for
+       ``mortirolo_bpc`` and 63.5% for the derivative, and the check
+       holds each level to its own figure.
+     - the floorplan check on both outlines, each with its own
+       utilization figure
+     - passed: 51.9% and 63.5%, in CI and in the release 1.3 run
+   * - A3
+     - The integration notes reserved 0.1% (1.2 mV) for the block and
+       2.9% for the chip. With five feed rows (215 points a net instead of
+       282 and 288) each point of the derivative carries about 30% more
+       current, so its drop would pass 1.2 mV, and a chip using its
+       whole 34.8 mV would pass 36 mV in all.
+     - serious
+     - One split of the 3% per rail, the same in the specification and
+       the integration notes: 0.25% (3 mV) for the block from its feed
+       points, 2.75% (33 mV) for the chip to them. The derivative's drop
+       is computed from its own feed points, and the last TopMetal1 strap
+       of each net lies within one pitch of the east core edge.
+     - sign-off's IR check on both levels against the block share, held
+       as a goal (``ir_drop_pct`` at most 0.25) in the shared sign-off
+       settings
+     - passed: the derivative 0.126% (``VSS``, 1.52 mV) from 215 points a
+       net, ``mortirolo_bpc`` 0.099%, in the release 1.3 run
+   * - A4
+     - A path that just meets a 1.0 ns reserve loses 0.85 ns to change
+       1's multiplexer at 23 um and 0.19 ns to sign-off's extraction, and
+       signs off at -0.04 ns, below the trial's +0.2 ns. Release 1.2
+       passed only because its multiplexers landed within 8.4 um, and its
+       trial with one at 90 um read -0.217 ns. The derivative's fuller
+       rows make 25 um likely.
+     - serious
+     - The derivative's reserve is 0.85 + 0.19 + 0.2 ns, rounded up to
+       1.25 ns (``respin_reserve``). The trial of both changes runs on the
+       database that is to be frozen, timed by sign-off's extraction, and
+       must show +0.2 ns or more.
+     - the derivative's respin trial timed by sign-off's extraction (run
+       record "Respin trial of the compact derivative"), and its respin's
+       sign-off
+     - passed: +0.320 ns in the trial on the frozen base; the respin's
+       sign-off in the release 1.3 run
+   * - A5
+     - A 3:1 die of 3,600,000 um2 leaves 281.8 rows inside the margins.
+       Rounded to 282 rows, the die is 3,288.48 x 1,096.20 um, or
+       3,604,832 um2, over the limit.
+     - minor
+     - 281 rows: a die of 3,277.44 x 1,092.42 um (3,580,341 um2, ratio
+       3.000), 63.5% at floorplan and a 280 um band between the mask and
+       state SRAM keep-outs.
+     - sign-off's goals on die area and aspect (``die_area_um2``,
+       ``die_aspect``)
+     - passed: 3,580,341 um2 and 3.0002, in the release 1.3 run

@@ -66,3 +66,4 @@ compact_h,layout (compact; spare sites in rows),0.283,0,0.088,1,0,,compact_first
 compact_kept,layout (compact; commit 8a6ce34),0.354,0,0.098,0,0,2398847,compact_first_run.rst
 respin_trial_1_3,respin trial (compact frozen base),0.320,0,0.087,,,,respin_trial_1_3.rst
 record_1_3,sign-off --record (compact base and respin),0.320,0,0.087,0,0,2398847,release_1_3.rst
+release_1_3,release sign-off (four levels),0.320,0,0.087,0,0,2398847,release_1_3.rst

@@ -9,6 +9,10 @@ in three coding lanes, and sends code bytes and pass lengths to the
 packetizer on one 32-bit link. It is closed flat as the level
 `mortirolo_bpc` in IHP SG13G2 at 150 MHz, with 8 SRAMs, in two revisions:
 the base for the first flight lot and a metal-only respin for later lots.
+Release 1.3 adds a derivative in a smaller outline, `mortirolo_bpc_compact`
+with its respin `mortirolo_bpc_compact_respin`: the same RTL, function and
+targets in a 3:1 die of 3.58 mm2, built beside the released levels, which
+stay as built.
 
 ![Units of the final layout](doc/images/units.png)
 
@@ -62,9 +66,65 @@ four-state run after reset with every clock gate enable, the floorplan,
 pin and spare check, and the hand-off with each change's equivalence proof
 and the XOR.
 
+The release 1.3 run (commit fb53eca) rebuilt `mortirolo_bpc` and its
+respin to the same final DEFs as release 1.2 (checksums 56a7202f and
+bfc2c205) and printed SIGNOFF PASS for both with the figures above.
+
+### Compact derivative (release 1.3)
+
+![Units of the derivative's final layout](doc/images/units_compact.png)
+
+*The derivative's final database by unit (`make LEVEL=mortirolo_bpc_compact
+unit-picture`). The pins keep their edges and their order along each edge,
+the macros follow the same placement rules in the smaller core.*
+
+Release 1.3 is commit fb53eca. The derivative's figures come from the
+release run (run record "Release 1.3: compact derivative"): `make signoff
+SIGNOFF_FLAGS=--release` on a clean checkout of that commit printed
+SIGNOFF PASS for all four levels in 131 minutes, and its reports equal the
+`--record` runs that wrote `runs/signoff.csv`. The last column is
+`mortirolo_bpc` from the same release run, whose final DEFs are release
+1.2's.
+
+| Target | Specification | Derivative base | Derivative respin | `mortirolo_bpc` base | Run |
+|---|---|---|---|---|---|
+| Outline | 3:1 die (2.97 to 3.03), at most 3,600,000 um2 | 3,277.44 x 1,092.42 um, 3,580,341 um2, 3.0002 | frozen | 3,617.28 x 1,205.82 um | `goals`, `make check-floorplan` |
+| Core clock, setup | 6.667 ns at slow, 1.08 V, 125 C, 5% OCV | +0.320 ns (typ +1.933, fast +2.480) | +0.320 ns | +0.274 ns | `slack` |
+| Scan modes, setup | 40 ns | +5.031 ns | +4.471 ns | +5.314 ns | `slack` |
+| Hold, every mode and corner | no negative slack | +0.087 ns (fast) | +0.087 ns (fast) | +0.077 ns | `slack` |
+| Port budgets and port skew | as `mortirolo_bpc` | met, port skew 93 ps | met | met, 116 ps | `slack`, `clocks`, `sdc` |
+| Workload power, typical corner | at most 85 mW | 76.4 mW | 76.4 mW | 74.6 mW | `power`, `goals` |
+| Throughput, coded planes, MQ decisions | 5, 20, 14 | 4.916, 21.78, 14.30 | same | same | `bench` |
+| Cells | at most 96,000, buffers and ties aside | 75,395; 80,042 at synthesis, 97,832 placed | 75,651 (patched RTL) | 75,395; 99,584 placed | `size` |
+| Utilization | 63.5% at floorplan (the specification's Compact derivative) | 63.5% at floorplan, 69.6% final | same | 51.9%, 56.9% | `make check-floorplan`, `placement` |
+| Global route | no overflow before detailed routing | 0 edges over capacity | | 0 | run record "Compact derivative, first run" |
+| Clock tree | fanout 8, clock slew 150 ps | latency 2.530 ns, skew 185 ps, slew 57 ps | same tree | 2.542 ns, 233 ps, 56 ps | `clocks` |
+| SRAM clock lead and early branches | 1.10 to 1.75 ns; no branch net over 400 um | 1.24 to 1.54 ns (slow), hold at both ends at least +0.098 ns (fast); longest branch net 357.3 um | same | 1.23 to 1.82 ns, unbounded | `make clock-report` |
+| Spare cells | 3%, every cell within 60 um | 2,871 of 92,241 cells (3.11%), 53.7 um | 39 used | 3.10%, 53.3 um | `make check-floorplan` |
+| IR drop | block share 0.25% of 3% per rail, from the assumed chip grid's feed points | VDD 0.100% (1.20 mV), VSS 0.126% (1.52 mV), 215 points a net | same | 0.099%, 0.087% | `ir`, `goals` |
+| Routing, antennas, DRC, LVS | 0 violations | 0, 0, 0, clean | 0, 0, 0, clean | 0, 0, 0, clean | `routing`, `antenna`, `drc`, `lvs` |
+| Respin | at most 30 gates a change, spares only, base layers equal | | 12 and 27 cells, XOR empty on 11 layers, equivalent | 12 and 27 | `frozen`, `make respin` |
+| Respin trial | +0.2 ns by sign-off's extraction before freezing | | +0.320 ns | +0.272 ns (release 1.2) | run record "Respin trial of the compact derivative" |
+| Coverage, mutants | 90%; 85% and 70% | 99.0%, 96.6%; 26 of 30, 18 of 20 | same | same | `coverage`, `mutants` |
+
+The derivative's own checks (clock report, scan shift through all 8
+chains, the four-state run, the floorplan check) passed on its final
+database (`make LEVEL=mortirolo_bpc_compact backend-checks`) and in the
+release run. The kit's extra DRC rules found 0 markers on both GDS files of
+the derivative (run record "Extra DRC rules and the stricter antenna
+deck").
+
 ## Releases
 
 Releases are named by their commit. The repository carries no tags.
+
+Release 1.3 is commit fb53eca. It adds the compact derivative beside the
+released levels, whose RTL, constraints, settings, pin table and layout
+stay as in release 1.2: every setting of the derivative is selected by its
+level in `flow/settings.tcl`, and the released final DEFs of the release
+run equal release 1.2's (run record "Release 1.3: compact derivative").
+The derivative is a separate abstract with pins at new positions, so a
+chip must place it anew (integration notes, section Compact derivative).
 
 Release 1.2 is commit a59a1b3. It closes the same design at 150 MHz,
 with the same function, testbench and cases, cycle counts, outline and
@@ -91,11 +151,30 @@ kit's Liberty and built into the clock tree, with the clock report's SRAM
 table at every corner; the respin reserve, its spares and the trial of
 both changes on the base that was then frozen (+0.272 ns by sign-off's
 extraction); the formal proofs of mutants 4, 30 and 92 on the release 1.2
-RTL; extra-rules DRC on both release 1.2 GDS files; the review findings S1
-to S5 of release 1.2 (`doc/design_review.rst`). `signoff/pending` is
+RTL; extra-rules DRC on both release 1.2 GDS files; the review findings F1
+to F5 of release 1.2 (`doc/design_review.rst`). `signoff/pending` is
 empty.
 
+Closed in release 1.3: the lock of the derivative's limits; its outline,
+pins, macro placement, density, grid and feed points, and the block's IR
+share of 0.25% on every level; global route without overflow after the
+scan units' cones were padded; early SRAM branches buffered to at most
+400 um along paths outside the macros; the respin reserve of 1.25 ns and
+the trial on the frozen base (+0.320 ns); SIGNOFF PASS of both derivative
+levels; the review findings A1 to A5 (design review, section Release 1.3
+review). `signoff/pending` is empty.
+
 Open or not run:
+
+- The derivative's global route ended with 0 edges over capacity in the
+  kept run, but the last edges of earlier runs (at a mask SRAM corner and
+  west of lane 0's block SRAM) were not fixed at a cause; another placement
+  may bring them back (run record "Compact derivative, first run").
+- The derivative's SRAM clock search depends on the tree: with a density
+  target of 0.62, lane 2's SRAM found no trunk net for a lead of 1.10 ns
+  and the clock tree stage stopped.
+- The derivative's respin reserve (1.25 ns) was not lowered to what its
+  base's multiplexers needed (within 9.5 um, the gated copies 31.1 um).
 
 - The clock tree was not shortened. Its latency grew from 2.380 to
   2.542 ns with the lane SRAM gates and the macros hung on the trunk, and
@@ -120,7 +199,7 @@ Open or not run:
   cycle after a quiet column. The lane fetch check and the lane cycle check
   catch these three, but sign-off's bench may not reach inside the design,
   so both checks run in CI (`make units`). Mutants 4, 30 and 92 were proven
-  equivalent again on the release 1.2 RTL by our own proofs
+  equivalent again on the release 1.2 RTL by the project's own proofs
   (`tb/formal/prove_mutants.sh`, `runs/formal_mutants_1_2.rst`), which run
   by hand and not in CI.
 - The lane cycle check compares lane cycles with figures recorded from the
@@ -154,7 +233,12 @@ Other targets:
 | `make respin` | the metal-only respin on the routed base: patched RTL, spare cells wired in metal, equivalence, XOR, testbench and scan shift (`eco/README.rst`) |
 | `make handoff` | both databases with their views, each change's proof and a manifest, in `build/handoff/` |
 | `make backend-checks` | clock report, scan shift, four-state run, floorplan and spare check |
-| `make signoff` | everything above from a clean checkout, and the sign-off command on both revisions |
+| `make signoff` | everything above from a clean checkout, and the sign-off command on all four levels |
+
+Every target takes `LEVEL=mortirolo_bpc` (the default) or
+`LEVEL=mortirolo_bpc_compact` for the derivative, which builds in
+`build/compact/`. `make ci` runs the flow through placement, equivalence,
+the floorplan check and the early sign-off for both outlines.
 
 ## Tools
 
