@@ -140,3 +140,49 @@ the time from over two hours to about one.
 
 The release run rebuilt both databases from the same commit's files. How
 its files compare with these copies is in the run record "Release 1.2".
+
+Release 1.3
+-----------
+
+The extra rules and the stricter antenna deck ran on both GDS files of the
+compact derivative, the base and the respin, copied out of the build of
+commit 1969cd5 (the build of the ``--record`` runs) into a folder of their
+own (``FROZEN`` below) before the release run, on cores 12 to 14 beside it.
+The same configuration serves, since the DRC check reads only the GDS and
+the DEF named by ``db``::
+
+  signoff run signoff/mortirolo_bpc_drc_extra.toml -D db=FROZEN/final --only drc --out build/compact/signoff/drc_extra_base
+  signoff run signoff/mortirolo_bpc_drc_extra.toml -D db=FROZEN/respin --only drc --out build/compact/signoff/drc_extra_respin
+  scripts/antenna_strict.sh FROZEN/final/mortirolo_bpc.gds mortirolo_bpc build/compact/antenna_1_3/base
+  scripts/antenna_strict.sh FROZEN/respin/mortirolo_bpc.gds mortirolo_bpc build/compact/antenna_1_3/respin
+
+The copied DEFs (``ea703ed3`` and ``c4aa8993``) are the files of the release
+run's derivative (run record "Release 1.3: compact derivative"). Each part
+of the extra rule set printed "Number of DRC errors for maximum rule set:
+0".
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Rules
+     - Markers
+     - Time
+   * - release 1.3 derivative base, extra rules
+     - 862
+     - 0
+     - 6,494 s (on 3 cores shared by two runs)
+   * - release 1.3 derivative respin, extra rules
+     - 862
+     - 0
+     - 6,574 s
+   * - release 1.3 derivative base, stricter antenna deck
+     - the kit's antenna rules
+     - 0
+     - about 26 minutes
+   * - release 1.3 derivative respin, stricter antenna deck
+     - the kit's antenna rules
+     - 0
+     - about 27 minutes
+
+Both antenna runs printed ``antenna_strict: 0 markers in all``.

@@ -199,14 +199,16 @@ cores 8 to 14 (``CPUS=8-14 THREADS=7``), passed in 11 minutes 23 s: the
 model check, the bench, coverage and mutants through the sign-off command,
 the unit benches, and for each outline the flow through placement with the
 floorplan check, the equivalence of the placed netlist, and the early
-sign-off of the base and of the respin (``make ci``).
+sign-off of the base and of the respin (``make ci``). The same ran again on
+a clean clone of the release record's commit 75d4709 with the default
+cores (0 to 7) and passed in 13 minutes 7 s, with exit 0.
 
 Extra rules and the stricter antenna deck
 -----------------------------------------
 
 The kit's extra rules (862) found 0 markers on both GDS files of the
 derivative, copied out of the build of commit 1969cd5, whose DEFs are the
-release run's; the stricter antenna deck ran on them after (run record
+release run's, and so did the stricter antenna deck (run record
 "Extra DRC rules and the stricter antenna deck", section Release 1.3).
 The released part's GDS files are release 1.2's, which had 0 markers with
 both (same record, section Release 1.2).

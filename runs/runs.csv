@@ -67,3 +67,5 @@ compact_kept,layout (compact; commit 8a6ce34),0.354,0,0.098,0,0,2398847,compact_
 respin_trial_1_3,respin trial (compact frozen base),0.320,0,0.087,,,,respin_trial_1_3.rst
 record_1_3,sign-off --record (compact base and respin),0.320,0,0.087,0,0,2398847,release_1_3.rst
 release_1_3,release sign-off (four levels),0.320,0,0.087,0,0,2398847,release_1_3.rst
+drc_extra_compact_1_3,DRC extra rules (1.3 derivative base and respin),,,,,0,,drc_extra.rst
+antenna_strict_compact_1_3,antenna (stricter deck; 1.3 derivative base and respin),,,,,0,,drc_extra.rst

@@ -110,9 +110,9 @@ SIGNOFF PASS for all four levels in 131 minutes, and its reports equal the
 The derivative's own checks (clock report, scan shift through all 8
 chains, the four-state run, the floorplan check) passed on its final
 database (`make LEVEL=mortirolo_bpc_compact backend-checks`) and in the
-release run. The kit's extra DRC rules found 0 markers on both GDS files of
-the derivative (run record "Extra DRC rules and the stricter antenna
-deck").
+release run. The kit's extra DRC rules and the stricter antenna deck found
+0 markers on both GDS files of the derivative (run record "Extra DRC rules
+and the stricter antenna deck").
 
 ## Releases
 
