@@ -76,12 +76,25 @@ class Netlist:
                         re.findall(r"\bassign\s+(\\\S+\s|\S+)\s*=\s*(\\\S+\s|[^;\s]+)\s*;", body)]
 
     def registers(self, library):
-        """{register name: instance} for every flop, named as in the RTL."""
+        """{register name: instance} for every flop, named as in the RTL. A spare flop that an
+        earlier respin put to use is named by its output net, which that respin named after its
+        register."""
         found = {}
-        for name, (cell, _) in self.instances.items():
+        for name, (cell, pins) in self.instances.items():
             if cell in library and library[cell][2] and "lgcp" not in cell and "dl" not in cell[7:9]:
+                if name.startswith("spare_"):
+                    if pins.get("Q", "").startswith(("spare_", "net", "_")) or "Q" not in pins:
+                        continue
+                    found[pins["Q"]] = name
+                    continue
                 found[name.split("$")[0]] = name
         return found
+
+    def register_name(self, instance):
+        """The RTL register that a flop instance holds."""
+        if instance.startswith("spare_"):
+            return self.instances[instance][1].get("Q", instance)
+        return instance.split("$")[0]
 
 
 def clean(name):
@@ -111,7 +124,7 @@ def evaluate(netlist, library, sources, constants):
             if pin not in pins:
                 continue
             if sequential:
-                values[pins[pin]] = sources(("register", name.split("$")[0], pin))
+                values[pins[pin]] = sources(("register", netlist.register_name(name), pin))
             else:
                 drivers[pins[pin]] = (name, pin)
     for left, right in netlist.assigns:
@@ -209,7 +222,8 @@ def read_patch(path):
         if len(fields) < 4 or fields[1] not in SPARE_CELLS:
             sys.exit("%s:%d: expected NAME KIND OUTPUT PIN=SOURCE.. or tap NAME EXPRESSION" % (path, number))
         pins = dict(field.split("=", 1) for field in fields[3:])
-        cells.append((fields[0], fields[1], fields[2], pins))
+        near = pins.pop("near", None)
+        cells.append((fields[0], fields[1], fields[2], pins, near))
     return taps, cells
 
 
@@ -370,7 +384,21 @@ class Patcher:
             return escape(rest)
         sys.exit("unknown source " + value)
 
-    def add(self, name, kind, output, pins):
+    def placement_hint(self, near):
+        """Objects whose mean position the layout takes for the cell instead of its nets':
+        registers (q:REG) and cells of the change placed before it (cell:NAME)."""
+        items = []
+        for reference in near.split(","):
+            kind, _, rest = reference.partition(":")
+            if kind == "q":
+                items.append("inst:" + self.register(rest))
+            elif kind == "cell":
+                items.append(reference)
+            else:
+                sys.exit("unknown placement hint " + reference)
+        return items
+
+    def add(self, name, kind, output, pins, near=None):
         connections = {}
         for pin, value in pins.items():
             connections[pin] = self.source(value, connections.values())
@@ -436,13 +464,14 @@ class Patcher:
             live.setdefault("SCE", "1'b0")
             instance = escape(rest) + "$spare_" + name
         self.netlist.instances[instance] = [SPARE_CELLS[kind], live]
-        self.plan.append((name, kind, net, connections, moved))
+        self.plan.append((name, kind, net, connections, moved) + ((self.placement_hint(near),) if near else ()))
 
     def write_plan(self, handle):
-        for name, kind, net, connections, moved in self.plan:
+        for name, kind, net, connections, moved, *near in self.plan:
             pins = " ".join("%s {%s}" % (pin, value) for pin, value in sorted(connections.items()))
             loads = " ".join("{%s} %s" % (instance, pin) for instance, pin in moved)
-            handle.write("%s %s {%s} {%s} {%s}\n" % (name, SPARE_CELLS[kind], net, pins, loads))
+            hint = " {%s}" % " ".join("{%s}" % item for item in near[0]) if near else ""
+            handle.write("%s %s {%s} {%s} {%s}%s\n" % (name, SPARE_CELLS[kind], net, pins, loads, hint))
 
 
 def resolve_taps(netlist, library, taps, constants, seed):
@@ -464,7 +493,7 @@ def resolve_taps(netlist, library, taps, constants, seed):
         instance = registers.get(escape(name), registers.get(name))
         if instance is None:
             sys.exit("tap names no register " + name)
-        return sources(("register", instance.split("$")[0], "Q"))
+        return sources(("register", netlist.register_name(instance), "Q"))
 
     # Ports are left out: logic must take an input after its port buffer.
     by_value = {}
@@ -568,7 +597,7 @@ def main():
         by_value.setdefault(value, []).append(net)
         by_value.setdefault(value ^ ALL, []).append("~" + net)
     scope = {"P": lambda name: values[name], "ALL": ALL,
-             "R": lambda name: sources(("register", registers[escape(name)].split("$")[0], "Q"))}
+             "R": lambda name: sources(("register", netlist.register_name(registers[escape(name)]), "Q"))}
     for expression in args.expressions:
         value = eval(expression, {}, scope) & ALL
         print("%s: %s" % (expression, " ".join(by_value.get(value, [])[:12]) or "no net"))

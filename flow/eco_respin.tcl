@@ -112,17 +112,20 @@ proc reconnect {iterm net} {
   dict set touched [$net getName] $net
 }
 
-# Plan lines: NAME MASTER OUTPUT_NET {PIN NET ..} {INSTANCE PIN ..}, one spare each.
+# Plan lines: NAME MASTER OUTPUT_NET {PIN NET ..} {INSTANCE PIN ..} [{HINT ..}], one spare each.
 # A spare goes where its nets already are: the mean of the drivers of its inputs, of the loads
-# that move to it and of the spares placed before it on its nets.
+# that move to it and of the spares placed before it on its nets. A hint replaces that mean by
+# the mean of named instances (inst:NAME) and of cells of the change placed before it
+# (cell:NAME), for a repeater along a long net or a decode beside its loads.
 set touched {}
 set placed_on {}
 set used {}
 set plan [open $plan_file]
 set lines [split [string trim [read $plan]] "\n"]
 close $plan
+set placed_cell {}
 foreach line $lines {
-  lassign $line name master out_name pins loads
+  lassign $line name master out_name pins loads hint
   set points {}
   foreach {pin net_name} $pins {
     if {[string index $net_name 0] eq "@"} continue
@@ -132,6 +135,21 @@ foreach line $lines {
   }
   foreach {inst_name pin} $loads { lappend points [center [$block findInst $inst_name]] }
   if {[dict exists $placed_on $out_name]} { lappend points [dict get $placed_on $out_name] }
+  if {$hint ne ""} {
+    set points {}
+    foreach item $hint {
+      regexp {^([a-z]+):(.*)$} $item -> kind object
+      if {$kind eq "inst"} {
+        set inst [$block findInst $object]
+        if {$inst eq "NULL"} { error "respin: hint of $name names no instance $object" }
+        lappend points [center $inst]
+      } elseif {$kind eq "cell" && [dict exists $placed_cell $object]} {
+        lappend points [dict get $placed_cell $object]
+      } else {
+        error "respin: hint $item of $name names nothing placed"
+      }
+    }
+  }
   if {$points eq ""} { error "respin: no placed object anchors $name" }
   set x 0
   set y 0
@@ -156,6 +174,7 @@ foreach line $lines {
   puts [format "respin: %-14s %-18s %-16s %7.1f um from its nets" $name $master [$spare getName] \
     [expr {(abs($sx - $ax) + abs($sy - $ay)) / double($dbu)}]]
   dict set placed_on $out_name [center $spare]
+  dict set placed_cell $name [center $spare]
   lappend used [list $name $spare]
 
   foreach {pin net_name} $pins {
