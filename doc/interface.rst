@@ -397,7 +397,9 @@ described under resets.
      - RW
      - 0
      - bit 0 ``ENABLE``: while 0, ``coef_ready`` and ``mask_ready`` stay low
-       at the next beat boundary. Blocks already taken finish.
+       at the next beat boundary. Blocks already taken finish. Bits 2:1
+       ``LANE_OFF`` in the second respin only (section Lane isolation);
+       in the base and the first respin they read 0 and ignore writes.
    * - 0x004
      - ``ROI_SHIFT``
      - RW
@@ -456,6 +458,49 @@ their order: when several lanes have words for the link in one cycle, the
 merger serves them round-robin, and the words' order between blocks is free.
 The mask SRAM's single port serves a propagator write before a scaler read
 in the same cycle, and the read waits a cycle.
+
+Lane isolation
+~~~~~~~~~~~~~~
+
+The second respin, ``mortirolo_bpc_respin2``, adds ``CTRL.LANE_OFF`` in
+bits 2:1 (read-write, reset 0). It keeps one lane away from new blocks,
+for a part whose lane SRAM or state SRAM has failed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - ``LANE_OFF``
+     - Lanes in service
+   * - 0
+     - lanes 0, 1 and 2
+   * - 1
+     - lanes 1 and 2 (lane 0 out)
+   * - 2
+     - lanes 0 and 2 (lane 1 out)
+   * - 3
+     - lanes 0 and 1 (lane 2 out)
+
+A write reaches the core like every ``CTRL`` write, a few core cycles
+after the APB transfer ends. From the cycle after the core takes the new
+word, no block is admitted to the lane that is out, and the block that is
+admitted in the cycle in which the word is taken still follows the old
+setting. Blocks already admitted to that lane finish and leave as usual.
+Every block carries the same words whichever lanes are in service, and
+only the order between blocks may change, which is free anyway.
+
+At most one lane is ever out, so a change from one lane to another never
+leaves the scaler without a lane, and the ports never stall for it. The
+rate then falls to 1.5 times the three-lane rate, which the source must
+allow for (integration notes, section Lane isolation).
+
+With a lane out:
+
+- ``rst_n`` alone: the core's copy clears, and the core takes no beat
+  until the register file has sent its configuration again. That word
+  carries ``LANE_OFF``, so the lane stays out.
+- ``presetn`` alone: ``CTRL`` returns to 0, and once the reset values
+  have reached the core, every lane is in service again.
 
 Resets
 ------

@@ -1653,6 +1653,156 @@ its 1.0 ns. A path that just met 1.0 ns would sign off at 1.0 - 0.85 -
 to be frozen, is timed by sign-off's extraction, and must show +0.2 ns or
 more before that base is frozen.
 
+Second metal-only respin: lane isolation
+----------------------------------------
+
+A lane whose block SRAM or state SRAM fails in orbit would corrupt every
+block that the scaler gives it, and neither revision can keep blocks away
+from a lane. Later flight lots therefore get a second metal-only respin of
+the flight part, the level ``mortirolo_bpc_respin2``. It keeps changes 1
+and 2 and adds change 3, lane isolation. It is built on the routed
+database of ``mortirolo_bpc_respin`` by the first respin's rules: Metal1
+and up and their vias only, the layers below Metal1 equal to those of
+``mortirolo_bpc`` by GDS XOR, no cell added or moved, every gate and flop
+from a spare that changes 1 and 2 left free, the clock tree frozen, each
+new flop on the nearest existing leaf of its domain and stitched into a
+chain in metal, at most 30 cells for the change (flops and repeaters
+included), and the change proven equal to its patched RTL. The four
+released levels stay exactly as built in release 1.3.
+
+Function
+~~~~~~~~
+
+``CTRL`` bits 2:1 are the field ``LANE_OFF``, read-write, reset 0. With 0
+all three lanes are in service. The values 1, 2 and 3 take lane 0, 1 and 2
+out of service. At most one lane can be out, so the scaler always has a
+lane to give a block to, and the field never stalls the block. In the base
+and the first respin the two bits read 0 and ignore writes.
+
+The field travels with the rest of the configuration. ``CTRL`` lives on
+``pclk``. The held word ``cfg_data`` carries ``LANE_OFF`` in bits 13:12
+and is loaded at ``cfg_start``, it crosses by the existing four-phase
+handshake, and the core copy is loaded at ``cfg_take`` on the ungated
+``clk``. The core copy ``cfg_lane_out[2:0]`` holds the field decoded, one
+bit a lane, set for the lane that is out. The scaler then admits no
+further block to that lane. The admission that is decided in the cycle in which the
+core copy loads still sees the old setting, and every later admission sees
+the new one. A block already admitted to the lane, and every block that it
+holds, is finished and sent as usual. The code stream carries the same
+words for every block as with all lanes in service, in an order that may
+differ, since the order between blocks is already free.
+
+The scaler runs behind its own clock gate, and its ``half_free_seen``
+register is refreshed only while that gate is open. The gating therefore
+acts after that register, on each lane's two free flags as the lane choice
+and the none-free term read them, from the core copy on the ungated clock.
+Gating the register's input instead would let the first block after an
+idle period go to the lane that is out, because an idle scaler keeps the
+free flags that it saw last (review finding B1).
+
+Resets. On ``rst_n`` alone the core copy clears (every lane in service)
+with the rest of the core configuration, and the core takes no beat until the configuration word
+sent in answer to its reload has arrived. That word carries ``LANE_OFF``,
+so the lane is still out for the first block after the reset. On
+``presetn`` alone ``CTRL`` returns to 0, the reset values are sent to the
+core after release, and the lane returns to service from the admission
+after the core copy loads them.
+
+Rate. The MQ coders set the rate, so two lanes do the work of three at 1.5
+times the three-lane rate: about 7.4 cycles a coefficient on the workload
+(1.5 x 4.916), and at most 7.5 for a design at the 5-cycle limit at 14
+decisions a coefficient, scaling with the decisions per coefficient. By the
+tile budget above, two lanes need (229,376 + 4,096) / 32,768 = 7.125 cycles
+a coefficient before the fixed costs, and a rate below 1.5 times the
+three-lane rate is not reachable (review finding B2). The instrument lowers
+its coefficient rate to that figure while a lane is out.
+
+Implementation
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 50
+
+   * - Part
+     - Cells
+     - Where
+   * - ``ctrl_lane_off[1:0]`` with their load multiplexers
+     - 2 flops, 2 MUX2
+     - ``pclk`` spares beside the register file
+   * - read-back into ``prdata[2:1]``, with the ``CTRL`` access decode
+     - 1 MUX2, 2 A21O
+     - beside the register file
+   * - ``cfg_data[13:12]`` with their load multiplexers
+     - 2 flops, 2 MUX2
+     - ``pclk`` spares beside the register file
+   * - one inverting repeater on each long net (``cfg_data[12]``,
+       ``cfg_data[13]``, ``cfg_take``)
+     - 3 NAND2
+     - spare clusters half way along each net
+   * - decode of the lane that is out, from the inverted bits
+     - 2 MUX2, 1 NOR2
+     - beside the core copy
+   * - core copy ``cfg_lane_out[2:0]`` with its load multiplexers
+     - 3 flops, 3 MUX2
+     - ungated ``clk`` spares beside the scaler's free flags
+   * - gating of each lane's two free flags at the output of
+       ``half_free_seen``
+     - 6 MUX2
+     - beside the scaler's free flags
+   * - total
+     - 29
+     - at most 30
+
+The register file sits at the west edge, the core registers about 0.45 mm
+east of it and the scaler's free flags about 1.45 mm east of it, measured
+between the placed registers of the base. The admission paths from
+``half_free_seen`` through the lane choice to the scaler's registers keep
++1.60 ns in the base, by the layout's extraction, and the change must fit
+its gating into that. In a first trial the core copy held the two encoded
+bits beside the core registers and was decoded at the scaler, as the plan
+had it. The wire of about 1.3 mm, its repeater and the decode then lay on
+the admission path, which missed by 1.44 ns. The core copy therefore sits
+beside the scaler and holds the field decoded, so that each gating
+multiplexer takes its select straight from a register and the admission
+paths lose only the multiplexer and its wire. The long wires lie on paths
+that have room: ``cfg_data`` to the core copy is a crossing under the
+bound of one core period, and ``cfg_take`` to the core copy's load
+multiplexers is a single-cycle path with no logic but the multiplexer.
+A spare's output can't drive 1.3 mm within its slew and capacitance
+limits, so each of the three long nets takes an inverting repeater half
+way, and the decode and the load multiplexers take the inverted values.
+The decoded copy costs one flop and one multiplexer more than the encoded
+one, and the change stays within 30 cells.
+
+The gating multiplexers take each free flag's loads, so every reader of
+the flags sees the gated value. The ``CTRL`` read-back needs a multiplexer
+of its own for the access decode, because the base has no net that
+decodes a ``CTRL`` access without ``pwrite``, and the net that marks the
+start of an access is at the fanout limit, so its complement selects.
+
+The four ``pclk`` flops join chain 7, which grows by four (review finding
+B3). Each of the three ``clk`` flops joins the chain of the nearest
+``clk`` flop, ahead of it. The scan
+shift simulation takes the order of the second respin's netlist.
+
+Timing. The paths from the core copy through the gating to the scaler's
+admission registers, and from ``cfg_take`` through its repeater to the
+core copy, are single-cycle ``clk`` paths at 6.667 ns, timed by sign-off's
+extraction at the slow corner with OCV. ``cfg_data`` through its repeater
+and the decode to the core copy is a crossing under the existing bound of
+one core period. Slew, capacitance and fanout hold on every new net,
+and a clock leaf that takes a new flop keeps its fanout limit of 8, which
+holds because the spare flops sit on their leaves in the base. Hold is
+checked at the fast corner with the frozen tree.
+
+Verification. The respin's testbench patch adds the lane isolation cases,
+and an assertion in the patched scaler checks every admission against the
+core copy of the same cycle: no block is admitted to the lane that is out.
+A block's claim appears a cycle after its admission, so in terms of the
+claims the check holds from the second cycle after the core copy loads.
+
+
 Decisions after review
 ----------------------
 
