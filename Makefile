@@ -9,6 +9,8 @@ ifeq ($(filter $(LEVEL),$(OUTLINES)),)
 $(error LEVEL must be one of $(OUTLINES))
 endif
 BUILD := $(if $(filter mortirolo_bpc_compact,$(LEVEL)),build/compact,build)
+# the flight part alone has a second respin
+SECOND_RESPIN := $(filter mortirolo_bpc,$(LEVEL))
 PIN_TABLE := $(if $(filter mortirolo_bpc_compact,$(LEVEL)),flow/compact_pins.tcl,flow/frozen_pins.tcl)
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC := constraints/func.sdc
@@ -17,7 +19,7 @@ SETTINGS := flow/settings.tcl
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan pdn spares place picture check-floorplan ci-flow equivalence early early-respin signoff signoff-level clean FORCE ci ci-level model-check bench units
+.PHONY: all synth floorplan pdn spares place picture check-floorplan ci-flow equivalence early early-respin early-respin2 signoff signoff-level clean FORCE ci ci-level model-check bench units
 .DELETE_ON_ERROR:
 
 all: place
@@ -89,9 +91,13 @@ equivalence: $(BUILD)/place/$(TOP).def
 early: $(BUILD)/place/$(TOP).def
 	signoff run signoff/$(LEVEL).toml --early $(BUILD)/place/$(TOP).def --out $(BUILD)/signoff/early
 
-# The respin is never placed on its own, so its early run takes the synthesized patched RTL.
+# The respins are never placed on their own, so their early runs take the synthesized patched RTL.
 early-respin: respin-synth
 	signoff run signoff/$(LEVEL)_respin.toml --early $(RESPIN)/synth/$(TOP).v --out $(BUILD)/signoff/early_respin
+
+# the second respin exists for the flight part alone
+early-respin2: respin2-synth
+	signoff run signoff/$(LEVEL)_respin2.toml --early $(RESPIN2)/synth/$(TOP).v --out $(BUILD)/signoff/early_respin2
 
 # what CI runs on every landing: the bench once, since both outlines have the same RTL, and the
 # flow through placement, equivalence and the early sign-off of every level
@@ -99,7 +105,7 @@ ci: model-check bench units
 	$(MAKE) ci-level LEVEL=mortirolo_bpc
 	$(MAKE) ci-level LEVEL=mortirolo_bpc_compact
 
-ci-level: ci-flow equivalence early early-respin
+ci-level: ci-flow equivalence early early-respin $(if $(SECOND_RESPIN),early-respin2)
 
 model-check:
 	python3 model/bpc_model.py check
@@ -133,13 +139,17 @@ signoff:
 	for level in $(OUTLINES); do $(MAKE) signoff-level LEVEL=$$level || status=1; done; \
 	exit $$status
 
-# one outline, its base and its respin
+# one outline, its base and its respin, and for the flight part the second respin
 signoff-level: gds views
 	status=0; \
 	signoff run signoff/$(LEVEL).toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full || status=1; \
 	$(MAKE) backend-checks || status=1; \
 	$(MAKE) respin respin-signoff || status=1; \
 	$(MAKE) handoff || status=1; \
+	if [ -n "$(SECOND_RESPIN)" ]; then \
+	  $(MAKE) respin2 respin2-fourstate respin2-signoff || status=1; \
+	  $(MAKE) handoff-respin2 || status=1; \
+	fi; \
 	exit $$status
 
 clean:

@@ -7,13 +7,17 @@ include tools/eco.mk
 
 RESPIN ?= $(BUILD)/respin
 RESPIN_BASE ?= $(BUILD)/final
+# the database whose base layers the respin's GDS must keep
+RESPIN_XOR_BASE ?= $(RESPIN_BASE)
 RESPIN_RTL_SOURCE ?= rtl
 RESPIN_CHAINS ?= $(BUILD)/place/scan_chains.txt
 RESPIN_PATCHES ?= eco/vcausal.patch eco/underrun.patch
 RESPIN_CHANGES ?= eco/vcausal.eco eco/underrun.eco
 RESPIN_BENCH_PATCH ?= eco/bench.patch
-RESPIN_DESIGN := designs/$(LEVEL)_respin.json
+RESPIN_LEVEL ?= $(LEVEL)_respin
+RESPIN_DESIGN ?= designs/$(RESPIN_LEVEL).json
 RESPIN_BENCH_LOGS ?= $(RESPIN)/bench
+RESPIN_SIGNOFF_OUT ?= respin
 RESPIN_RTL = $(addprefix $(RESPIN)/,$(RTL))
 RESPIN_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 # STATUS is the only register that the random vectors would almost never address
@@ -28,7 +32,7 @@ RESPIN_MERGE = $(PYTHON_EXE) scripts/merge_gds.py --top $(TOP) --map $(KIT)/sg13
 	$(foreach sram,$(SRAMS),--lef $(SRAM_KIT)/lef/$(sram).lef --gds $(SRAM_KIT)/gds/$(sram).gds)
 
 .PHONY: respin respin-rtl respin-synth respin-layout respin-equiv respin-xor respin-bench respin-cases \
-	respin-scan-shift respin-each respin-signoff respin-xor-check respin-patch-check
+	respin-scan-shift respin-fourstate respin-fourstate-check respin-each respin-signoff respin-xor-check respin-patch-check
 
 respin: respin-equiv respin-xor respin-bench respin-scan-shift
 
@@ -44,7 +48,7 @@ $(RESPIN)/rtl/.patched: $(RESPIN_PATCHES) $(addprefix $(RESPIN_RTL_SOURCE)/,$(no
 $(RESPIN)/tb/.patched: $(RESPIN_BENCH_PATCH) tb/mortirolo_bpc_tb.sv
 	rm -rf $(RESPIN)/tb && mkdir -p $(RESPIN)/tb
 	cp tb/mortirolo_bpc_tb.sv $(RESPIN)/tb/
-	patch -p1 -s --no-backup-if-mismatch -d $(RESPIN) < $(RESPIN_BENCH_PATCH)
+	for patch in $(RESPIN_BENCH_PATCH); do patch -p1 -s --no-backup-if-mismatch -d $(RESPIN) < $$patch || exit 1; done
 	touch $@
 
 # synthesis of the patched RTL, the reference for the changed logic and for equivalence
@@ -88,8 +92,8 @@ $(RESPIN)/equiv/report.json: $(RESPIN)/respin/$(TOP).v $(RESPIN)/synth/$(TOP).v 
 # layers below Metal1 against the base GDS
 respin-xor: $(RESPIN)/xor.txt
 
-$(RESPIN)/xor.txt: $(RESPIN_BASE)/$(TOP).gds $(RESPIN)/respin/$(TOP).gds scripts/gds_xor.py
-	$(PYTHON_EXE) scripts/gds_xor.py $(RESPIN_BASE)/$(TOP).gds $(RESPIN)/respin/$(TOP).gds --top $(TOP) --report $@.new || { rm -f $@.new; exit 1; }
+$(RESPIN)/xor.txt: $(RESPIN_XOR_BASE)/$(TOP).gds $(RESPIN)/respin/$(TOP).gds scripts/gds_xor.py
+	$(PYTHON_EXE) scripts/gds_xor.py $(RESPIN_XOR_BASE)/$(TOP).gds $(RESPIN)/respin/$(TOP).gds --top $(TOP) --report $@.new || { rm -f $@.new; exit 1; }
 	mv $@.new $@
 
 # Every run of the respin's bench in its design file, one after the other: the base runs with
@@ -119,6 +123,23 @@ respin-scan-shift: $(RESPIN)/respin/$(TOP).v scripts/scan_shift.py
 		$(foreach model,$(SRAM_MODELS) scripts/scan_shift_gate.v,--model $(model)) \
 		--work $(RESPIN)/scan_shift --simulator "$(RESPIN_SCAN_SIM)"
 
+# four-state run of the respin netlist, with the change's flops known after each reset alone
+respin-fourstate: $(RESPIN)/respin/$(TOP).v scripts/fourstate_tb.sv scripts/gate_pins.py
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) respin-fourstate-check
+
+respin-fourstate-check:
+	mkdir -p $(RESPIN)/fourstate
+	python3 scripts/gate_pins.py --netlist $(RESPIN)/respin/$(TOP).v --out $(RESPIN)/fourstate/fourstate_gates.svh
+	{ echo "// generated from $(RESPIN)/respin/cells.txt: the flops of the change"; \
+	  echo "task automatic sample_watched_flops();"; \
+	  awk '$$3 ~ /sdfrbpq/ { printf "    note_flop(\"%s\", dut.%s.Q);\n", $$1, $$2 }' $(RESPIN)/respin/cells.txt; \
+	  echo "endtask"; } > $(RESPIN)/fourstate/fourstate_flops.svh
+	grep -q note_flop $(RESPIN)/fourstate/fourstate_flops.svh
+	$(FOURSTATE_SIM) +define+WATCH_FLOPS $(call FOURSTATE_INCLUDE,$(RESPIN)/fourstate) scripts/fourstate_tb.sv $(RESPIN)/respin/$(TOP).v \
+		$(CELL_MODELS) $(SRAM_MODELS) > $(RESPIN)/fourstate/fourstate.log 2>&1 || { tail -20 $(RESPIN)/fourstate/fourstate.log; exit 1; }
+	grep '^FOURSTATE' $(RESPIN)/fourstate/fourstate.log | tail -4
+	grep -q '^FOURSTATE PASS' $(RESPIN)/fourstate/fourstate.log
+
 respin-cases:
 	python3 model/gen_respin.py
 	python3 model/bpc_model.py check
@@ -135,13 +156,39 @@ respin-each:
 # The XOR and the patch check on the files as they stand, without remaking them. Sign-off's
 # faults run them on a damaged copy of the build.
 respin-xor-check:
-	$(PYTHON_EXE) scripts/gds_xor.py $(RESPIN_BASE)/$(TOP).gds $(RESPIN)/respin/$(TOP).gds --top $(TOP) --report $(RESPIN)/xor_check.txt
+	$(PYTHON_EXE) scripts/gds_xor.py $(RESPIN_XOR_BASE)/$(TOP).gds $(RESPIN)/respin/$(TOP).gds --top $(TOP) --report $(RESPIN)/xor_check.txt
 
 respin-patch-check:
 	python3 eco/netlist_patch.py --liberty $(RESPIN_LIBERTY) $(RESPIN_CHOICES) diff $(RESPIN)/synth/$(TOP).v $(RESPIN_BASE)/$(TOP).v \
 		$(foreach change,$(RESPIN_CHANGES),--patch $(change)) --plan $(RESPIN)/plan_check.txt --report $(RESPIN)/patch_check.txt
 
 respin-signoff: respin-layout $(RESPIN)/rtl/.patched $(RESPIN)/tb/.patched
-	signoff run signoff/$(LEVEL)_respin.toml -D base=$(RESPIN_BASE) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/respin
+	signoff run signoff/$(RESPIN_LEVEL).toml -D base=$(RESPIN_XOR_BASE) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(RESPIN_SIGNOFF_OUT)
+
+# Second metal-only respin of the flight part: change 3 (lane isolation) on the routed database of
+# the first respin, whose changes 1 and 2 it keeps. Its base layers are held to the base's GDS.
+RESPIN2 ?= $(BUILD)/respin2
+RESPIN2_VARS = RESPIN=$(RESPIN2) RESPIN_BASE=$(RESPIN)/respin RESPIN_XOR_BASE=$(RESPIN_BASE) \
+	RESPIN_CHAINS=$(RESPIN)/respin/scan_chains.txt RESPIN_LEVEL=$(LEVEL)_respin2 RESPIN_SIGNOFF_OUT=respin2 \
+	RESPIN_PATCHES="eco/vcausal.patch eco/underrun.patch eco/laneoff.patch" RESPIN_CHANGES=eco/laneoff.eco \
+	RESPIN_BENCH_PATCH="eco/bench.patch eco/laneoff_bench.patch"
+RESPIN2_SOURCES := $(addprefix respin2-,rtl synth bench)
+RESPIN2_LAYOUTS := respin2 $(addprefix respin2-,layout equiv xor scan-shift fourstate signoff)
+# the checks on the files as they stand, for sign-off's faults
+RESPIN2_CHECKS := $(addprefix respin2-,xor-check patch-check fourstate-check)
+
+.PHONY: $(RESPIN2_SOURCES) $(RESPIN2_LAYOUTS) $(RESPIN2_CHECKS) respin2-each
+
+$(RESPIN2_SOURCES) $(RESPIN2_CHECKS):
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) $(RESPIN2_VARS) $(subst respin2,respin,$@)
+
+# these start from the first respin's routed database
+$(RESPIN2_LAYOUTS): respin-layout
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) $(RESPIN2_VARS) $(subst respin2,respin,$@)
+
+# change 3 alone on the base database, the proof of its logic without changes 1 and 2
+respin2-each:
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) RESPIN=$(RESPIN_EACH)/laneoff \
+		RESPIN_PATCHES=eco/laneoff.patch RESPIN_CHANGES=eco/laneoff.eco respin-equiv respin-xor
 
 endif
