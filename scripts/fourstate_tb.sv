@@ -96,6 +96,54 @@ module fourstate_tb;
     sample_gate_enables();
   end
 
+  // flops of a respin change, with each reset alone after both
+  // With WATCH_FLOPS, the run goes on with rst_n alone and then presetn alone, and the listed
+  // flops must be known from WATCH_SETTLE core cycles after each release to the end of its
+  // window. A flop without reset is loaded a few cycles after its domain's release.
+  localparam int WATCH_SETTLE = 100;
+  bit watch_checking = 1'b0;
+  int watch_samples = 0;
+  int watch_unknown = 0;
+
+  task automatic note_flop(string name, logic value);
+    watch_samples++;
+    if ($isunknown(value)) begin
+      if (watch_unknown < 10) $display("FOURSTATE %0t: %s is %b", $time, name, value);
+      watch_unknown++;
+    end
+  endtask
+
+`ifdef WATCH_FLOPS
+  `include "fourstate_flops.svh"
+
+  always @(negedge clk) if (watch_checking) sample_watched_flops();
+
+  task automatic watch_window();
+    repeat (WATCH_SETTLE) @(posedge clk);
+    watch_checking = 1'b1;
+    repeat (RUN_CLK_CYCLES - WATCH_SETTLE) @(posedge clk);
+    watch_checking = 1'b0;
+  endtask
+
+  task automatic each_reset_alone();
+    rst_n = 1'b0;
+    repeat (RESET_PCLK_CYCLES) @(posedge pclk);
+    rst_n = 1'b1;
+    watch_window();
+    presetn = 1'b0;
+    repeat (RESET_PCLK_CYCLES) @(posedge pclk);
+    presetn = 1'b1;
+    watch_window();
+  endtask
+`else
+  task automatic watch_window();
+    repeat (RUN_CLK_CYCLES) @(posedge clk);
+  endtask
+
+  task automatic each_reset_alone();
+  endtask
+`endif
+
   initial begin
     bit skip_reset;
     skip_reset = $test$plusargs("no_reset");
@@ -111,14 +159,20 @@ module fourstate_tb;
     rst_n = 1'b1;
     presetn = 1'b1;
     gate_checking = 1'b1;
-    repeat (RUN_CLK_CYCLES) @(posedge clk);
+    watch_window();
+    each_reset_alone();
     checking = 1'b0;
     gate_checking = 1'b0;
     $display("FOURSTATE %0d core and %0d APB samples, %0d unknown", core_samples, apb_samples, unknown);
     $display("FOURSTATE %0d clock gate enables, %0d samples, %0d unknown",
              gate_sweeps ? gate_samples / gate_sweeps : 0, gate_samples, gate_unknown);
+`ifdef WATCH_FLOPS
+    $display("FOURSTATE %0d samples of the change's flops, %0d unknown", watch_samples, watch_unknown);
+    if (watch_samples == 0)
+      watch_unknown++;
+`endif
     if (core_samples < RUN_CLK_CYCLES || apb_samples < RUN_CLK_CYCLES / 4 || unknown != 0 ||
-        gate_samples == 0 || gate_unknown != 0)
+        gate_samples == 0 || gate_unknown != 0 || watch_unknown != 0)
       $error("FOURSTATE FAIL");
     else
       $display("FOURSTATE PASS");

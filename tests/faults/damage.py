@@ -64,14 +64,39 @@ def move_cell(path, top):
     layout.write(path)
     print(f"damage: one {name} moved by one site in {path}")
 
+def open_input(path, instance, pin):
+    """One input pin of an instance reads an undriven net."""
+    text = open(path).read()
+    pattern = re.compile(r"(\n\s*\w+\s+" + re.escape(instance) + r"\s*\((?:[^;]*?))\." + re.escape(pin) + r"\(([^()]*)\)")
+    match = pattern.search(text)
+    if not match:
+        sys.exit(f"damage: no pin {pin} on {instance} in {path}")
+    text = text[:match.start()] + match.group(1) + f".{pin}(fault_undriven)" + text[match.end():]
+    header = re.search(r"^module \S+\s*\([^;]*\);\n", text, re.M)
+    text = text[:header.end()] + " wire fault_undriven;\n" + text[header.end():]
+    open(path, "w").write(text)
+    print(f"damage: {instance}/{pin} reads an undriven net in {path}")
+
+
+def spare_of(cells, name):
+    """The spare that a respin's cells.txt gives the cell NAME of a change."""
+    for line in open(cells):
+        fields = line.split()
+        if fields and fields[0] == name:
+            return fields[1]
+    sys.exit(f"damage: no cell {name} in {cells}")
+
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("kind", choices=["macro-orientation", "scan-cut", "open-output", "move-cell"])
+    parser.add_argument("kind", choices=["macro-orientation", "scan-cut", "open-output", "open-input", "move-cell"])
     parser.add_argument("path")
     parser.add_argument("--chains")
     parser.add_argument("--port", default="cs_valid")
     parser.add_argument("--top", default="mortirolo_bpc")
+    parser.add_argument("--cells", help="a respin's cells.txt, for open-input")
+    parser.add_argument("--cell", help="cell of the change whose input opens, for open-input")
+    parser.add_argument("--pin", default="D")
     args = parser.parse_args()
     if args.kind == "macro-orientation":
         macro_orientation(args.path)
@@ -79,6 +104,8 @@ def main():
         scan_cut(args.path, args.chains)
     elif args.kind == "open-output":
         open_output(args.path, args.port)
+    elif args.kind == "open-input":
+        open_input(args.path, spare_of(args.cells, args.cell), args.pin)
     else:
         move_cell(args.path, args.top)
 
