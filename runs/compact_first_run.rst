@@ -163,7 +163,8 @@ Overflow: cause and decisions
 All overflow of runs A to H was one track over the global router's reduced
 capacity (the reserve of 65% of Metal2, 50% of Metal3, 15% of Metal4 and
 Metal5), on Metal2 and in one run on Metal4, and every edge still had free
-tracks. It lay in two spots, west of lane 0's state SRAM around (300-340,
+tracks. Before the scan cones were padded (runs A and D, whose maps are
+in ``doc/images``) it lay in two spots, west of lane 0's state SRAM around (300-340,
 370-410) um and between lanes 1 and 2 around (2060-2100, 475-490) um, where
 the congestion map (``make congestion-map``) shows 110 to 160 signal pins in
 a 20 um bin against a mean of 53. The cells there are ``a22oi``, ``nor3``,
@@ -238,10 +239,11 @@ Pictures
 --------
 
 - ``doc/images/compact_congestion_first.png``: placement density, pin
-  density and overflowing edges of the first run.
-- ``doc/images/compact_congestion.png``: the same for run F, the first
-  with the scan cones padded (5 edges at a mask SRAM corner and west of
-  lane 0's block SRAM).
+  density and overflowing edges of run A (2 edges between lanes 1 and 2).
+- ``doc/images/compact_congestion.png``: the same for run D (4 edges, one
+  west of lane 0's state SRAM and three between lanes 1 and 2).
+- ``doc/images/compact_congestion_kept.png``: the same for the kept run
+  (0 edges).
 - ``doc/images/units_compact.png``: the kept run's layout by unit.
 
 Not run
