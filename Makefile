@@ -147,7 +147,7 @@ signoff-level: gds views
 	$(MAKE) respin respin-signoff || status=1; \
 	$(MAKE) handoff || status=1; \
 	if [ -n "$(SECOND_RESPIN)" ]; then \
-	  $(MAKE) respin2 respin2-fourstate respin2-signoff || status=1; \
+	  $(MAKE) respin2 respin2-fourstate respin2-signoff respin2-change-report || status=1; \
 	  $(MAKE) handoff-respin2 || status=1; \
 	fi; \
 	exit $$status

@@ -32,7 +32,7 @@ RESPIN_MERGE = $(PYTHON_EXE) scripts/merge_gds.py --top $(TOP) --map $(KIT)/sg13
 	$(foreach sram,$(SRAMS),--lef $(SRAM_KIT)/lef/$(sram).lef --gds $(SRAM_KIT)/gds/$(sram).gds)
 
 .PHONY: respin respin-rtl respin-synth respin-layout respin-equiv respin-xor respin-bench respin-cases \
-	respin-scan-shift respin-fourstate respin-fourstate-check respin-each respin-signoff respin-xor-check respin-patch-check
+	respin-scan-shift respin-fourstate respin-fourstate-check respin-change-report respin-each respin-signoff respin-xor-check respin-patch-check
 
 respin: respin-equiv respin-xor respin-bench respin-scan-shift
 
@@ -140,6 +140,17 @@ respin-fourstate-check:
 	grep '^FOURSTATE' $(RESPIN)/fourstate/fourstate.log | tail -4
 	grep -q '^FOURSTATE PASS' $(RESPIN)/fourstate/fourstate.log
 
+# the change's nets, clock leaves and paths on sign-off's parasitics, after make respin-signoff
+RESPIN_SIGNOFF_SPEF = $(BUILD)/signoff/$(RESPIN_SIGNOFF_OUT)/parasitics
+respin-change-report:
+	for corner in slow:slow_1p08V_125C fast:fast_1p32V_m40C; do \
+	  DB=$(RESPIN)/respin/$(TOP).odb SPEF=$(RESPIN_SIGNOFF_SPEF)/$${corner#*:}.spef CELLS=$(RESPIN)/respin/cells.txt \
+	    CORNER=$${corner%%:*} REPORT=$(RESPIN)/change_$${corner%%:*}.txt BUILD_DIR=$(BUILD) \
+	    $(RESPIN_LAYOUT) scripts/change_report.tcl > $(RESPIN)/change_$${corner%%:*}.log 2>&1 \
+	    || { tail -5 $(RESPIN)/change_$${corner%%:*}.log; exit 1; }; \
+	  tail -1 $(RESPIN)/change_$${corner%%:*}.txt; \
+	done
+
 respin-cases:
 	python3 model/gen_respin.py
 	python3 model/bpc_model.py check
@@ -173,7 +184,7 @@ RESPIN2_VARS = RESPIN=$(RESPIN2) RESPIN_BASE=$(RESPIN)/respin RESPIN_XOR_BASE=$(
 	RESPIN_PATCHES="eco/vcausal.patch eco/underrun.patch eco/laneoff.patch" RESPIN_CHANGES=eco/laneoff.eco \
 	RESPIN_BENCH_PATCH="eco/bench.patch eco/laneoff_bench.patch"
 RESPIN2_SOURCES := $(addprefix respin2-,rtl synth bench)
-RESPIN2_LAYOUTS := respin2 $(addprefix respin2-,layout equiv xor scan-shift fourstate signoff)
+RESPIN2_LAYOUTS := respin2 $(addprefix respin2-,layout equiv xor scan-shift fourstate signoff change-report)
 # the checks on the files as they stand, for sign-off's faults
 RESPIN2_CHECKS := $(addprefix respin2-,xor-check patch-check fourstate-check)
 
