@@ -55,12 +55,12 @@ lane1_half1 mux2 loads:q:u_scaler.half_free_seen[3] S=new:u_core_regs.cfg_lane_o
 lane2_half0 mux2 loads:q:u_scaler.half_free_seen[4] S=new:u_core_regs.cfg_lane_out[2] A0=q:u_scaler.half_free_seen[4] A1=low
 lane2_half1 mux2 loads:q:u_scaler.half_free_seen[5] S=new:u_core_regs.cfg_lane_out[2] A0=q:u_scaler.half_free_seen[5] A1=low
 
+# loaded at cfg_take, beside each copy flop, so that the flop's output stays short
+take0 mux2 new:copy_next0 S=new:cfg_take A0=new:u_core_regs.cfg_lane_out[0] A1=new:lane0_out near=cell:copy0
+take1 mux2 new:copy_next1 S=new:cfg_take A0=new:u_core_regs.cfg_lane_out[1] A1=new:lane1_out near=cell:copy1
+take2 mux2 new:copy_next2 S=new:cfg_take A0=new:u_core_regs.cfg_lane_out[2] A1=new:lane2_out near=cell:copy2
+
 # decode of the lane that is out, from the inverted bits: 1 takes lane 0, 2 lane 1, 3 lane 2
 decode0 mux2 new:lane0_out S=new:cfg_data_n12 A0=new:cfg_data_n13 A1=low near=cell:copy0,cell:repeat12
 decode1 mux2 new:lane1_out S=new:cfg_data_n13 A0=new:cfg_data_n12 A1=low near=cell:copy1,cell:repeat12
 decode2 nor2 new:lane2_out A=new:cfg_data_n12 B=new:cfg_data_n13 near=cell:copy2,cell:repeat13
-
-# loaded at cfg_take
-take0 mux2 new:copy_next0 S=new:cfg_take A0=new:u_core_regs.cfg_lane_out[0] A1=new:lane0_out
-take1 mux2 new:copy_next1 S=new:cfg_take A0=new:u_core_regs.cfg_lane_out[1] A1=new:lane1_out
-take2 mux2 new:copy_next2 S=new:cfg_take A0=new:u_core_regs.cfg_lane_out[2] A1=new:lane2_out
