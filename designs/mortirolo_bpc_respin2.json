@@ -76,16 +76,16 @@
     "seconds": 30,
     "plusargs": [
       "+test=workload",
-      "+test=stalls +seed=1",
-      "+test=resets +seed=2",
-      "+test=config +seed=3",
+      "+test=stalls +seed=1 +laneoff=cycle",
+      "+test=resets +seed=2 +laneoff=resets",
+      "+test=config +seed=3 +laneoff=registers",
       "+test=framing +seed=4 +respin=respin_underrun",
-      "+test=dwt_order +seed=5 +respin=respin_workload +stream",
-      "+test=deep_flat +seed=6 +replays=2",
+      "+test=dwt_order +seed=5 +respin=respin_workload +stream +laneoff=rate",
+      "+test=deep_flat +seed=6 +replays=2 +laneoff=sweep",
       "+test=r2 +seed=7 +respin=respin_causal",
-      "+test=idle +seed=8 +respin=respin_underrun_clear",
+      "+test=idle +seed=8 +respin=respin_underrun_clear +laneoff=idle",
       "+test=random +case=random_1 +seed=9",
-      "+test=random +case=random_2 +seed=10",
+      "+test=random +case=random_2 +seed=10 +laneoff=cycle",
       "+test=random +case=random_3 +seed=11"
     ],
     "timescale": "1ns/1ps"

@@ -1,5 +1,5 @@
 --- a/rtl/bpc_core_regs.sv
-+++ b/rtl/bpc_core_regs.sv
++++ b2/rtl/bpc_core_regs.sv	2026-12-23 21:26:57.392146842 +0000
 @@ -9,7 +9,7 @@
    input  logic        rst_n,
  
@@ -37,8 +37,22 @@
        end
  
        // A word that was already on its way before our reset still carries the
+@@ -85,6 +92,13 @@
+     end
+   end
+ 
++  // The copy clears in reset and then holds the decode of the last field taken, lane 0 for 1,
++  // lane 1 for 2 and lane 2 for 3.
++  assert property (@(posedge clk) !rst_n |-> cfg_lane_out == 3'b000)
++    else $error("core copy of LANE_OFF is %b in the core reset", cfg_lane_out);
++  assert property (@(posedge clk) disable iff (!rst_n) $past(cfg_take) |-> cfg_lane_out == 3'((4'b0001 << $past(cfg_data[13:12])) >> 1))
++    else $error("core copy of LANE_OFF is %b after taking %0d", cfg_lane_out, $past(cfg_data[13:12]));
++
+   // status and counters
+   logic       snap_take;
+   logic [3:0] status;
 --- a/rtl/bpc_regs.sv
-+++ b/rtl/bpc_regs.sv
++++ b2/rtl/bpc_regs.sv	2026-12-23 21:26:57.281356181 +0000
 @@ -18,7 +18,7 @@
    output logic        pslverr,
  
@@ -96,7 +110,7 @@
    end
  
 --- a/rtl/bpc_scaler.sv
-+++ b/rtl/bpc_scaler.sv
++++ b2/rtl/bpc_scaler.sv	2026-12-23 21:26:57.282234987 +0000
 @@ -21,6 +21,7 @@
    input  logic                          cfg_enable,
    input  logic [3:0]                    cfg_shift,
@@ -136,7 +150,7 @@
      if (!rst_n) begin
        half_free_seen <= '0;
 --- a/rtl/mortirolo_bpc.sv
-+++ b/rtl/mortirolo_bpc.sv
++++ b2/rtl/mortirolo_bpc.sv	2026-12-23 21:26:57.282817302 +0000
 @@ -65,6 +65,7 @@
    logic       cfg_enable;
    logic [3:0] cfg_shift;

@@ -96,19 +96,23 @@ $(RESPIN)/xor.txt: $(RESPIN_XOR_BASE)/$(TOP).gds $(RESPIN)/respin/$(TOP).gds scr
 	$(PYTHON_EXE) scripts/gds_xor.py $(RESPIN_XOR_BASE)/$(TOP).gds $(RESPIN)/respin/$(TOP).gds --top $(TOP) --report $@.new || { rm -f $@.new; exit 1; }
 	mv $@.new $@
 
-# Every run of the respin's bench in its design file, one after the other: the base runs with
-# STATUS bit 3 checked, and the respin cases. The patched bench includes eco/respin_bench.svh.
+# Every run of the respin's bench in its design file, one after the other, at the design file's
+# core period as sign-off runs them: the base runs with STATUS bit 3 checked, and the respin cases.
+# The patched bench includes eco/respin_bench.svh. A run passes only when the simulator exits 0,
+# which a failed assertion or $error prevents, and its last line is BENCH PASS.
 respin-bench: $(RESPIN)/rtl/.patched $(RESPIN)/tb/.patched eco/respin_bench.svh $(RESPIN_DESIGN)
 	mkdir -p $(RESPIN_BENCH_LOGS)
 	printf '%s\n' $(RESPIN_RTL) +incdir+eco $(RESPIN)/tb/mortirolo_bpc_tb.sv $(RESPIN_KIT_MODELS) > $(RESPIN_BENCH_LOGS)/files.f
 	python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(RESPIN_DESIGN) \
 		> $(RESPIN_BENCH_LOGS)/runs.txt
+	period=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' $(RESPIN_DESIGN)); \
 	failed=0; \
 	while read -r run; do \
 	  name=$$(echo "$$run" | sed 's/+//g; s/ /,/g'); \
 	  log=$(RESPIN_BENCH_LOGS)/$$name.log; \
-	  $(RESPIN_SIMULATE) $(RESPIN_BENCH_LOGS)/files.f $$run > $$log 2>&1 < /dev/null; \
-	  if tail -1 $$log | grep -q '^BENCH PASS' && ! grep -q '^BENCH FAIL' $$log; then \
+	  $(RESPIN_SIMULATE) $(RESPIN_BENCH_LOGS)/files.f $$run +period_ns=$$period > $$log 2>&1 < /dev/null; \
+	  status=$$?; \
+	  if [ $$status -eq 0 ] && tail -1 $$log | grep -q '^BENCH PASS' && ! grep -q '^BENCH FAIL' $$log; then \
 	    echo "$$name: $$(grep -h '^FIGURE' $$log | tr '\n' ' ')BENCH PASS"; \
 	  else \
 	    echo "$$name: BENCH FAIL"; grep -v warning $$log | tail -5; failed=1; \
