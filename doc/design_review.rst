@@ -10,8 +10,10 @@ the requirements, the plan's section for that release and the figures of
 the release before: release 1.1 (power recovery), release 1.2 (the
 150 MHz speed grade, with the budgets recomputed at 6.667 ns) and release
 1.3 (the compact derivative, with its sizes, fills and budgets recomputed
-for the smaller outline). The findings of releases 1.2 and 1.3 stand in
-tables of their own at the end. The fixes are part of the specification.
+for the smaller outline) and release 1.4 (the second metal-only respin,
+worked through idle periods, resets, the 30-cell budget, the chains and
+the two-lane rate). The findings of releases 1.2 to 1.4 stand in tables of
+their own at the end. The fixes are part of the specification.
 A finding counts as closed only when the run in the last column has
 passed.
 
@@ -410,3 +412,59 @@ Release 1.3 review
      - sign-off's goals on die area and aspect (``die_area_um2``,
        ``die_aspect``)
      - passed: 3,580,341 um2 and 3.0002, in the release 1.3 run
+
+Release 1.4 review
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 27 23 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Run and passed
+   * - B1
+     - The scaler's ``half_free_seen`` is refreshed only while its clock
+       gate is open. Gated at the register's input, a lane taken out while
+       the scaler is idle keeps its old free flag, and the first block of
+       the next tile goes to the lane that is out. Even with the clock
+       running, an admission in the cycle after the core copy loads sees
+       the flag captured before it.
+     - serious
+     - The gating acts at the register's output, on the lane choice and
+       the none-free term, from the core copy on the ungated clock. The
+       admission decided in the cycle in which the copy loads sees the old
+       setting, every later one the new.
+     - the ``idle`` and ``sweep`` lane isolation cases, and the scaler's
+       assertion on every admission, seen to fail on a patch that gates
+       the register's input (``input_gated``, caught in the sweep) and on
+       one that leaves one half ungated (``half_ungated``)
+     - passed: all 12 runs of the second respin's bench, and
+       ``tb/laneoff_faults_run.py`` with every fault caught
+   * - B2
+     - By the tile budget two lanes need (229,376 + 4,096) / 32,768 =
+       7.125 cycles a coefficient before fixed costs and up to 7.5 with
+       them, so a limit or an integration note at 7.1 always fails, and an
+       instrument paced at 7.1 falls behind by up to about 6,550 cycles a
+       tile.
+     - serious
+     - The rate is 1.5 times the three-lane rate, measured over whole
+       streams: a single tile's interval ranges from 1.41 to 1.58 times
+       its three-lane interval with two lanes.
+     - the ``rate`` case: the same three tiles streamed with three lanes
+       and with one lane out, and the integration notes
+     - passed: 7.670 against 5.123 cycles a coefficient, 1.497 times
+   * - B3
+     - Four new flops are on ``pclk`` (``LANE_OFF`` and ``cfg_data`` bits
+       13:12) and two on ``clk``, so chain 7 grows by four, not two.
+     - minor
+     - Chain 7 grows by four. The core copy moved beside the scaler and
+       holds the field decoded, so three ``clk`` flops join chains 2 and 3
+       (specification, Second metal-only respin). The scan shift takes its
+       order from the second respin's netlist.
+     - the scan shift simulation through every chain of the second respin
+     - passed: 8 chains, chain 7 at 79 flops, chains 2 and 3 at 1,839
+

@@ -690,6 +690,47 @@ coded with ``s`` = 0 and any nonzero background coefficient sets
 ``STATUS`` bit 3 in the respin and never in the base, which a test program
 can use to check the part.
 
+Lane isolation (second respin)
+------------------------------
+
+Later flight lots get a second metal-only respin of the flight part,
+``mortirolo_bpc_respin2``. It keeps both changes of the first respin and
+adds ``CTRL.LANE_OFF`` (bits 2:1), which keeps new blocks away from one
+lane, for a part whose lane SRAM or state SRAM has failed in orbit. Its
+outline, pins and constraints are those of the base, so the chip swaps its
+abstract, netlist and GDS without a change to its floorplan or timing
+set-up.
+
+To take a lane out, software writes ``CTRL`` with ``ENABLE`` kept as it is
+and ``LANE_OFF`` set to the lane number plus one (1 for lane 0, 2 for lane
+1, 3 for lane 2). Writing 0 returns every lane to service. The field can
+be changed at any time, in mid-tile too. Blocks already in the lane are
+finished and sent as usual, and every block's words are those of a part
+with all lanes in service, so the packetizer needs no change. Only the
+order of words between blocks may differ, which it already allows.
+
+While a lane is out, two lanes do the work of three, so the source must
+lower its coefficient rate by a factor of 1.5. On the workload's three
+tiles streamed whole, three lanes took 5.123 cycles a coefficient and two
+lanes 7.670 (1.497 times as long), and at most 7.5 a coefficient holds for
+a part at the 5-cycle limit at 14 MQ decisions a coefficient. The figure
+scales with the decisions per coefficient of the data. One tile alone can
+take up to 1.58 times its three-lane time, because the lanes' work spills
+over tile boundaries, so a source should pace by the stream, not by the
+tile. A source that keeps the three-lane rate is held by ``coef_ready``,
+so nothing is lost, but the tiles then take longer.
+
+A core reset alone keeps the lane out, because the register file sends
+its configuration again before the core takes a beat. An APB reset alone
+returns every lane to service. Software that resets the APB side must
+therefore write ``LANE_OFF`` again.
+
+Scan. The change adds four ``pclk`` flops to chain 7 (79 flops in all)
+and three ``clk`` flops to chains 2 and 3 (1,839 flops each), in the order
+that the hand-off's ``scan_chains.txt`` gives. Chain 0 keeps the two flops
+of the first respin (1,840).
+
+
 Compact derivative
 ------------------
 

@@ -490,9 +490,9 @@ Every block carries the same words whichever lanes are in service, and
 only the order between blocks may change, which is free anyway.
 
 At most one lane is ever out, so a change from one lane to another never
-leaves the scaler without a lane, and the ports never stall for it. The
-rate then falls to 1.5 times the three-lane rate, which the source must
-allow for (integration notes, section Lane isolation).
+leaves the scaler without a lane, and the ports never stall for it. A
+stream then takes at most 1.5 times as long as with three lanes, which
+the source must allow for (integration notes, section Lane isolation).
 
 With a lane out:
 

@@ -1709,13 +1709,18 @@ core after release, and the lane returns to service from the admission
 after the core copy loads them.
 
 Rate. The MQ coders set the rate, so two lanes do the work of three at 1.5
-times the three-lane rate: about 7.4 cycles a coefficient on the workload
-(1.5 x 4.916), and at most 7.5 for a design at the 5-cycle limit at 14
-decisions a coefficient, scaling with the decisions per coefficient. By the
-tile budget above, two lanes need (229,376 + 4,096) / 32,768 = 7.125 cycles
-a coefficient before the fixed costs, and a rate below 1.5 times the
-three-lane rate is not reachable (review finding B2). The instrument lowers
-its coefficient rate to that figure while a lane is out.
+times the three-lane rate, scaling with the decisions per coefficient. By
+the tile budget above, two lanes need (229,376 + 4,096) / 32,768 = 7.125
+cycles a coefficient before the fixed costs, and at most 7.5 for a design
+at the 5-cycle limit at 14 decisions a coefficient (review finding B2).
+The rate is measured over a whole stream, from its first beat to its last
+word. A single tile's interval is no measure with two lanes, because it
+moves with the order in which the two lanes finish the blocks that they
+hold at the tile's start: on the workload's tiles it ranges from 1.41 to
+1.58 times the three-lane interval. The bench streams the same three tiles
+with three lanes and then with one lane out and requires the two-lane
+stream to take at most 1.5 times as long. The instrument lowers its
+coefficient rate by that factor while a lane is out.
 
 Implementation
 ~~~~~~~~~~~~~~
@@ -1801,6 +1806,11 @@ and an assertion in the patched scaler checks every admission against the
 core copy of the same cycle: no block is admitted to the lane that is out.
 A block's claim appears a cycle after its admission, so in terms of the
 claims the check holds from the second cycle after the core copy loads.
+Two assertions in the patched core registers hold the copy itself: it is
+clear in the core reset, and after each load it is the decode of the field
+taken. Which lane is out can't be seen at the ports, so a decode that took
+out the wrong lane, or a copy that kept its value through a reset, would
+otherwise pass every port check.
 
 
 Decisions after review

@@ -61,7 +61,11 @@ tried (``lane0_below0``, ``lane0_below2``, ``lane1_below1`` and
 ``respin_gate_dropped`` keeps that case.
 
 A line of a change file is ``NAME KIND OUTPUT PIN=SOURCE ...``, with
-``KIND`` one of ``nand2``, ``nor2``, ``mux2``, ``a21o`` and ``flop``. A tap
+``KIND`` one of ``nand2``, ``nor2``, ``mux2``, ``a21o`` and ``flop``. An
+optional ``near=REF,REF..`` places the cell at the mean of those objects
+(``q:REG`` for a register, ``cell:NAME`` for a cell of the change placed
+before it) instead of the mean of its nets, for a repeater half way along
+a long net or a flop beside its loads. A tap
 line, ``tap NAME EXPRESSION``, names a base net by a Python expression of
 ports ``P('name')`` and register outputs ``R('name')``, and the check stops
 unless some net other than a port computes it.
@@ -510,3 +514,119 @@ Notes for the base
   flops without reset are built up to 8 loads a branch. The respin finds
   nets with room in their buffer trees today, but a base whose trees are
   full everywhere would leave a change without a legal source.
+
+Second respin: lane isolation
+-----------------------------
+
+``mortirolo_bpc_respin2`` keeps changes 1 and 2 and adds change 3, lane
+isolation (``CTRL.LANE_OFF``, the specification's section Second metal-only
+respin). ``make respin2`` builds it into ``build/respin2/`` with the same
+recipes and scripts as the first respin, on the first respin's routed
+database (``build/respin/respin``) instead of the base's:
+
+- ``laneoff.patch`` is applied to the RTL after ``vcausal.patch`` and
+  ``underrun.patch``, and ``laneoff_bench.patch`` to the bench after
+  ``bench.patch``. The patch check compares the synthesized RTL of all
+  three changes with the first respin's final netlist plus
+  ``laneoff.eco``. The first respin's flops are spares, so the check names
+  each by its output net, which the first respin named after its register.
+- Only the spares that changes 1 and 2 left free can serve, since a spare
+  whose output is on a net is taken.
+- The XOR is against the base's GDS, and the sign-off configuration's
+  ``[frozen]`` table against the base's final DEF.
+- ``make respin2-each`` builds change 3 alone on the base, the proof of
+  its logic without changes 1 and 2. ``make handoff-respin2`` delivers the
+  database, netlist, views and constraints with the proofs of all three
+  changes in ``build/handoff_respin2/``.
+
+Change 3 takes 29 cells: 16 MUX2, 2 A21O, 3 NAND2, 1 NOR2 and 7 scan flops,
+4 of them on ``pclk`` leaves. From the layout step's ``cells.txt``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 18 48
+
+   * - Cell of the change
+     - Kind
+     - Spare used
+     - Job
+   * - ``hold_off0``, ``hold_off1``
+     - MUX2
+     - ``spare_539_3``, ``spare_182_3``
+     - load of ``ctrl_lane_off`` on a ``CTRL`` write
+   * - ``lane_off0``, ``lane_off1``
+     - scan flop
+     - ``spare_182_0``, ``spare_538_0``
+     - ``ctrl_lane_off[1:0]``, on ``pclk``
+   * - ``ctrl_read``
+     - MUX2
+     - ``spare_534_3``
+     - start of a ``CTRL`` access, from the complement of the start
+   * - ``read1``, ``read2``
+     - A21O
+     - ``spare_182_4``, ``spare_104_4``
+     - read-back into ``prdata[2:1]``
+   * - ``send0``, ``send1``
+     - MUX2
+     - ``spare_183_3``, ``spare_105_3``
+     - load of ``cfg_data[13:12]`` at ``cfg_start``
+   * - ``word0``, ``word1``
+     - scan flop
+     - ``spare_183_0``, ``spare_104_0``
+     - ``cfg_data[13:12]``, on ``pclk``, without reset
+   * - ``repeat12``, ``repeat13``, ``repeat_take``
+     - NAND2
+     - ``spare_268_1``, ``spare_229_1``, ``spare_231_1``
+     - inverting repeaters half way along the two data bits and
+       ``cfg_take``
+   * - ``copy0`` to ``copy2``
+     - scan flop
+     - ``spare_350_0``, ``spare_314_0``, ``spare_351_0``
+     - ``cfg_lane_out[2:0]``, on ungated ``clk`` leaves beside the
+       scaler
+   * - ``take0`` to ``take2``
+     - MUX2
+     - ``spare_428_3``, ``spare_276_3``, ``spare_391_3``
+     - load of the copy at ``cfg_take``
+   * - ``decode0``, ``decode1``, ``decode2``
+     - MUX2, MUX2, NOR2
+     - ``spare_310_3``, ``spare_272_3``, ``spare_310_2``
+     - decode of the inverted data bits
+   * - ``lane0_half0`` to ``lane2_half1``
+     - MUX2
+     - ``spare_313_3``, ``spare_314_3``, ``spare_315_3``,
+       ``spare_275_3``, ``spare_390_3``, ``spare_352_3``
+     - each free flag forced low behind ``half_free_seen`` while its lane
+       is out
+
+The taps are the ``CTRL`` address decode, the ``CTRL`` write decode,
+``apb_pwdata[1]`` and ``[2]`` behind their port buffers, ``cfg_start``, and
+the complements of the start of an access and of ``cfg_take``, whose own
+nets are at the fanout limit of 8. The four ``pclk`` flops join chain 7
+and the three copy flops chains 2 and 3. Why the copy sits beside the
+scaler, and the trial that decided it, are in the run record "Trial of
+change 3 on the first respin".
+
+Checks of the second respin, besides those above:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Check
+     - Command
+     - Fails on
+   * - Four-state run with the change's flops
+     - ``make respin2-fourstate``
+     - a flop of the change unknown from 100 core cycles after the release
+       of both resets, of ``rst_n`` alone or of ``presetn`` alone
+   * - Nets, clock leaves and paths of the change
+     - ``make respin2-change-report``, after ``make respin2-signoff``, on
+       sign-off's parasitics
+     - a slew, capacitance or fanout over its limit, a clock leaf over 8
+       sinks, a negative slack through the change
+   * - Faults of the change
+     - ``python3 tb/laneoff_faults_run.py``
+     - a fault of ``eco/laneoff_faults`` that every lane isolation run
+       passes, or a failing run on the unchanged RTL
+
