@@ -69,3 +69,6 @@ record_1_3,sign-off --record (compact base and respin),0.320,0,0.087,0,0,2398847
 release_1_3,release sign-off (four levels),0.320,0,0.087,0,0,2398847,release_1_3.rst
 drc_extra_compact_1_3,DRC extra rules (1.3 derivative base and respin),,,,,0,,drc_extra.rst
 antenna_strict_compact_1_3,antenna (stricter deck; 1.3 derivative base and respin),,,,,0,,drc_extra.rst
+respin2_trial_first,respin 2 trial (encoded copy at the core registers; layout's extraction),-1.439,-185.585,0.094,,,,respin2_trial.rst
+respin2_trial_kept,respin 2 trial (decoded copy beside the scaler; sign-off's extraction),0.272,0,0.077,,0,,respin2_trial.rst
+record_1_4_respin2,sign-off --record (second respin; SIGNOFF PASS),0.272,0,0.077,0,0,1618280,release_1_4.rst

@@ -65,3 +65,22 @@ mortirolo_bpc_respin,setup_slack_ns,0.271613
 mortirolo_bpc_respin,synth_cells,80238
 mortirolo_bpc_respin,timed_endpoints,131125
 mortirolo_bpc_respin,wire_length_um,4.94183e+06
+mortirolo_bpc_respin2,bench_coded_planes_per_coefficient,21.781
+mortirolo_bpc_respin2,bench_cycles_per_coefficient,4.916
+mortirolo_bpc_respin2,bench_cycles_per_coefficient_three_lanes,5.123
+mortirolo_bpc_respin2,bench_cycles_per_coefficient_two_lanes,7.67
+mortirolo_bpc_respin2,bench_mq_decisions_per_coefficient,14.302
+mortirolo_bpc_respin2,bench_two_lane_rate_ratio,1.4971
+mortirolo_bpc_respin2,cell_area_um2,1.61828e+06
+mortirolo_bpc_respin2,core_area_um2,4.21629e+06
+mortirolo_bpc_respin2,die_area_um2,4.36179e+06
+mortirolo_bpc_respin2,excepted_endpoints,13308
+mortirolo_bpc_respin2,exceptions,19
+mortirolo_bpc_respin2,hold_slack_ns,0.076861
+mortirolo_bpc_respin2,max_delays_ns,6.667
+mortirolo_bpc_respin2,period_ns,6.667
+mortirolo_bpc_respin2,power_mw,74.554
+mortirolo_bpc_respin2,setup_slack_ns,0.272181
+mortirolo_bpc_respin2,synth_cells,80016
+mortirolo_bpc_respin2,timed_endpoints,131189
+mortirolo_bpc_respin2,wire_length_um,4.9557e+06
