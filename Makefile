@@ -133,11 +133,13 @@ units:
 -include flow/handoff.mk
 
 # every level from a clean checkout to GDS, the sign-off command and the project's own checks
-# (SIGNOFF_FLAGS=--release judges every configuration by the release bars)
+# (SIGNOFF_FLAGS=--release judges every configuration by the release bars; make -j2 signoff builds
+# the two outlines side by side, each in its own build folder)
 signoff:
-	status=0; \
-	for level in $(OUTLINES); do $(MAKE) signoff-level LEVEL=$$level || status=1; done; \
-	exit $$status
+	$(MAKE) -k $(addprefix signoff-outline-,$(OUTLINES))
+
+signoff-outline-%:
+	$(MAKE) signoff-level LEVEL=$*
 
 # one outline, its base and its respin, and for the flight part the second respin
 signoff-level: gds views
@@ -147,7 +149,8 @@ signoff-level: gds views
 	$(MAKE) respin respin-signoff || status=1; \
 	$(MAKE) handoff || status=1; \
 	if [ -n "$(SECOND_RESPIN)" ]; then \
-	  $(MAKE) respin2 respin2-fourstate respin2-signoff respin2-change-report || status=1; \
+	  $(MAKE) respin2 respin2-fourstate respin2-signoff || status=1; \
+	  $(MAKE) respin2-change-report || status=1; \
 	  $(MAKE) handoff-respin2 || status=1; \
 	fi; \
 	exit $$status
