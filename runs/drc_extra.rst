@@ -186,3 +186,34 @@ of the extra rule set printed "Number of DRC errors for maximum rule set:
      - about 27 minutes
 
 Both antenna runs printed ``antenna_strict: 0 markers in all``.
+
+Release 1.4
+-----------
+
+The second respin's GDS was checked in the working build whose final DEF
+of ``mortirolo_bpc_respin2`` (checksum ``f1719847``) is the one that the
+recorded sign-off run judged, on two cores beside the other runs::
+
+  taskset -c 13-14 signoff run signoff/mortirolo_bpc_drc_extra.toml -D db=build/respin2/respin --only drc --out build/signoff/drc_extra_respin2
+  taskset -c 11-12 sh scripts/antenna_strict.sh build/respin2/respin/mortirolo_bpc.gds mortirolo_bpc build/antenna_strict_respin2
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Rules
+     - Markers
+     - Time
+   * - release 1.4 second respin, extra rules
+     - 862
+     - 0
+     - 7,979 s (the extra rule set alone 7,731 s)
+   * - release 1.4 second respin, stricter antenna deck
+     - the kit's antenna rules
+     - 0
+     - 28 minutes
+
+The extra rule set printed "Number of DRC errors for maximum rule set: 0"
+and the antenna run ``antenna_strict: 0 markers in all``. The four
+released levels' GDS files are those of release 1.3 (run record "Release
+1.4"), whose runs above stand for them.

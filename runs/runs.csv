@@ -72,3 +72,5 @@ antenna_strict_compact_1_3,antenna (stricter deck; 1.3 derivative base and respi
 respin2_trial_first,respin 2 trial (encoded copy at the core registers; layout's extraction),-1.439,-185.585,0.094,,,,respin2_trial.rst
 respin2_trial_kept,respin 2 trial (decoded copy beside the scaler; sign-off's extraction),0.272,0,0.077,,0,,respin2_trial.rst
 record_1_4_respin2,sign-off --record (second respin; SIGNOFF PASS),0.272,0,0.077,0,0,1618280,release_1_4.rst
+drc_extra_respin2_1_4,DRC extra rules (1.4 second respin),,,,,0,,drc_extra.rst
+antenna_strict_respin2_1_4,antenna (stricter deck; 1.4 second respin),,,,,0,,drc_extra.rst

@@ -12,7 +12,10 @@ the base for the first flight lot and a metal-only respin for later lots.
 Release 1.3 adds a derivative in a smaller outline, `mortirolo_bpc_compact`
 with its respin `mortirolo_bpc_compact_respin`: the same RTL, function and
 targets in a 3:1 die of 3.58 mm2, built beside the released levels, which
-stay as built.
+stay as built. Release 1.4 adds a second metal-only respin of the flight
+part, `mortirolo_bpc_respin2`, which keeps both changes of the first and
+adds lane isolation (`CTRL.LANE_OFF`), so that a lane whose SRAM fails in
+orbit gets no more blocks.
 
 ![Units of the final layout](doc/images/units.png)
 
@@ -114,9 +117,45 @@ release run. The kit's extra DRC rules and the stricter antenna deck found
 0 markers on both GDS files of the derivative (run record "Extra DRC rules
 and the stricter antenna deck").
 
+### Second respin (release 1.4)
+
+`mortirolo_bpc_respin2` is made on the first respin's routed database with
+29 spare cells and metal alone (`eco/README.rst`, section Second respin).
+Its figures come from the whole sign-off run with `--record` that wrote
+its rows of `runs/signoff.csv` (run record "Release 1.4: second respin").
+The first respin's column is its release 1.3 run, equal to release 1.2's.
+
+| Target | Specification | Second respin | First respin | Run |
+|---|---|---|---|---|
+| Verdict | SIGNOFF PASS | PASS, 31 checks | PASS, 31 checks | `signoff run` |
+| Core clock, setup | 6.667 ns at slow, 1.08 V, 125 C, 5% OCV | +0.272 ns (typ +1.746, fast +2.467) | +0.272 ns | `slack` |
+| Paths through change 3 | setup and hold met | +0.608 ns setup, +0.193 ns hold (fast); crossing `cfg_data` to the core copy +2.535 ns against 6.667 ns | | `make respin2-change-report` |
+| Scan modes, setup | 40 ns, crossings 6.667 ns | +2.535 ns (the `cfg_data[13]` crossing) | +4.108 ns | `slack` |
+| Hold, every mode and corner | no negative slack | +0.077 ns (fast) | +0.077 ns | `slack` |
+| Port budgets and port skew | as the base | met, 116 ps | met, 116 ps | `slack`, `clocks` |
+| Slew, capacitance, fanout | Liberty and SDC limits, fanout 8 | met; new nets up to 1,140 um, slew at most 1.36 ns (limit 2.51) | met | `electrical`, change report |
+| Workload power, typical corner | at most 85 mW | 74.6 mW | 74.5 mW | `power` |
+| Throughput with `LANE_OFF` 0 | 5, 20, 14 | 4.916, 21.78, 14.30 | same | `bench` |
+| Two-lane rate | 1.5 times the three-lane rate | 7.670 against 5.123 cycles a coefficient over the same three tiles (1.497) | | `bench`, run `dwt_order` |
+| Change 3 | at most 30 cells, spares only | 29 cells (16 MUX2, 2 A21O, 3 NAND2, 1 NOR2, 7 flops) | 12 and 27 | `eco/README.rst` |
+| Equivalence | each change and all together | EQUIVALENT: change 3 alone on the base, all three on the first respin | each, both | `make respin2-each`, `respin2-equiv` |
+| Base layers | identical to the base | XOR empty on 11 layers | same | `frozen`, `make respin2-xor` |
+| Frozen base | placement, base layers, clock tree, pins, outline | 0 cells added, moved or resized | same | `frozen` |
+| Abstract | equal to the base's but for antenna data | LEF EQUAL | LEF EQUAL | `make handoff-respin2` |
+| Scan chains | every new flop in a chain | chain 7 from 75 to 79 flops, chains 2 and 3 to 1,839; shift passes on 8 chains | chain 7 75, chain 0 1,840 | `make respin2-scan-shift` |
+| Four-state after each reset | change's flops known | 6,300 samples of 7 flops, 0 unknown | | `make respin2-fourstate` |
+| IR drop | block share 0.25% | 0.099% (1.19 mV) | same | `ir` |
+| Routing, antennas, DRC, LVS | 0 violations | 0, 0, 0, clean; extra rules and stricter antenna deck 0 markers | same | `routing`, `antenna`, `drc`, `lvs` |
+| Coverage, mutants | 90%; 85% and 70% | met; 26 of 30, 18 of 20 | same | `coverage`, `mutants` |
+
 ## Releases
 
 Releases are named by their commit. The repository carries no tags.
+
+Release 1.4 adds `mortirolo_bpc_respin2` beside the four released levels,
+whose RTL, constraints, settings, pin tables, patches and layouts stay as
+in release 1.3 (run record "Release 1.4: second respin"). `make -j2
+signoff` builds the two outlines side by side.
 
 Release 1.3 is commit fb53eca. It adds the compact derivative beside the
 released levels, whose RTL, constraints, settings, pin table and layout
@@ -164,7 +203,26 @@ the trial on the frozen base (+0.320 ns); SIGNOFF PASS of both derivative
 levels; the review findings A1 to A5 (design review, section Release 1.3
 review). `signoff/pending` is empty.
 
+Closed in release 1.4: `CTRL.LANE_OFF` in the specification and the
+interface, change 3 in 29 spare cells on the first respin, the trial that
+moved the core copy beside the scaler (run record "Trial of change 3 on the
+first respin"), the second respin's bench cases and the faults that they
+catch, assertions on every admission and on the core copy, the four-state
+run after each reset alone, SIGNOFF PASS of `mortirolo_bpc_respin2`, its
+hand-off with the proofs of all three changes, the review findings B1 to
+B3, and the congestion maps of the derivative named by their runs.
+`signoff/pending` is empty.
+
 Open or not run:
+
+- The two-lane rate is 1.497 times the three-lane rate over the bench's
+  three tiles, close under the 1.5 that the bench holds it to; a single
+  tile's interval ranges from 1.41 to 1.58 times (`tb/README.rst`).
+- Which lane is out can't be seen at the ports. The assertions in the
+  patched RTL see it, and sign-off's gate-level runs do not check
+  assertions.
+- The bench's twelve runs of the second respin took 43 s in sign-off's
+  run, over the 40 s that it advises.
 
 - The derivative's global route ended with 0 edges over capacity in the
   kept run, but the last edges of earlier runs (at a mask SRAM corner and
@@ -231,14 +289,17 @@ Other targets:
 | `make cts`, `route`, `eco`, `final`, `gds` | clock tree, routing, hold repair on the routed database, final database and GDS |
 | `make views` | hand-off views of the base: GDS, LEF, Liberty per corner, netlist, SPEF, SDC |
 | `make respin` | the metal-only respin on the routed base: patched RTL, spare cells wired in metal, equivalence, XOR, testbench and scan shift (`eco/README.rst`) |
+| `make respin2`, `respin2-signoff`, `handoff-respin2` | the second respin of the flight part on the first respin's routed database, its sign-off and hand-off with the proofs of all three changes |
 | `make handoff` | both databases with their views, each change's proof and a manifest, in `build/handoff/` |
 | `make backend-checks` | clock report, scan shift, four-state run, floorplan and spare check |
-| `make signoff` | everything above from a clean checkout, and the sign-off command on all four levels |
+| `make signoff` | everything above from a clean checkout, and the sign-off command on all five levels (`make -j2 signoff` builds the two outlines side by side) |
 
 Every target takes `LEVEL=mortirolo_bpc` (the default) or
 `LEVEL=mortirolo_bpc_compact` for the derivative, which builds in
 `build/compact/`. `make ci` runs the flow through placement, equivalence,
-the floorplan check and the early sign-off for both outlines.
+the floorplan check and the early sign-off for both outlines, and the
+early sign-off of all five levels, each respin on its synthesized patched
+RTL. The second respin exists for `mortirolo_bpc` alone.
 
 ## Tools
 
