@@ -16,6 +16,11 @@ RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.js
 SDC := constraints/func.sdc
 MODES_SDC := constraints/func.sdc constraints/scan_shift.sdc constraints/scan_capture.sdc
 SETTINGS := flow/settings.tcl
+# Sign-off runs the project's own checks (its [[fault]] commands are make targets) with the
+# project's defaults: the command-line variables of the make that calls it, which reach every
+# sub-make through MAKEFLAGS, are cleared. Without this, the second respin's faults ran inside the
+# recursion that sets RESPIN=build/respin2, and its patch check compared the netlist with itself.
+SIGNOFF := env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL signoff
 
 include tools/tools.mk
 
@@ -89,15 +94,15 @@ equivalence: $(BUILD)/place/$(TOP).def
 	$(EQUIVALENCE) $(BUILD)/equivalence $(BUILD)/synth/$(TOP).v $(BUILD)/synth/stages $(BUILD)/place/$(TOP).v $(RTL)
 
 early: $(BUILD)/place/$(TOP).def
-	signoff run signoff/$(LEVEL).toml --early $(BUILD)/place/$(TOP).def --out $(BUILD)/signoff/early
+	$(SIGNOFF) run signoff/$(LEVEL).toml --early $(BUILD)/place/$(TOP).def --out $(BUILD)/signoff/early
 
 # The respins are never placed on their own, so their early runs take the synthesized patched RTL.
 early-respin: respin-synth
-	signoff run signoff/$(LEVEL)_respin.toml --early $(RESPIN)/synth/$(TOP).v --out $(BUILD)/signoff/early_respin
+	$(SIGNOFF) run signoff/$(LEVEL)_respin.toml --early $(RESPIN)/synth/$(TOP).v --out $(BUILD)/signoff/early_respin
 
 # the second respin exists for the flight part alone
 early-respin2: respin2-synth
-	signoff run signoff/$(LEVEL)_respin2.toml --early $(RESPIN2)/synth/$(TOP).v --out $(BUILD)/signoff/early_respin2
+	$(SIGNOFF) run signoff/$(LEVEL)_respin2.toml --early $(RESPIN2)/synth/$(TOP).v --out $(BUILD)/signoff/early_respin2
 
 # what CI runs on every landing: the bench once, since both outlines have the same RTL, and the
 # flow through placement, equivalence and the early sign-off of every level
@@ -115,7 +120,7 @@ model-check:
 	  echo "the self-test passed a corrupted stream"; exit 1; fi
 
 bench:
-	signoff run signoff/$(LEVEL).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/bench
+	$(SIGNOFF) run signoff/$(LEVEL).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/bench
 
 units:
 	python3 tb/unit/bpc_mq_run.py --quick --build $(CURDIR)/$(BUILD)/units/mq
@@ -144,15 +149,14 @@ signoff-outline-%:
 # one outline, its base and its respin, and for the flight part the second respin
 signoff-level: gds views
 	status=0; \
-	signoff run signoff/$(LEVEL).toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full || status=1; \
+	$(SIGNOFF) run signoff/$(LEVEL).toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full || status=1; \
 	$(MAKE) backend-checks || status=1; \
 	$(MAKE) respin respin-signoff || status=1; \
-	$(MAKE) handoff || status=1; \
 	if [ -n "$(SECOND_RESPIN)" ]; then \
 	  $(MAKE) respin2 respin2-fourstate respin2-signoff || status=1; \
 	  $(MAKE) respin2-change-report || status=1; \
-	  $(MAKE) handoff-respin2 || status=1; \
 	fi; \
+	$(MAKE) handoff || status=1; \
 	exit $$status
 
 clean:

@@ -124,7 +124,7 @@ backend-checks: clock-report scan-shift fourstate check-floorplan
 
 # sign-off of timing alone, between layouts
 signoff-timing: $(FINAL)/$(TOP).def $(FINAL)/$(TOP).gds
-	signoff run signoff/$(LEVEL).toml --only slack,electrical,clocks --out $(BUILD)/signoff/timing
+	$(SIGNOFF) run signoff/$(LEVEL).toml --only slack,electrical,clocks --out $(BUILD)/signoff/timing
 
 # setup endpoints by path class on a stage database, at the slow corner
 PATH_STAGE ?= final

@@ -6,7 +6,11 @@ HANDOFF_MODES := func scan_shift scan_capture
 RESPIN_DB := $(RESPIN)/respin
 RESPIN_EACH ?= $(BUILD)/respin_each
 
-.PHONY: handoff handoff-views handoff-clean
+.PHONY: handoff handoff-first handoff-views handoff-clean
+
+# make handoff delivers every database of the outline: the base and the first respin, and for the
+# flight part the second respin in a folder of its own
+handoff: handoff-first $(if $(SECOND_RESPIN),handoff-respin2)
 
 # constraints of each mode, one session a mode; the functional session also writes the abstract
 define mode_views
@@ -76,7 +80,7 @@ copy_proof = $(call copy_proof_into,$(HANDOFF),$(1),$(2),$(3))
 
 # The folder is laid anew every time, and the manifest is written only once every proof and XOR
 # has passed, so a folder without a manifest is never a hand-off.
-handoff: $(HANDOFF_BASE) $(HANDOFF_RESPIN) $(HANDOFF_PROOFS) respin-each
+handoff-first: $(HANDOFF_BASE) $(HANDOFF_RESPIN) $(HANDOFF_PROOFS) respin-each
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/base $(HANDOFF)/respin
 
@@ -150,7 +154,7 @@ HANDOFF_RESPIN2 := $(RESPIN2_DB)/$(TOP).gds $(HANDOFF2_VIEWS)/$(TOP).lef $(RESPI
 
 # The respin's proofs and the base's views come from the first hand-off's folder, which this one
 # does not touch.
-handoff-respin2: $(HANDOFF_RESPIN2) respin2 respin2-each
+handoff-respin2: $(HANDOFF_RESPIN2) respin2 respin-each respin2-each
 	rm -rf $(HANDOFF2)
 	mkdir -p $(HANDOFF2)/respin2
 	cp $(RESPIN2_DB)/$(TOP).gds $(RESPIN2_DB)/$(TOP).v $(RESPIN2_DB)/$(TOP).spef $(RESPIN2_DB)/scan_chains.txt $(HANDOFF2)/respin2/
