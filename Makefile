@@ -17,10 +17,13 @@ SDC := constraints/func.sdc
 MODES_SDC := constraints/func.sdc constraints/scan_shift.sdc constraints/scan_capture.sdc
 SETTINGS := flow/settings.tcl
 # Sign-off runs the project's own checks (its [[fault]] commands are make targets) with the
-# project's defaults: the command-line variables of the make that calls it, which reach every
-# sub-make through MAKEFLAGS, are cleared. Without this, the second respin's faults ran inside the
-# recursion that sets RESPIN=build/respin2, and its patch check compared the netlist with itself.
-SIGNOFF := env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL signoff
+# project's defaults. Make hands the variables set on its command line to every command that it
+# runs, in MAKEFLAGS and in the environment, so both are cleared: inside make respin2-signoff,
+# RESPIN=build/respin2 and RESPIN_BASE=build/respin/respin reached the second respin's faults,
+# whose patch check then compared the netlist with itself and whose XOR check took the first
+# respin's GDS as its base.
+COMMAND_LINE_VARIABLES = $(sort $(foreach word,$(MAKEOVERRIDES),$(if $(findstring =,$(word)),$(firstword $(subst :, ,$(subst =, ,$(word)))))))
+SIGNOFF = env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(addprefix -u ,$(COMMAND_LINE_VARIABLES)) signoff
 
 include tools/tools.mk
 
