@@ -537,7 +537,12 @@ database (``build/respin/respin``) instead of the base's:
 - ``make respin2-each`` builds change 3 alone on the base, the proof of
   its logic without changes 1 and 2. ``make handoff-respin2`` delivers the
   database, netlist, views and constraints with the proofs of all three
-  changes in ``build/handoff_respin2/``.
+  changes in ``build/handoff_respin2/``; ``make handoff`` makes it too for
+  the flight part, beside ``build/handoff/``.
+- ``make respin2-change-picture`` draws the change's cells and the routed
+  nets that they drive over the layout (``scripts/change_picture.py``);
+  the README shows it for the release 1.4 run, as
+  ``doc/images/respin2_change.png``.
 
 Change 3 takes 29 cells: 16 MUX2, 2 A21O, 3 NAND2, 1 NOR2 and 7 scan flops,
 4 of them on ``pclk`` leaves. From the layout step's ``cells.txt``:

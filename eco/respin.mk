@@ -32,7 +32,7 @@ RESPIN_MERGE = $(PYTHON_EXE) scripts/merge_gds.py --top $(TOP) --map $(KIT)/sg13
 	$(foreach sram,$(SRAMS),--lef $(SRAM_KIT)/lef/$(sram).lef --gds $(SRAM_KIT)/gds/$(sram).gds)
 
 .PHONY: respin respin-rtl respin-synth respin-layout respin-equiv respin-xor respin-bench respin-cases \
-	respin-scan-shift respin-fourstate respin-fourstate-check respin-change-report respin-each respin-signoff respin-xor-check respin-patch-check
+	respin-scan-shift respin-fourstate respin-fourstate-check respin-change-report respin-change-picture respin-each respin-signoff respin-xor-check respin-patch-check
 
 respin: respin-equiv respin-xor respin-bench respin-scan-shift
 
@@ -188,7 +188,13 @@ RESPIN2_VARS = RESPIN=$(RESPIN2) RESPIN_BASE=$(RESPIN)/respin RESPIN_XOR_BASE=$(
 	RESPIN_PATCHES="eco/vcausal.patch eco/underrun.patch eco/laneoff.patch" RESPIN_CHANGES=eco/laneoff.eco \
 	RESPIN_BENCH_PATCH="eco/bench.patch eco/laneoff_bench.patch"
 RESPIN2_SOURCES := $(addprefix respin2-,rtl synth bench)
-RESPIN2_LAYOUTS := respin2 $(addprefix respin2-,layout equiv xor scan-shift fourstate signoff change-report)
+RESPIN2_LAYOUTS := respin2 $(addprefix respin2-,layout equiv xor scan-shift fourstate signoff change-report change-picture)
+# the change's cells and nets on the routed layout, for the documents
+respin-change-picture: $(RESPIN)/respin/$(TOP).def $(RESPIN)/respin/cells.txt scripts/change_picture.py
+	$(PYTHON_EXE) scripts/change_picture.py --def $(RESPIN)/respin/$(TOP).def --cells $(RESPIN)/respin/cells.txt \
+		--lef $(KIT)/lef/sg13g2_stdcell.lef $(foreach sram,$(SRAMS),--lef $(SRAM_KIT)/lef/$(sram).lef) \
+		--title "$(RESPIN_LEVEL): the cells of $(notdir $(RESPIN_CHANGES)) and the nets that they drive" --out $(RESPIN)/change.png
+
 # the checks on the files as they stand, for sign-off's faults
 RESPIN2_CHECKS := $(addprefix respin2-,xor-check patch-check fourstate-check)
 
