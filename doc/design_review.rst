@@ -442,8 +442,9 @@ Release 1.4 review
        assertion on every admission, seen to fail on a patch that gates
        the register's input (``input_gated``, caught in the sweep) and on
        one that leaves one half ungated (``half_ungated``)
-     - passed: all 12 runs of the second respin's bench, and
-       ``tb/laneoff_faults_run.py`` with every fault caught
+     - passed: all 12 runs of the second respin's bench in the release
+       1.4 run (commit b7f37e8), and ``tb/laneoff_faults_run.py`` with
+       every fault caught (0 of 11 not as expected)
    * - B2
      - By the tile budget two lanes need (229,376 + 4,096) / 32,768 =
        7.125 cycles a coefficient before fixed costs and up to 7.5 with
@@ -456,7 +457,8 @@ Release 1.4 review
        its three-lane interval with two lanes.
      - the ``rate`` case: the same three tiles streamed with three lanes
        and with one lane out, and the integration notes
-     - passed: 7.670 against 5.123 cycles a coefficient, 1.497 times
+     - passed: 7.670 against 5.123 cycles a coefficient, 1.497 times, in
+       the release 1.4 run
    * - B3
      - Four new flops are on ``pclk`` (``LANE_OFF`` and ``cfg_data`` bits
        13:12) and two on ``clk``, so chain 7 grows by four, not two.
@@ -466,5 +468,6 @@ Release 1.4 review
        (specification, Second metal-only respin). The scan shift takes its
        order from the second respin's netlist.
      - the scan shift simulation through every chain of the second respin
-     - passed: 8 chains, chain 7 at 79 flops, chains 2 and 3 at 1,839
+     - passed: 8 chains, chain 7 at 79 flops, chains 2 and 3 at 1,839, in
+       the release 1.4 run
 

@@ -38,7 +38,11 @@ patched base netlist differs from the patched RTL, or when the XOR of the
 base layers is not empty. ``MANIFEST.txt`` gives the SHA-256 of every file,
 the commit that the hand-off was built from and whether the tree was
 clean. Paths in the table are relative to ``build/handoff``, and the
-first nine rows stand for a file in both ``base/`` and ``respin/``.
+first nine rows stand for a file in both ``base/`` and ``respin/``. For the
+flight part ``make handoff`` also lays ``build/handoff_respin2/``, the
+second respin's folder of the same shape (``respin2/``, the proofs of all
+three changes and its XOR), with a manifest of its own (section Lane
+isolation (second respin)).
 
 .. list-table::
    :header-rows: 1

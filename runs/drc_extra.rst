@@ -217,3 +217,16 @@ The extra rule set printed "Number of DRC errors for maximum rule set: 0"
 and the antenna run ``antenna_strict: 0 markers in all``. The four
 released levels' GDS files are those of release 1.3 (run record "Release
 1.4"), whose runs above stand for them.
+
+During the release 1.4 run both were started again on the second respin's
+GDS from the build of the release run of commit 8c35a3f, whose final DEF
+is the same file (``f1719847``)::
+
+  nice -n 5 signoff run signoff/mortirolo_bpc_drc_extra.toml -D db=build/respin2/respin --only drc --out build/signoff/drc_extra_respin2
+  nice -n 5 sh scripts/antenna_strict.sh build/respin2/respin/mortirolo_bpc.gds mortirolo_bpc build/antenna_strict_respin2
+
+The stricter antenna deck printed ``antenna_strict: 0 markers in all`` in
+30 minutes. The extra rules were stopped after 50 minutes, unfinished:
+with two sign-off runs beside them the machine ran out of memory, and the
+kernel stopped the release run's sign-off of the flight base (run record
+"Release 1.4: second respin").

@@ -74,3 +74,6 @@ respin2_trial_kept,respin 2 trial (decoded copy beside the scaler; sign-off's ex
 record_1_4_respin2,sign-off --record (second respin; SIGNOFF PASS),0.272,0,0.077,0,0,1618280,release_1_4.rst
 drc_extra_respin2_1_4,DRC extra rules (1.4 second respin),,,,,0,,drc_extra.rst
 antenna_strict_respin2_1_4,antenna (stricter deck; 1.4 second respin),,,,,0,,drc_extra.rst
+release_1_4_8aece07,release sign-off of 8aece07 (five levels; second respin failed faults alone),,,,,,,release_1_4.rst
+release_1_4_8c35a3f,release sign-off of 8c35a3f (five levels; second respin failed faults alone),0.272,0,0.077,0,0,1618278,release_1_4.rst
+release_1_4,release sign-off of b7f37e8 (five levels; base re-run after an out-of-memory kill),0.272,0,0.077,0,0,1618278,release_1_4.rst

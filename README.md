@@ -121,9 +121,23 @@ and the stricter antenna deck").
 
 `mortirolo_bpc_respin2` is made on the first respin's routed database with
 29 spare cells and metal alone (`eco/README.rst`, section Second respin).
-Its figures come from the whole sign-off run with `--record` that wrote
-its rows of `runs/signoff.csv` (run record "Release 1.4: second respin").
-The first respin's column is its release 1.3 run, equal to release 1.2's.
+Its figures come from the release run of commit b7f37e8 (run record
+"Release 1.4: second respin"), whose final DEF of the second respin is the
+same file as that of the `--record` run that wrote its rows of
+`runs/signoff.csv`. The first respin's column is the same release run, whose
+DEF is release 1.2's and 1.3's.
+
+![Change 3 on the second respin](doc/images/respin2_change.png)
+
+*Change 3 on the second respin's routed database, drawn by `make
+respin2-change-picture` (`scripts/change_picture.py`) from the final DEF of
+the release 1.4 run (sha256 begins f1719847). The four `pclk` flops (red)
+sit beside the register file at the west edge. Three NAND2 repeaters carry
+`cfg_data` bits 13:12 and `cfg_take` about 1 mm east, to the decode, the
+copy's load multiplexers and the three `clk` copy flops (green) beside the
+scaler's free flags, west of lane 1's state SRAM, where the six gating
+multiplexers act on `half_free_seen`. Blue: the 29 nets that the change
+drives; orange: the 37 existing nets that it taps or loads.*
 
 | Target | Specification | Second respin | First respin | Run |
 |---|---|---|---|---|
@@ -141,7 +155,7 @@ The first respin's column is its release 1.3 run, equal to release 1.2's.
 | Equivalence | each change and all together | EQUIVALENT: change 3 alone on the base, all three on the first respin | each, both | `make respin2-each`, `respin2-equiv` |
 | Base layers | identical to the base | XOR empty on 11 layers | same | `frozen`, `make respin2-xor` |
 | Frozen base | placement, base layers, clock tree, pins, outline | 0 cells added, moved or resized | same | `frozen` |
-| Abstract | equal to the base's but for antenna data | LEF EQUAL | LEF EQUAL | `make handoff-respin2` |
+| Abstract | equal to the base's but for antenna data | LEF EQUAL | LEF EQUAL | `make handoff` (`handoff-respin2`) |
 | Scan chains | every new flop in a chain | chain 7 from 75 to 79 flops, chains 2 and 3 to 1,839; shift passes on 8 chains | chain 7 75, chain 0 1,840 | `make respin2-scan-shift` |
 | Four-state after each reset | change's flops known | 6,300 samples of 7 flops, 0 unknown | | `make respin2-fourstate` |
 | IR drop | block share 0.25% | 0.099% (1.19 mV) | same | `ir` |
@@ -152,10 +166,19 @@ The first respin's column is its release 1.3 run, equal to release 1.2's.
 
 Releases are named by their commit. The repository carries no tags.
 
-Release 1.4 adds `mortirolo_bpc_respin2` beside the four released levels,
-whose RTL, constraints, settings, pin tables, patches and layouts stay as
-in release 1.3 (run record "Release 1.4: second respin"). `make -j2
-signoff` builds the two outlines side by side.
+Release 1.4 is commit b7f37e8. It adds `mortirolo_bpc_respin2` beside the
+four released levels, whose RTL, constraints, settings, pin tables, patches
+and layouts stay as in release 1.3: the release run's final DEFs of the four
+equal release 1.3's (run record "Release 1.4: second respin"). `make -j2
+signoff` builds the two outlines side by side, and `make handoff` delivers
+the second respin beside the base and the first respin. Two earlier release
+runs (commits 8aece07 and 8c35a3f) failed the second respin's `faults`
+alone: the sign-off command's faults ran inside a make whose command-line
+variables pointed them at the wrong files, which commit b7f37e8 clears. In
+the release run of b7f37e8 the flight base's sign-off was killed for want
+of memory and ran again, with the same command on the same build, to
+SIGNOFF PASS (run record). Later commits add the change picture's script and
+change documents and run records only.
 
 Release 1.3 is commit fb53eca. It adds the compact derivative beside the
 released levels, whose RTL, constraints, settings, pin table and layout
@@ -208,10 +231,11 @@ interface, change 3 in 29 spare cells on the first respin, the trial that
 moved the core copy beside the scaler (run record "Trial of change 3 on the
 first respin"), the second respin's bench cases and the faults that they
 catch, assertions on every admission and on the core copy, the four-state
-run after each reset alone, SIGNOFF PASS of `mortirolo_bpc_respin2`, its
-hand-off with the proofs of all three changes, the review findings B1 to
-B3, and the congestion maps of the derivative named by their runs.
-`signoff/pending` is empty.
+run after each reset alone, SIGNOFF PASS of all five levels in the release
+run of commit b7f37e8, the second respin's hand-off by `make handoff` with
+the proofs of all three changes, the review findings B1 to B3, and the
+congestion maps of the derivative named by their runs. `signoff/pending` is
+empty.
 
 Open or not run:
 
@@ -221,8 +245,14 @@ Open or not run:
 - Which lane is out can't be seen at the ports. The assertions in the
   patched RTL see it, and sign-off's gate-level runs do not check
   assertions.
-- The bench's twelve runs of the second respin took 43 s in sign-off's
-  run, over the 40 s that it advises.
+- The bench's twelve runs of the second respin took 27.8 s of RTL
+  simulation in the release run, under the 40 s that the sign-off command
+  advises, but 43 s in the `--record` run on a loaded machine.
+- The extra DRC rules ran to the end (0 markers) on the second respin's
+  GDS from the build of the `--record` run, whose final DEF is the release
+  run's; their run on the release build's GDS was stopped unfinished, to
+  give its memory back to the release run. The stricter antenna deck found
+  0 markers on both.
 
 - The derivative's global route ended with 0 edges over capacity in the
   kept run, but the last edges of earlier runs (at a mask SRAM corner and
@@ -289,7 +319,7 @@ Other targets:
 | `make cts`, `route`, `eco`, `final`, `gds` | clock tree, routing, hold repair on the routed database, final database and GDS |
 | `make views` | hand-off views of the base: GDS, LEF, Liberty per corner, netlist, SPEF, SDC |
 | `make respin` | the metal-only respin on the routed base: patched RTL, spare cells wired in metal, equivalence, XOR, testbench and scan shift (`eco/README.rst`) |
-| `make respin2`, `respin2-signoff`, `handoff-respin2` | the second respin of the flight part on the first respin's routed database, its sign-off and hand-off with the proofs of all three changes |
+| `make respin2`, `respin2-signoff`, `handoff-respin2` | the second respin of the flight part on the first respin's routed database, its sign-off and hand-off with the proofs of all three changes (`make handoff` includes it for the flight part) |
 | `make handoff` | both databases with their views, each change's proof and a manifest, in `build/handoff/` |
 | `make backend-checks` | clock report, scan shift, four-state run, floorplan and spare check |
 | `make signoff` | everything above from a clean checkout, and the sign-off command on all five levels (`make -j2 signoff` builds the two outlines side by side) |
