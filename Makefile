@@ -25,6 +25,15 @@ SETTINGS := flow/settings.tcl
 COMMAND_LINE_VARIABLES = $(sort $(foreach word,$(MAKEOVERRIDES),$(if $(findstring =,$(word)),$(firstword $(subst :, ,$(subst =, ,$(word)))))))
 SIGNOFF = env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(addprefix -u ,$(COMMAND_LINE_VARIABLES)) signoff
 
+# Memory plan of make signoff. Two or three whole sign-off runs side by side held up to 43 GB of
+# the 48 GB here, and beside an extra-rules DRC run the kernel killed one (run record "Release 1.4:
+# second respin"). A whole run therefore waits for the one sign-off slot, so the five runs follow
+# each other, while the other outline's layout stages and own checks go on beside the run that
+# holds the slot. Partial runs (CI, --only) don't take the slot.
+SIGNOFF_SLOT = flock $(CURDIR)/build/.signoff_slot
+SIGNOFF_JOBS ?= 12
+SIGNOFF_WHOLE = $(SIGNOFF_SLOT) $(SIGNOFF) run
+
 include tools/tools.mk
 
 .PHONY: all synth floorplan pdn spares place picture check-floorplan ci-flow equivalence early early-respin early-respin2 signoff signoff-level clean FORCE ci ci-level model-check bench units
@@ -142,24 +151,28 @@ units:
 
 # every level from a clean checkout to GDS, the sign-off command and the project's own checks
 # (SIGNOFF_FLAGS=--release judges every configuration by the release bars; make -j2 signoff builds
-# the two outlines side by side, each in its own build folder)
+# the two outlines side by side, each in its own build folder, with one whole sign-off run at a time)
 signoff:
 	$(MAKE) -k $(addprefix signoff-outline-,$(OUTLINES))
 
 signoff-outline-%:
 	$(MAKE) signoff-level LEVEL=$*
 
-# one outline, its base and its respin, and for the flight part the second respin
+# One outline, its base and its respin, and for the flight part the second respin. A step that
+# fails doesn't stop the others, and the make ends with an error that names every failed step and
+# its exit code (137 is a run killed by the kernel).
 signoff-level: gds views
 	status=0; \
-	$(SIGNOFF) run signoff/$(LEVEL).toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full || status=1; \
-	$(MAKE) backend-checks || status=1; \
-	$(MAKE) respin respin-signoff || status=1; \
+	step() { "$$@" || { code=$$?; echo "make signoff, $(LEVEL): $$* ended with exit $$code"; status=1; }; }; \
+	step $(SIGNOFF_WHOLE) signoff/$(LEVEL).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full; \
+	step $(MAKE) backend-checks; \
+	step $(MAKE) respin respin-signoff; \
 	if [ -n "$(SECOND_RESPIN)" ]; then \
-	  $(MAKE) respin2 respin2-fourstate respin2-signoff || status=1; \
-	  $(MAKE) respin2-change-report || status=1; \
+	  step $(MAKE) respin2 respin2-fourstate respin2-signoff; \
+	  step $(MAKE) respin2-change-report; \
 	fi; \
-	$(MAKE) handoff || status=1; \
+	step $(MAKE) handoff; \
+	if [ $$status -ne 0 ]; then echo "make signoff, $(LEVEL): failed, see the steps above"; fi; \
 	exit $$status
 
 clean:

@@ -178,7 +178,8 @@ respin-patch-check:
 		$(foreach change,$(RESPIN_CHANGES),--patch $(change)) --plan $(RESPIN)/plan_check.txt --report $(RESPIN)/patch_check.txt
 
 respin-signoff: respin-layout $(RESPIN)/rtl/.patched $(RESPIN)/tb/.patched
-	$(SIGNOFF) run signoff/$(RESPIN_LEVEL).toml -D base=$(RESPIN_XOR_BASE) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(RESPIN_SIGNOFF_OUT)
+	$(SIGNOFF_WHOLE) signoff/$(RESPIN_LEVEL).toml -D base=$(RESPIN_XOR_BASE) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
+		--out $(BUILD)/signoff/$(RESPIN_SIGNOFF_OUT)
 
 # Second metal-only respin of the flight part: change 3 (lane isolation) on the routed database of
 # the first respin, whose changes 1 and 2 it keeps. Its base layers are held to the base's GDS.
