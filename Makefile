@@ -160,7 +160,9 @@ signoff-outline-%:
 
 # One outline, its base and its respin, and for the flight part the second respin. A step that
 # fails doesn't stop the others, and the make ends with an error that names every failed step and
-# its exit code (137 is a run killed by the kernel).
+# its exit code (137 is a run killed by the kernel). The second respin's targets are called one at
+# a time, because each is a make of its own on the same files: given to one make with a free job
+# slot, two of them patched the same RTL copy at once and both failed.
 signoff-level: gds views
 	status=0; \
 	step() { "$$@" || { code=$$?; echo "make signoff, $(LEVEL): $$* ended with exit $$code"; status=1; }; }; \
@@ -168,7 +170,9 @@ signoff-level: gds views
 	step $(MAKE) backend-checks; \
 	step $(MAKE) respin respin-signoff; \
 	if [ -n "$(SECOND_RESPIN)" ]; then \
-	  step $(MAKE) respin2 respin2-fourstate respin2-signoff; \
+	  step $(MAKE) respin2; \
+	  step $(MAKE) respin2-fourstate; \
+	  step $(MAKE) respin2-signoff; \
 	  step $(MAKE) respin2-change-report; \
 	fi; \
 	step $(MAKE) handoff; \

@@ -204,7 +204,8 @@ RESPIN2_CHECKS := $(addprefix respin2-,xor-check patch-check fourstate-check)
 $(RESPIN2_SOURCES) $(RESPIN2_CHECKS):
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) $(RESPIN2_VARS) $(subst respin2,respin,$@)
 
-# these start from the first respin's routed database
+# These start from the first respin's routed database. Each is a make of its own on the second
+# respin's files, so run them one at a time, never two in one parallel make.
 $(RESPIN2_LAYOUTS): respin-layout
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) $(RESPIN2_VARS) $(subst respin2,respin,$@)
 
