@@ -13,3 +13,5 @@ the Earth-observation image compressor, built in IHP SG13G2 at 150 MHz.
   must provide around the block.
 - `Mortirolo-BPC design review <design_review.rst>`_ keeps the review
   findings, their fixes and the runs that cover them.
+- `Mortirolo-BPC release notes <releases.rst>`_ give each release's
+  commit, changes, release run, and what it closed and left open.

@@ -99,6 +99,26 @@ the two final abstracts reports LEF EQUAL BUT FOR ANTENNA DATA). No macro
 moved. A chip-level antenna check must read the release 1.2 abstract.
 Release 1.1's abstract compared the same way with release 1.0's.
 
+Rebuilding the hand-off
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make -j2 signoff SIGNOFF_FLAGS=--release`` rebuilds all five levels from
+a clean checkout, signs each off and lays the three hand-off folders. It
+needs the machine to itself, 15 cores and about 27 GB of memory: in the
+first release run of release 1.4.1 a whole sign-off run held up to
+25.5 GB, a layout stage up to 3.6 GB and the machine 26.9 GB of its
+48 GB, and the four levels before the second respin took 125 minutes
+(run record "Release 1.4.1"). The two outlines build side by
+side, and every whole sign-off run waits for the one sign-off slot
+(``flock`` on ``build/.signoff_slot``) and uses 12 cores (``SIGNOFF_JOBS``),
+so the five runs follow each other while the other outline's layout stages
+and own checks go on beside the run that holds the slot. The layout stages
+are pinned to 8 threads (4 for the respins), so the databases repeat
+exactly whatever cores they run on. A run of the same build beside the
+release run, such as the kit's extra DRC rules, is not part of this plan:
+in release 1.4 one beside two sign-off runs filled the memory and the
+kernel killed a sign-off run.
+
 Outline and pins
 ----------------
 
@@ -748,6 +768,14 @@ edge as those of ``mortirolo_bpc``, but at new positions, and the
 obstructions cover the new outline. A chip must therefore
 place the derivative anew. It cannot take the place of ``mortirolo_bpc``
 in an existing floorplan.
+
+.. figure:: images/units_compact.png
+   :width: 100%
+
+   The derivative's final database by unit, drawn by ``make
+   LEVEL=mortirolo_bpc_compact unit-picture`` (``scripts/unit_picture.py``).
+   The pins keep their edges and their order along each edge, and the
+   macros follow the same placement rules in the smaller core.
 
 Its hand-off is built the same way with ``make
 LEVEL=mortirolo_bpc_compact handoff``, into ``build/compact/handoff/``.

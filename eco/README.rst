@@ -540,9 +540,21 @@ database (``build/respin/respin``) instead of the base's:
   changes in ``build/handoff_respin2/``; ``make handoff`` makes it too for
   the flight part, beside ``build/handoff/``.
 - ``make respin2-change-picture`` draws the change's cells and the routed
-  nets that they drive over the layout (``scripts/change_picture.py``);
-  the README shows it for the release 1.4 run, as
-  ``doc/images/respin2_change.png``.
+  nets that they drive over the layout (``scripts/change_picture.py``).
+  The figure below is its picture of the release 1.4 run.
+
+.. figure:: ../doc/images/respin2_change.png
+   :width: 100%
+
+   Change 3 on the second respin's routed database, drawn from the final
+   DEF of the release 1.4 run (sha256 begins f1719847). The four ``pclk``
+   flops (red) sit beside the register file at the west edge. Three NAND2
+   repeaters carry ``cfg_data`` bits 13:12 and ``cfg_take`` about 1 mm
+   east, to the decode, the copy's load multiplexers and the three ``clk``
+   copy flops (green) beside the scaler's free flags, west of lane 1's
+   state SRAM, where the six gating multiplexers act on
+   ``half_free_seen``. Blue: the 29 nets that the change drives; orange:
+   the 37 existing nets that it taps or loads.
 
 Change 3 takes 29 cells: 16 MUX2, 2 A21O, 3 NAND2, 1 NOR2 and 7 scan flops,
 4 of them on ``pclk`` leaves. From the layout step's ``cells.txt``:
