@@ -165,7 +165,13 @@ must follow a release run that built it, and none has yet.
 CI
 --
 
-CI_RECORD
+``.ci/run`` on a clean clone of commit 5720056, with an empty ``HOME`` and
+cores 8 to 14 (``CPUS=8-14 THREADS=7``), passed in 865 s (14 minutes
+25 s), after the release run and with nothing beside it: the model check,
+the bench, coverage and mutants through the sign-off command, the unit
+benches, and for each outline the flow through placement with the
+floorplan check, the equivalence of the placed netlist and the early
+sign-off of every level.
 
 Not run
 -------
