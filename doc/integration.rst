@@ -104,11 +104,11 @@ Rebuilding the hand-off
 
 ``make -j2 signoff SIGNOFF_FLAGS=--release`` rebuilds all five levels from
 a clean checkout, signs each off and lays the three hand-off folders. It
-needs the machine to itself, 15 cores and about 27 GB of memory: in the
-first release run of release 1.4.1 a whole sign-off run held up to
-25.5 GB, a layout stage up to 3.6 GB and the machine 26.9 GB of its
-48 GB, and the four levels before the second respin took 125 minutes
-(run record "Release 1.4.1"). The two outlines build side by
+needs the machine to itself, 15 cores and about 30 GB of memory: in the
+release run of release 1.4.1 a whole sign-off run held up to 29.4 GB (the
+first respin's; 28.8 GB the second respin's), a layout stage up to 3.6 GB
+and the machine 29.9 GB of its 48 GB, and all five levels took 160
+minutes (run record "Release 1.4.1"). The two outlines build side by
 side, and every whole sign-off run waits for the one sign-off slot
 (``flock`` on ``build/.signoff_slot``) and uses 12 cores (``SIGNOFF_JOBS``),
 so the five runs follow each other while the other outline's layout stages

@@ -48,55 +48,68 @@ records. Each release stays buildable from its commit.
      - 150 MHz
      - 168 min, exit 2 (one run killed, passed when run again)
      - "Release 1.4: second respin"
-   * - 1.4.1 (not yet made)
-     - 5720056
+   * - 1.4.1
+     - 0175e34
      - the same five
      - 150 MHz
-     - owed; the run of aceb157 took 125 min, exit 2
+     - 160 min, exit 0
      - "Release 1.4.1"
 
 Release 1.4.1
 -------------
 
-Release 1.4.1 is not yet made: it waits for a release run of commit
-5720056 that ends with exit 0. It changes nothing that is built. Its commit bounds what ``make
-signoff`` runs side by side, because in the release 1.4 run the kernel
-killed the flight base's sign-off run for want of memory. Every whole
-sign-off run now waits for one sign-off slot, so the five runs follow each
-other while the other outline's layout and own checks go on beside the
-run that holds the slot. A failed step of the release run is named in the
-make's output with its exit code. The README took its hand-off form, and
-the history of the releases moved here.
+Release 1.4.1 changes nothing that is built. Its release run, of commit
+0175e34, rebuilt all five levels from a clean checkout with release 1.4's
+final DEFs, gave SIGNOFF PASS for each, and ended with exit 0: the first
+single release run to sign off all five levels. The release bounds what
+``make signoff`` runs side by side, because in the release 1.4 run the
+kernel killed the flight base's sign-off run for want of memory. Every
+whole sign-off run now waits for one sign-off slot, so the five runs
+follow each other while the other outline's layout and own checks go on
+beside the run that holds the slot. A failed step of the release run is
+named in the make's output with its exit code, and the second respin's
+targets run one at a time. The README took its hand-off form, and the
+history of the releases moved here.
 
-The first release run, of commit aceb157, printed SIGNOFF PASS for
-``mortirolo_bpc``, its respin, the derivative and the derivative's respin,
-with final DEFs and figures equal to release 1.4's, and ended with exit 2.
-The sign-off slot let the derivative finish before the flight part reached
-its second respin, so the make that got the second respin's three targets
-had a free job slot and ran them at once. Each of them is a make of its
-own on the same files, and they patched the same RTL copy together, so the
-second respin was never built. Commit 5720056 calls them one at a time.
+The first release run, of commit aceb157, printed SIGNOFF PASS for the
+four levels before the second respin and ended with exit 2. The sign-off
+slot let the derivative finish before the flight part reached its second
+respin, so the make that got the second respin's three targets had a free
+job slot and ran them at once. Each of them is a make of its own on the
+same files, and they patched the same RTL copy together, so the second
+respin was never built. Commit 5720056 calls them one at a time; commit
+0175e34 adds documents only.
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure (release run of aceb157)
+   * - Figure (release run of 0175e34)
      - value
+   * - Verdicts
+     - SIGNOFF PASS for all five levels (30, 31, 31, 30 and 31 checks)
+   * - Final DEFs
+     - equal release 1.4's (``56a7202f``, ``bfc2c205``, ``f1719847``,
+       ``ea703ed3``, ``c4aa8993``)
    * - Peak of one whole sign-off run (its process tree)
-     - 19.1 to 25.5 GB
-   * - Peak of one layout stage (routing)
-     - 3.6 GB
+     - 18.7 to 29.4 GB (29.4 GB the first respin, 28.8 GB the second)
+   * - Peak of one layout stage
+     - 3.6 GB (routing)
    * - Peak of the machine
-     - 26.9 GB of 48 GB (48.0 GB in release 1.4)
-   * - Time for four levels and both outlines' layouts
-     - 125 minutes
+     - 29.9 GB of 48 GB (48.0 GB in release 1.4)
+   * - Time of the release run, five levels
+     - 160 minutes (9,588 s)
+   * - Extra DRC rules on the second respin's GDS
+     - started after the release run, not finished when these notes were written
+   * - CI on a clean clone
+     - passed in 15 minutes 28 s
 
-Closed so far: the memory plan of ``make signoff``, the named failed
-steps, the README's hand-off form and these notes.
+Closed: the memory plan of ``make signoff``, the named failed steps, one
+release run with exit 0 and SIGNOFF PASS for all five levels, the README's
+hand-off form and these notes.
 
-Left open: the release run of commit 5720056 with exit 0 and SIGNOFF PASS
-for all five levels; the extra DRC rules on that run's GDS of the second
-respin; the second respin's memory under the sign-off slot.
+Left open: the extra DRC rules on a release build's GDS of the second
+respin, and every other item of the README's open list, each with its
+record.
 
 Release 1.4
 -----------

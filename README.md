@@ -19,14 +19,11 @@ and APB, clocks, resets and scan are on the west edge.*
 
 ## Targets and results
 
-The figures of the four levels before the second respin come from the
-first release run of release 1.4.1 (run record "Release 1.4.1"), `make -j2
-signoff SIGNOFF_FLAGS=--release` on a clean checkout of commit aceb157,
-whose final DEFs and figures equal release 1.4's. The second respin's come
-from the release 1.4 run of commit b7f37e8 (run record "Release 1.4:
-second respin"), since the run of aceb157 did not build it. The last
-column names the sign-off check or the project's script that measured
-each figure.
+Every figure comes from the release run of release 1.4.1 (run record
+"Release 1.4.1"), `make -j2 signoff SIGNOFF_FLAGS=--release` on a clean
+checkout of commit 0175e34, which built all five levels with release 1.4's
+final DEFs and ended with exit 0. The last column names the sign-off check
+or the project's script that measured each figure.
 
 | Target | Specification | `mortirolo_bpc` | `_respin` | `_respin2` | `_compact` | `_compact_respin` | Check |
 |---|---|---|---|---|---|---|---|
@@ -61,27 +58,24 @@ each figure.
 | `mortirolo_bpc_compact_respin` | changes 1 and 2 on the derivative | routed derivative |
 
 Releases are named by commit: 1.0 (66072b7) and 1.1 (d4bbcd1) at 120 MHz,
-1.2 (a59a1b3) at 150 MHz, 1.3 (fb53eca) with the derivative, and 1.4
-(b7f37e8) with the second respin. Release 1.4.1 bounds the memory of `make
-signoff` and changes nothing built; it waits for a release run of commit
-5720056 that ends with exit 0. `doc/releases.rst` gives what each release
-changed, its release run, and what it closed and left open.
+1.2 (a59a1b3) at 150 MHz, 1.3 (fb53eca) with the derivative, 1.4
+(b7f37e8) with the second respin, and 1.4.1 (0175e34), which bounds the
+memory of `make signoff`, changes nothing built, and signed off all five
+levels in one release run with exit 0. `doc/releases.rst` gives what each
+release changed, its release run, and what it closed and left open.
 
 ## Closed and open
 
-Every level has passed sign-off: the four earlier ones in the run of
-aceb157 and in release 1.4, the second respin in release 1.4. For release
-1.4.1, whole sign-off runs take one slot in turn, which held the machine
-under 26.9 GB of its 48 GB, and a failed step of `make signoff` is named
-with its exit code. `signoff/pending` is empty.
+All five levels passed sign-off in the release run of release 1.4.1, which
+ended with exit 0, with whole sign-off runs taking one slot in turn and
+the machine at most 29.9 GB of its 48 GB. `signoff/pending` is empty.
 
 Open or not run, each with its record:
 
-- Release 1.4.1's release run: the run of aceb157 ended with exit 2, because the second respin's targets raced in one parallel make; commit 5720056 runs them one at a time and has had no release run (run record "Release 1.4.1").
-- The extra DRC rules have not finished on a release build's GDS of the second respin; they found 0 markers on the `--record` build's GDS of the same final DEF (`runs/drc_extra.rst`).
+- The extra DRC rules have not finished on a release build's GDS of the second respin; they found 0 markers on the `--record` build's GDS of the same final DEF (`runs/drc_extra.rst`, run record "Release 1.4.1").
 - The two-lane rate is 1.497 times the three-lane rate, close under the bench's bound of 1.5; one tile alone ranges from 1.41 to 1.58 (`tb/README.rst`).
 - Which lane is out can't be seen at the ports. The patched RTL's assertions see it, and sign-off's gate-level runs check no assertions (run record "Release 1.4: second respin").
-- The second respin's twelve bench runs took 27.8 s of RTL simulation in the release 1.4 run, and 43 s once on a loaded machine, near the 40 s that the sign-off command advises (run record "Release 1.4: second respin").
+- The second respin's twelve bench runs took 31.8 s of RTL simulation in the release run of 1.4.1, and 43 s once on a loaded machine, near the 40 s that the sign-off command advises (run records "Release 1.4.1", "Release 1.4: second respin").
 - Mutants 2 and 25 survive sign-off's bench; the lane fetch check catches them in `make units`, outside sign-off, and knows the base's contexts only (`runs/verification_mutants.rst`).
 - Mutant 103 survives sign-off's bench; the lane cycle check in `make units` catches it against cycle counts recorded from the RTL, since the model counts no cycles (`runs/mutant_103_check.rst`).
 - Mutants 4, 30 and 92 are proven equivalent by the project's own proofs, which run by hand, outside CI, and leave scan out (`runs/formal_mutants_1_2.rst`).
@@ -109,22 +103,20 @@ It checks the reference model, runs the bench, coverage and mutants
 through the sign-off command, runs the unit benches, takes both outlines
 through global placement with the floorplan check, proves the placed
 netlist equal to the RTL and runs the early sign-off of all five levels.
-On a clean clone of commit 5720056 with an empty `HOME` it passed in 14
-minutes 25 s (run record "Release 1.4.1").
+On a clean clone of commit 0175e34 with an empty `HOME` it passed in
+15 minutes 28 s (run record "Release 1.4.1").
 
     make -j2 signoff SIGNOFF_FLAGS=--release
 
-rebuilds every level from a clean checkout to GDS, respins included, runs
-the sign-off command on each and the project's own checks (clock report,
-scan shift through every chain, four-state runs, floorplan check, each
-change's proof, XOR, abstracts, the second respin's change report), and
-lays the hand-off. `-j2` builds the two outlines side by side, and each
-whole sign-off run waits for the one sign-off slot and uses 12 cores. It
-wants the machine to itself: in the run of aceb157 a sign-off run held up
-to 25.5 GB, a layout stage up to 3.6 GB and the machine 26.9 GB of its 48
-GB, and four levels took 125 minutes on 15 cores (run record "Release
-1.4.1"). A step that fails is named in the make's output with its exit
-code.
+rebuilds every level from a clean checkout to GDS, runs the sign-off
+command and the project's own checks on each (clock report, scan shift,
+four-state runs, floorplan check, change proofs, XOR, abstracts, the
+second respin's change report) and lays the hand-off. `-j2` builds the
+two outlines side by side; each whole sign-off run waits for the one
+sign-off slot and uses 12 cores. It wants the machine to itself, 15 cores
+and about 30 GB: a sign-off run held up to 29.4 GB and the machine
+29.9 GB, and all five levels took 160 minutes (run record
+"Release 1.4.1"). A failed step is named with its exit code.
 
 `make handoff` lays `build/handoff/` (base and first respin),
 `build/handoff_respin2/` and, with `LEVEL=mortirolo_bpc_compact`,
