@@ -99,17 +99,16 @@ respin was never built. Commit 5720056 calls them one at a time; commit
    * - Time of the release run, five levels
      - 160 minutes (9,588 s)
    * - Extra DRC rules on the second respin's GDS
-     - started after the release run, not finished when these notes were written
+     - 0 markers over 862 rules, after the release run (10,270 s)
    * - CI on a clean clone
      - passed in 15 minutes 28 s
 
 Closed: the memory plan of ``make signoff``, the named failed steps, one
-release run with exit 0 and SIGNOFF PASS for all five levels, the README's
+release run with exit 0 and SIGNOFF PASS for all five levels, the extra
+DRC rules on a release build's GDS of the second respin, the README's
 hand-off form and these notes.
 
-Left open: the extra DRC rules on a release build's GDS of the second
-respin, and every other item of the README's open list, each with its
-record.
+Left open: every item of the README's open list, each with its record.
 
 Release 1.4
 -----------

@@ -230,3 +230,38 @@ The stricter antenna deck printed ``antenna_strict: 0 markers in all`` in
 with two sign-off runs beside them the machine ran out of memory, and the
 kernel stopped the release run's sign-off of the flight base (run record
 "Release 1.4: second respin").
+
+Release 1.4.1
+-------------
+
+The release run of release 1.4.1 (commit 0175e34, run record "Release
+1.4.1") built the second respin's final DEF ``f1719847`` again. After it
+had ended, both ran on that build's GDS, on one core each, with CI beside
+them for its first 16 minutes::
+
+  taskset -c 14 signoff run signoff/mortirolo_bpc_drc_extra.toml -D db=build/respin2/respin --only drc --out build/signoff/drc_extra_respin2
+  taskset -c 13 sh scripts/antenna_strict.sh build/respin2/respin/mortirolo_bpc.gds mortirolo_bpc build/antenna_strict_respin2
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Rules
+     - Markers
+     - Time
+   * - release 1.4.1 second respin, extra rules
+     - 862
+     - 0
+     - 10,270 s (the extra rule set alone 8,476 s)
+   * - release 1.4.1 second respin, stricter antenna deck
+     - the kit's antenna rules
+     - 0
+     - 24 minutes
+
+The extra rule set printed "Number of DRC errors for maximum rule set: 0",
+the sign-off command ``PASS drc 3 of 3 items passed``, and the antenna run
+``antenna_strict: 0 markers in all``. The extra rules have thus run to
+their end on a release build's GDS of the second respin, which release 1.4
+left unfinished. The other four levels' GDS files of this run differ from
+release 1.4's only in their dates (run record "Release 1.4.1") and were
+not checked again.

@@ -173,15 +173,37 @@ five levels (3, 2, 2, 3 and 2 items).
 Extra DRC rules on the second respin
 ------------------------------------
 
-The kit's extra rules were started on this run's GDS of the second respin
-at 17:48 UTC, after the release run had ended, with nothing else running
-but CI and the stricter antenna deck::
+The kit's extra rules ran on this run's GDS of the second respin from
+17:48 to 20:39 UTC, after the release run had ended, on one core, with CI
+(until 18:04) and the stricter antenna deck (until 18:12) beside them::
 
   taskset -c 14 signoff run signoff/mortirolo_bpc_drc_extra.toml -D db=build/respin2/respin --only drc --out build/signoff/drc_extra_respin2
   taskset -c 13 sh scripts/antenna_strict.sh build/respin2/respin/mortirolo_bpc.gds mortirolo_bpc build/antenna_strict_respin2
 
-Neither had finished when this record was written; no result of them
-stands here.
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Rules
+     - Markers
+     - Time
+   * - extra rules, ``signoff run ... --only drc``
+     - 862
+     - 0
+     - 10,270 s (the extra rule set alone 8,476 s)
+   * - stricter antenna deck
+     - the kit's antenna rules
+     - 0
+     - 24 minutes
+
+The sign-off command printed ``PASS drc 3 of 3 items passed`` (0 shapes
+of the database missing from the GDS, 0 cells differing, ran 862 KLayout
+rules) and SIGNOFF PARTIAL, since only ``drc`` ran; the deck's own log
+reads "Number of DRC errors for maximum rule set: 0". The SRAMs are black
+boxes to it and density was not checked, as in every earlier run. The
+antenna run printed ``antenna_strict: 0 markers in all``. This closes the
+item that release 1.4 left open: the extra rules had stopped unfinished
+on its release build's GDS of the second respin (``runs/drc_extra.rst``).
 
 CI
 --
@@ -336,9 +358,13 @@ not measured.
 Not run
 -------
 
-- The extra DRC rules and the stricter antenna deck on this run's GDS of
-  the second respin had not finished when this record was written (above).
-- The first respins' and the derivative's GDS of this run were not given
-  the extra DRC rules or the stricter antenna deck; their final DEFs are
-  release 1.3's, whose GDS had 0 markers in both (``runs/drc_extra.rst``).
+- The GDS files of this run's other four levels were not given the extra
+  DRC rules or the stricter antenna deck; both had found 0 markers on the
+  GDS of the same final DEFs, written from the builds of releases 1.2
+  and 1.3 (``runs/drc_extra.rst``).
 - No chip-level run has read the hand-off views of any level.
+
+Seen in this run and left as it is: ``make handoff`` runs the second
+respin's bench and scan shift again (above), because its rule calls the
+``respin2`` target; changing it would change the Makefile after the
+release run.

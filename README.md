@@ -68,11 +68,12 @@ release changed, its release run, and what it closed and left open.
 
 All five levels passed sign-off in the release run of release 1.4.1, which
 ended with exit 0, with whole sign-off runs taking one slot in turn and
-the machine at most 29.9 GB of its 48 GB. `signoff/pending` is empty.
+the machine at most 29.9 GB of its 48 GB. After it, the extra DRC rules
+found 0 markers on that run's GDS of the second respin
+(`runs/drc_extra.rst`). `signoff/pending` is empty.
 
 Open or not run, each with its record:
 
-- The extra DRC rules have not finished on a release build's GDS of the second respin; they found 0 markers on the `--record` build's GDS of the same final DEF (`runs/drc_extra.rst`, run record "Release 1.4.1").
 - The two-lane rate is 1.497 times the three-lane rate, close under the bench's bound of 1.5; one tile alone ranges from 1.41 to 1.58 (`tb/README.rst`).
 - Which lane is out can't be seen at the ports. The patched RTL's assertions see it, and sign-off's gate-level runs check no assertions (run record "Release 1.4: second respin").
 - The second respin's twelve bench runs took 31.8 s of RTL simulation in the release run of 1.4.1, and 43 s once on a loaded machine, near the 40 s that the sign-off command advises (run records "Release 1.4.1", "Release 1.4: second respin").
