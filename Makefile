@@ -139,6 +139,7 @@ units:
 	python3 tb/unit/bpc_lane_run.py --work $(CURDIR)/$(BUILD)/units/lane mixed r2_sequence
 	python3 tb/unit/bpc_lane_cycles_run.py --work $(CURDIR)/$(BUILD)/units/lane_cycles
 	python3 tb/unit/bpc_scaler_run.py --work $(CURDIR)/$(BUILD)/units/scaler
+	python3 tb/unit/bpc_regs_run.py --work $(CURDIR)/$(BUILD)/units/regs
 	python3 tb/mortirolo_bpc_checks_run.py --work $(CURDIR)/$(BUILD)/units/checks
 
 # clock tree, routing, final database, GDS and hand-off views

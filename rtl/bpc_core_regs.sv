@@ -1,9 +1,9 @@
 // Core side of the register file. It keeps the core copy of the configuration,
 // the sticky STATUS bits and the two counters, and answers the APB side's
 // configuration and snapshot requests with four-phase acknowledges. From its
-// reset until a configuration word sent in answer has arrived, it holds
-// reload_req high and cfg_loaded low, which keeps the scaler and the mask
-// propagator from taking any beat.
+// reset until a reload answer whose request rose after our reset has arrived,
+// it holds reload_req high and cfg_loaded low, which keeps the scaler and the
+// mask propagator from taking any beat.
 module bpc_core_regs (
   input  logic        clk,
   input  logic        rst_n,
@@ -48,6 +48,31 @@ module bpc_core_regs (
     .sync_out (snap_req_seen)
   );
 
+  // Both request synchronizers read 0 for two cycles after our reset, whatever
+  // the APB side holds. A request is trusted only once it has been seen low
+  // after they have refilled, because a request that was already up was
+  // loaded before our reset ended. Such a snapshot request is never answered,
+  // and such a configuration word is acknowledged but cannot end the reload.
+  logic [1:0] sync_filled;
+  logic       cfg_req_fresh;
+  logic       snap_req_fresh;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sync_filled <= '0;
+      cfg_req_fresh <= 1'b0;
+      snap_req_fresh <= 1'b0;
+    end else begin
+      sync_filled <= {sync_filled[0], 1'b1};
+      if (sync_filled[1] & !cfg_req_seen) begin
+        cfg_req_fresh <= 1'b1;
+      end
+      if (sync_filled[1] & !snap_req_seen) begin
+        snap_req_fresh <= 1'b1;
+      end
+    end
+  end
+
   // configuration copy
   logic cfg_take;
 
@@ -74,10 +99,11 @@ module bpc_core_regs (
         cfg_style <= cfg_data[10:5];
       end
 
-      // A word that was already on its way before our reset still carries the
-      // current settings, but only a word sent in answer to the reload ends
-      // it. That keeps reload_req high long enough for the APB side to see.
-      if (cfg_take & cfg_data[11]) begin
+      // Only a reload answer whose request rose after our reset ends the
+      // reload, so the first word that we run on carries every write that
+      // completed before the release. That also keeps reload_req high long
+      // enough for the APB side to see.
+      if (cfg_take & cfg_data[11] & cfg_req_fresh) begin
         cfg_loaded <= 1'b1;
         reload_req <= 1'b0;
       end
@@ -92,7 +118,7 @@ module bpc_core_regs (
   logic [15:0] tile_count;
   logic [15:0] block_count;
 
-  assign snap_take = snap_req_seen & !snap_ack;
+  assign snap_take = snap_req_seen & !snap_ack & snap_req_fresh;
   assign status_set = {stat_mask_frame, stat_coef_frame, stat_saturated};
   assign status_clear = snap_take ? snap_clear : 3'b000;
 
@@ -124,7 +150,8 @@ module bpc_core_regs (
   end
 
   // Held without reset, so that a core reset cannot change the word while the
-  // APB side samples it.
+  // APB side samples it. A request left up by a short reset is not taken, so
+  // the word stays stable until the APB side has dropped it.
   always_ff @(posedge clk) begin
     if (snap_take) begin
       snap_data <= {block_count, tile_count, core_busy, status};

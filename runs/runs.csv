@@ -79,3 +79,4 @@ release_1_4_8c35a3f,release sign-off of 8c35a3f (five levels; second respin fail
 release_1_4,release sign-off of b7f37e8 (five levels; base re-run after an out-of-memory kill),0.272,0,0.077,0,0,1618278,release_1_4.rst
 release_1_4_1_aceb157,release sign-off of aceb157 (four levels passed; the second respin's targets raced in one parallel make; exit 2),0.272,0,0.077,0,0,1618278,release_1_4_1.rst
 release_1_4_1,release sign-off of 0175e34 (five levels SIGNOFF PASS; exit 0),0.272,0,0.077,0,0,1618278,release_1_4_1.rst
+core_reset_crossing,register unit bench (core reset crossing),,,,,,,core_reset_crossing.rst

@@ -13,17 +13,34 @@ module bpc_regs_tb;
 
   // clocks
   // pclk gets a little jitter on every half period, so its phase against clk
-  // keeps moving and the crossings see many alignments.
+  // keeps moving and the crossings see many alignments. The phase sweeps turn
+  // the jitter off and stretch one low phase so that the next rising edge
+  // comes pclk_phase after a clk edge.
   logic clk = 1'b0;
   logic pclk = 1'b0;
   real  pclk_half = 12.5;
+  logic pclk_jitter = 1'b1;
+  logic pclk_align = 1'b0;
+  real  pclk_phase = 0.0;
 
-  always #4.1667 clk = ~clk;
+  always begin
+    #3.333;
+    clk = 1'b1;
+    #3.334;
+    clk = 1'b0;
+  end
 
   always begin
     #(pclk_half);
     pclk = ~pclk;
-    pclk_half = 12.2 + real'($urandom_range(600)) / 1000.0;
+    pclk_half = pclk_jitter ? 12.2 + real'($urandom_range(600)) / 1000.0 : 12.5;
+    if (!pclk & pclk_align) begin
+      #10;
+      @(posedge clk);
+      #(pclk_phase);
+      pclk = 1'b1;
+      pclk_align = 1'b0;
+    end
   end
 
   // resets
@@ -207,6 +224,71 @@ module bpc_regs_tb;
     snap_data_last <= snap_data;
   end
 
+  // snapshot word against the register side
+  // The register side loads prdata from snap_data in WAIT_ACK once its
+  // synchronized acknowledge is up, so the word must hold while that
+  // acknowledge is up and may be loaded only once in one WAIT_ACK. A change
+  // at the same instant as the acknowledge falls or the state leaves WAIT_ACK
+  // counts as inside, because the simulator's order at a shared instant
+  // stands for a race in silicon. The acknowledge synchronizer resets to 1,
+  // so the first rule is off while the register side is in reset.
+  localparam logic [1:0] REQUEST = 2'd1;
+  localparam logic [1:0] WAIT_ACK = 2'd2;
+
+  logic [1:0] regs_state_last = '0;
+  realtime    ack_seen_fell = -1.0;
+  realtime    wait_ack_left = -1.0;
+  int         wait_ack_loads = 0;
+
+  always @(u_regs.snap_ack_seen) begin
+    if (!u_regs.snap_ack_seen) begin
+      ack_seen_fell = $realtime;
+    end
+  end
+
+  always @(u_regs.state) begin
+    if (regs_state_last == WAIT_ACK) begin
+      wait_ack_left = $realtime;
+    end
+    if (u_regs.state == WAIT_ACK) begin
+      wait_ack_loads = 0;
+    end
+    regs_state_last = u_regs.state;
+  end
+
+  always @(snap_data) begin
+    if (apb_rst_n & (u_regs.snap_ack_seen | (ack_seen_fell == $realtime))) begin
+      fail("snap_data changed while the register side's acknowledge was up");
+    end
+    if ((u_regs.state == WAIT_ACK) | (wait_ack_left == $realtime)) begin
+      wait_ack_loads++;
+      if (wait_ack_loads > 1) begin
+        fail("snap_data loaded twice while the register side waited for one acknowledge");
+      end
+    end
+  end
+
+  // first configuration after a core reset
+  logic       first_load_armed = 1'b0;
+  logic       enable_held_low = 1'b0;
+  logic       expected_enable;
+  logic [3:0] expected_shift;
+  logic [5:0] expected_style;
+
+  always @(posedge clk) begin
+    if (first_load_armed & cfg_loaded) begin
+      first_load_armed <= 1'b0;
+      if ((cfg_enable != expected_enable) | (cfg_shift != expected_shift) | (cfg_style != expected_style)) begin
+        fail($sformatf("first configuration after the core reset %0b/%0d/0x%02h, expected %0b/%0d/0x%02h",
+                       cfg_enable, cfg_shift, cfg_style, expected_enable, expected_shift, expected_style));
+      end
+    end
+    if (enable_held_low & cfg_loaded & cfg_enable) begin
+      enable_held_low <= 1'b0;
+      fail("cfg_enable high with cfg_loaded after ENABLE was written 0 in the core reset");
+    end
+  end
+
   always @(negedge pclk) begin
     if (!apb_rst_n & pready) begin
       fail("pready high while the APB side is in reset");
@@ -322,6 +404,174 @@ module bpc_regs_tb;
     end
   endtask
 
+  // Writes inside a core reset of reset_ns, starting write_at after it falls,
+  // from ENABLE 1, shift 7 and style 0. Group 0 writes ROI_SHIFT, 1 CB_STYLE,
+  // 2 CTRL with ENABLE 0, and 3 all three.
+  task automatic write_in_core_reset(input int group, input real reset_ns, input real write_at);
+    logic       enable;
+    logic [3:0] shift;
+    logic [5:0] style;
+    realtime    released;
+    realtime    written;
+    int         write_errors;
+
+    apb_write(CTRL, 32'h1);
+    apb_write(ROI_SHIFT, 32'h7);
+    apb_write(CB_STYLE, 32'h0);
+    expect_core_config(1'b1, 4'd7, 6'h00);
+    wait_core_ready();
+
+    enable = (group == 0) | (group == 1);
+    shift = ((group == 0) | (group == 3)) ? 4'($urandom_range(6)) : 4'd7;
+    style = ((group == 1) | (group == 3)) ? 6'($urandom_range(63, 1)) : 6'h00;
+    expected_enable = enable;
+    expected_shift = shift;
+    expected_style = style;
+    write_errors = 0;
+
+    fork
+      begin
+        rst_n = 1'b0;
+        #1;
+        first_load_armed = 1'b1;
+        enable_held_low = !enable;
+        #(reset_ns - 1.0);
+        rst_n = 1'b1;
+        released = $realtime;
+      end
+      begin
+        #(write_at);
+        @(posedge pclk);
+        #1;
+        if ((group == 0) | (group == 3)) begin
+          apb_write(ROI_SHIFT, 32'(shift));
+          write_errors += int'(read_error);
+        end
+        if ((group == 1) | (group == 3)) begin
+          apb_write(CB_STYLE, 32'(style));
+          write_errors += int'(read_error);
+        end
+        if ((group == 2) | (group == 3)) begin
+          apb_write(CTRL, 32'h0);
+          write_errors += int'(read_error);
+        end
+        written = $realtime - 1.0;
+      end
+    join
+
+    if (written >= released) begin
+      fail($sformatf("bench: write ended %0t after the core reset", written - released));
+    end
+    if (write_errors != 0) begin
+      fail("configuration write in core reset ended with an error");
+    end
+    expect_core_config(enable, shift, style);
+    wait_core_ready();
+    repeat (100) @(posedge clk);
+    if (first_load_armed) begin
+      fail("cfg_loaded never rose after the core reset");
+    end
+    first_load_armed = 1'b0;
+    enable_held_low = 1'b0;
+  endtask
+
+  // A core-register read with a one-cycle rst_n pulse offset after the pclk
+  // edge that starts its setup phase, with that edge phase after a clk edge.
+  // The pulse before cleared the core, so the value before this pulse differs
+  // from any value taken after it. Stages: 0 before the snapshot, 1 snapshot
+  // taken and prdata not loaded, 2 prdata loaded.
+  int  sweep_stages [3];
+  int  sweep_outcomes [3];
+  real sweep_latest_end;
+
+  task automatic read_at_reset_pulse(input logic [11:0] address, input real offset, input real phase, input int slot);
+    logic [31:0] old_value;
+    int          stage;
+    realtime     pulse_time;
+
+    wait (cfg_loaded);
+    wait_core_ready();
+    if (address == BLOCK_COUNT) begin
+      repeat (2 + slot % 3) begin
+        @(posedge clk);
+        manual_block <= 1'b1;
+        @(posedge clk);
+        manual_block <= 1'b0;
+      end
+      @(posedge clk);
+      old_value = 32'(expected_blocks);
+    end else begin
+      @(posedge clk);
+      events <= 3'(1 + slot % 7);
+      @(posedge clk);
+      events <= 3'b000;
+      old_value = 32'(1 + slot % 7);
+    end
+
+    pclk_phase = phase;
+    pclk_align = 1'b1;
+    wait (!pclk_align);
+    #1;
+    fork
+      apb_read(address);
+      begin
+        #(offset - 1.0);
+        if ((u_regs.state == WAIT_ACK) & snap_ack) begin
+          stage = 1;
+        end else if (u_regs.state == WAIT_ACK) begin
+          stage = 0;
+        end else begin
+          stage = (u_regs.state == REQUEST) ? 0 : 2;
+        end
+        rst_n = 1'b0;
+        pulse_time = $realtime;
+        #6.667;
+        rst_n = 1'b1;
+      end
+    join
+    sweep_stages[stage]++;
+
+    if (read_error) begin
+      sweep_outcomes[0]++;
+      if (read_data != 0) begin
+        fail($sformatf("read 0x%03h at %.1f ns, phase %.2f ns: PSLVERR with 0x%08h", address, offset, phase, read_data));
+      end
+    end else if (read_data == old_value) begin
+      sweep_outcomes[1]++;
+      if ($realtime - 1.0 - pulse_time > sweep_latest_end) begin
+        sweep_latest_end = $realtime - 1.0 - pulse_time;
+      end
+    end else begin
+      sweep_outcomes[2]++;
+      fail($sformatf("read 0x%03h at %.1f ns, phase %.2f ns: 0x%08h taken after the core reset, 0x%08h before",
+                     address, offset, phase, read_data, old_value));
+    end
+  endtask
+
+  // Offsets 60 to 170 ns in 2 ns steps and phases over one pclk period in
+  // 0.5 ns steps.
+  task automatic sweep_reset_pulse(input logic [11:0] address, input real phase_start);
+    sweep_stages = '{0, 0, 0};
+    sweep_outcomes = '{0, 0, 0};
+    sweep_latest_end = -1000.0;
+    pclk_jitter = 1'b0;
+    for (int step = 0; step <= 55; step++) begin
+      for (int slot = 0; slot < 50; slot++) begin
+        read_at_reset_pulse(address, 60.0 + 2.0 * step, phase_start + 0.5 * slot, slot);
+      end
+    end
+    pclk_jitter = 1'b1;
+    wait (cfg_loaded);
+    wait_core_ready();
+
+    $display("%0t read 0x%03h at a one-cycle core reset: stages %0d/%0d/%0d, PSLVERR %0d, old value %0d, post-reset value %0d, latest normal end %.1f ns after the pulse",
+             $time, address, sweep_stages[0], sweep_stages[1], sweep_stages[2],
+             sweep_outcomes[0], sweep_outcomes[1], sweep_outcomes[2], sweep_latest_end);
+    if ((sweep_stages[0] == 0) | (sweep_stages[1] == 0) | (sweep_stages[2] == 0)) begin
+      fail("the sweep missed a stage of the read handshake");
+    end
+  endtask
+
   // core configuration during an APB reset may only take the old value, a
   // value whose write was under way, or the reset value once released
   logic       watch_config = 1'b0;
@@ -338,6 +588,12 @@ module bpc_regs_tb;
   initial begin
     int apb_waits;
     logic [3:0] shift;
+    int seed;
+    real reset_ns;
+
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
 
     // both resets
     wait_pclk(4);
@@ -585,17 +841,42 @@ module bpc_regs_tb;
     traffic = 1'b0;
     $display("%0t resets at random times checked", $time);
 
-    if (errors == 0) begin
-      $display("bpc_regs_tb PASS");
-      $finish;
-    end else begin
-      $fatal(1, "bpc_regs_tb FAIL with %0d errors", errors);
+    // configuration writes inside a core reset
+    // Round 0 of each group is 400 ns of reset with the write starting 150 ns
+    // in. The other rounds draw the length and start, and every write still
+    // ends before the release.
+    for (int group = 0; group < 4; group++) begin
+      for (int round = 0; round < 6; round++) begin
+        reset_ns = (round == 0) ? 400.0 : real'($urandom_range(700, 300));
+        if (group == 3) begin
+          reset_ns += 200.0;
+        end
+        write_in_core_reset(group, reset_ns,
+                            (round == 0) ? 150.0 : real'($urandom_range(int'(reset_ns) - ((group == 3) ? 260 : 110), 60)));
+      end
     end
+    $display("%0t configuration writes in core reset checked", $time);
+
+    // pending reads at a one-cycle core reset
+    rst_n = 1'b0;
+    wait_pclk(1);
+    rst_n = 1'b1;
+    sweep_reset_pulse(BLOCK_COUNT, real'((seed * 137) % 500) / 1000.0);
+    sweep_reset_pulse(STATUS, real'((seed * 251) % 500) / 1000.0);
+    $display("%0t pending reads at a one-cycle core reset checked", $time);
+
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d errors", errors);
+    end
+    $finish;
   end
 
   initial begin
-    #5ms;
-    $fatal(1, "bpc_regs_tb FAIL: watchdog");
+    #40ms;
+    $display("BENCH FAIL watchdog");
+    $finish;
   end
 
 endmodule
