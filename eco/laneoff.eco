@@ -8,9 +8,10 @@ tap no_start     ~(P('apb_psel') & P('apb_penable') & ~R('u_regs.state[0]') & ~R
 tap ctrl_write   P('apb_psel') & P('apb_penable') & ~R('u_regs.state[0]') & ~R('u_regs.state[1]') & P('apb_pwrite') & ~(P('apb_paddr[2]') | P('apb_paddr[3]') | P('apb_paddr[4]') | P('apb_paddr[5]') | P('apb_paddr[6]') | P('apb_paddr[7]') | P('apb_paddr[8]') | P('apb_paddr[9]') | P('apb_paddr[10]') | P('apb_paddr[11]'))
 tap write_bit1   P('apb_pwdata[1]')
 tap write_bit2   P('apb_pwdata[2]')
-# cfg_start, the load enable of cfg_data: cfg_pending and the acknowledge synchronizer reset to
-# 1, so their flops hold the complement (registers.tsv of synthesis)
-tap cfg_start    ~R('u_regs.cfg_pending') & ~R('u_regs.cfg_loading') & ~R('u_regs.cfg_req') & R('u_regs.u_cfg_ack_sync.stage2')
+# the complement of cfg_start, the load enable of cfg_data, whose own net is at the fanout limit:
+# cfg_pending and the acknowledge synchronizer reset to 1, so their flops hold the complement
+# (registers.tsv of synthesis)
+tap no_cfg_start ~(~R('u_regs.cfg_pending') & ~R('u_regs.cfg_loading') & ~R('u_regs.cfg_req') & R('u_regs.u_cfg_ack_sync.stage2'))
 # the complement of cfg_take, the load enable of the core copy, whose own net is at the fanout limit
 tap no_take      ~(R('u_core_regs.u_cfg_req_sync.stage2') & ~R('u_core_regs.cfg_ack'))
 
@@ -27,9 +28,9 @@ read1      a21o pin:u_regs.prdata[1]/D A1=new:ctrl_read A2=new:u_regs.ctrl_lane_
 read2      a21o pin:u_regs.prdata[2]/D A1=new:ctrl_read A2=new:u_regs.ctrl_lane_off[1] B1=pin:u_regs.prdata[2]/D
 
 # the configuration word's bits 13:12, loaded at cfg_start and held without reset
-send0 mux2 new:cfg_data_next12 S=tap:cfg_start A0=new:u_regs.cfg_data[12] A1=new:u_regs.ctrl_lane_off[0]
+send0 mux2 new:cfg_data_next12 S=tap:no_cfg_start A0=new:u_regs.ctrl_lane_off[0] A1=new:u_regs.cfg_data[12]
 word0 flop new:u_regs.cfg_data[12] D=new:cfg_data_next12 RESET_B=high CLK=pin:u_regs.cfg_data[0]/CLK
-send1 mux2 new:cfg_data_next13 S=tap:cfg_start A0=new:u_regs.cfg_data[13] A1=new:u_regs.ctrl_lane_off[1]
+send1 mux2 new:cfg_data_next13 S=tap:no_cfg_start A0=new:u_regs.ctrl_lane_off[1] A1=new:u_regs.cfg_data[13]
 word1 flop new:u_regs.cfg_data[13] D=new:cfg_data_next13 RESET_B=high CLK=pin:u_regs.cfg_data[0]/CLK
 
 # The core copy sits beside the scaler, so that the lane choice starts from a register next to

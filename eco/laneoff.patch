@@ -1,5 +1,5 @@
 --- a/rtl/bpc_core_regs.sv
-+++ b2/rtl/bpc_core_regs.sv	2026-12-23 21:26:57.392146842 +0000
++++ b2/rtl/bpc_core_regs.sv
 @@ -9,7 +9,7 @@
    input  logic        rst_n,
  
@@ -17,7 +17,7 @@
  
    input  logic        stat_saturated,
    input  logic        stat_coef_frame,
-@@ -62,6 +63,7 @@
+@@ -87,6 +88,7 @@
        cfg_enable <= 1'b0;
        cfg_shift <= '0;
        cfg_style <= '0;
@@ -25,7 +25,7 @@
      end else begin
        if (cfg_take) begin
          cfg_ack <= 1'b1;
-@@ -73,6 +75,11 @@
+@@ -98,6 +100,11 @@
          cfg_enable <= cfg_data[0];
          cfg_shift <= cfg_data[4:1];
          cfg_style <= cfg_data[10:5];
@@ -36,8 +36,8 @@
 +        end
        end
  
-       // A word that was already on its way before our reset still carries the
-@@ -85,6 +92,13 @@
+       // Only a reload answer whose request rose after our reset ends the
+@@ -111,6 +118,13 @@
      end
    end
  
@@ -52,7 +52,7 @@
    logic       snap_take;
    logic [3:0] status;
 --- a/rtl/bpc_regs.sv
-+++ b2/rtl/bpc_regs.sv	2026-12-23 21:26:57.281356181 +0000
++++ b2/rtl/bpc_regs.sv
 @@ -18,7 +18,7 @@
    output logic        pslverr,
  
@@ -110,7 +110,7 @@
    end
  
 --- a/rtl/bpc_scaler.sv
-+++ b2/rtl/bpc_scaler.sv	2026-12-23 21:26:57.282234987 +0000
++++ b2/rtl/bpc_scaler.sv
 @@ -21,6 +21,7 @@
    input  logic                          cfg_enable,
    input  logic [3:0]                    cfg_shift,
@@ -150,7 +150,7 @@
      if (!rst_n) begin
        half_free_seen <= '0;
 --- a/rtl/mortirolo_bpc.sv
-+++ b2/rtl/mortirolo_bpc.sv	2026-12-23 21:26:57.282817302 +0000
++++ b2/rtl/mortirolo_bpc.sv
 @@ -65,6 +65,7 @@
    logic       cfg_enable;
    logic [3:0] cfg_shift;

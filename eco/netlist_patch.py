@@ -288,8 +288,22 @@ class Patcher:
             level = following
         return found, shared
 
+    def scan_only(self, net):
+        """True where the net feeds scan data pins alone, through buffers and delay cells."""
+        sinks = [(cell, pins, pin) for cell, pins in self.netlist.instances.values()
+                 for pin, value in pins.items()
+                 if value == net and pin not in self.library.get(cell, ([], {}, 0))[1]]
+        for cell, pins, pin in sinks:
+            if pin == "SCD":
+                continue
+            if cell.startswith(("sg13g2_buf_", "sg13g2_dlygate")) and self.scan_only(pins["X"]):
+                continue
+            return False
+        return bool(sinks)
+
     def loads_of(self, net, own):
-        """Input pins on a net, but for scan data, spares and the cells in own."""
+        """Input pins on a net, but for scan data, spares and the cells in own. A hold or repair
+        buffer that leads to scan data alone also stays, or gating would cut the chain in shift."""
         found = []
         for instance, (cell, instance_pins) in self.netlist.instances.items():
             outputs = self.library.get(cell, ([], {}, 0))[1]
@@ -297,6 +311,8 @@ class Patcher:
                 continue
             for pin, value in instance_pins.items():
                 if value == net and pin != "SCD" and pin not in outputs:
+                    if cell.startswith(("sg13g2_buf_", "sg13g2_dlygate")) and self.scan_only(instance_pins["X"]):
+                        continue
                     found.append((instance, pin))
         return found
 

@@ -32,8 +32,10 @@ underrun nor2 new:underrun A=new:idle B=new:reached_n
 
 # sticky flag in the core, cleared by the snapshot that carries a W1C of bit 3; its reset comes
 # from a branch of the core reset with a load to spare (the branch of status[0] has 8)
-# The base's own snapshot-take net has no load to spare, so the change forms its own.
-take     mux2 new:snap_take S=q:u_core_regs.snap_ack A0=q:u_core_regs.u_snap_req_sync.stage2 A1=low
+# The base's own snapshot-take net has no load to spare, so the change forms its own: a request
+# seen after the core reset's synchronizers refilled, with no acknowledge up.
+fresh    a21o new:snap_fresh A1=q:u_core_regs.u_snap_req_sync.stage2 A2=q:u_core_regs.snap_req_fresh B1=low
+take     mux2 new:snap_take S=q:u_core_regs.snap_ack A0=new:snap_fresh A1=low
 keep     nand2 new:keep A=new:snap_take B=new:u_regs.snap_clear[3]
 next     a21o new:status_next A1=new:u_core_regs.status[3] A2=new:keep B1=new:underrun
 status   flop new:u_core_regs.status[3] D=new:status_next RESET_B=pin:u_core_regs.block_count[3]/RESET_B CLK=pin:u_core_regs.status[0]/CLK

@@ -20,7 +20,7 @@
    input  logic        block_done,
    input  logic        tile_done,
    input  logic        core_busy
-@@ -86,15 +87,15 @@
+@@ -112,15 +113,15 @@
  
    // status and counters
    logic       snap_take;
@@ -33,7 +33,7 @@
    logic [15:0] tile_count;
    logic [15:0] block_count;
  
-   assign snap_take = snap_req_seen & !snap_ack;
+   assign snap_take = snap_req_seen & !snap_ack & snap_req_fresh;
 -  assign status_set = {stat_mask_frame, stat_coef_frame, stat_saturated};
 -  assign status_clear = snap_take ? snap_clear : 3'b000;
 +  assign status_set = {stat_underrun, stat_mask_frame, stat_coef_frame, stat_saturated};
@@ -41,8 +41,8 @@
  
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
-@@ -127,7 +128,7 @@
-   // APB side samples it.
+@@ -154,7 +155,7 @@
+   // the word stays stable until the APB side has dropped it.
    always_ff @(posedge clk) begin
      if (snap_take) begin
 -      snap_data <= {block_count, tile_count, core_busy, status};
@@ -83,7 +83,7 @@
  
 --- a/rtl/bpc_scaler.sv
 +++ b/rtl/bpc_scaler.sv
-@@ -47,6 +47,7 @@
+@@ -48,6 +48,7 @@
  
    output logic                          stat_saturated,
    output logic                          stat_frame_error,
@@ -91,7 +91,7 @@
    output logic                          active
  );
  
-@@ -373,6 +374,10 @@
+@@ -452,6 +453,10 @@
      end
    end
  
@@ -132,7 +132,7 @@
      .block_done      (block_done),
      .tile_done       (tile_done),
      .core_busy       (core_busy)
-@@ -217,6 +219,7 @@
+@@ -219,6 +221,7 @@
      .done_tile          (done_tile),
      .stat_saturated     (stat_saturated),
      .stat_frame_error   (stat_coef_frame),
