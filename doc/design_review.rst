@@ -94,12 +94,17 @@ testbench's README.
        is coded with shift 0. APB reads of core status completed during a
        core reset.
      - serious
-     - The core asks for a reload on leaving reset and takes no beat until
-       it arrives. The APB side resends after its own reset. Core-register
-       accesses during a core reset end with PSLVERR.
+     - The core asks for a reload from the assertion of its reset and
+       takes no beat until a reload answer arrives whose request rose
+       after the release, so a write made during the reset is not lost.
+       The APB side resends after its own reset. Core-register accesses
+       during a core reset end with PSLVERR, and a snapshot request left
+       up across a core reset is never answered.
      - resets (each reset alone in mid-traffic, an access in the first
-       cycle after each reset ends)
-     - passed, sign-off bench
+       cycle after each reset ends); register unit bench (writes during a
+       core reset, reads at a one-cycle core reset swept over offset and
+       ``pclk`` phase)
+     - passed, sign-off bench and ``make units``
    * - R7
      - A wavelet engine that emits HL1 block 0 after about 66 lines stalls
        on ``coef_ready`` while the scaler waits for the whole mask, which

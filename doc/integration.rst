@@ -319,8 +319,11 @@ the two ends of the west edge. They must still be driven.
 Layers and keep-outs
 --------------------
 
-The block uses Metal1 to Metal5 for signals and Metal5 and TopMetal1 for
-its grid. The abstract blocks Metal1 to TopMetal1 over the whole outline,
+The block uses Metal1 to Metal5 for signals. Its grid uses Metal1 rails,
+Metal4 straps 2.2 um wide under each TopMetal1 strap, Metal5 and
+TopMetal1. The Metal4 straps lie outside the layers that the plan gives
+the grid, and the specification (section Power grid) gives their reason
+and the tracks that they take. The abstract blocks Metal1 to TopMetal1 over the whole outline,
 so the chip must not route on those layers over the block. TopMetal2 is the
 chip's: the block has no shape on TopMetal2 or TopVia2, and the chip may
 route and place its own straps on TopMetal2 anywhere over the block.
@@ -546,7 +549,9 @@ inside the block. Either may be used alone.
 
 - After ``rst_n`` alone, the core drops every ready and ``cs_valid``,
   loses every block in flight and the tile sequence bit, and on release
-  takes no beat until the APB side has sent the configuration again. The
+  takes no beat until the APB side has sent the configuration again. That
+  configuration carries every write that completed before the release, so
+  software may write the registers while the core is held in reset. The
   register values are kept. The DWT engine must restart at a tile
   boundary, and the packetizer must drop the blocks of every tile that
   had not completed.
@@ -568,18 +573,18 @@ a chain. ``scan_in[n]`` feeds chain ``n`` and ``scan_out[n]`` ends it.
      - Clock
      - Flops, base
      - Flops, respin
-   * - 0, 1
+   * - 0, 3
      - ``clk``
-     - 1,838 each
      - 1,839 each
-   * - 2, 4, 5
+     - 1,839 each
+   * - 1
+     - ``clk``
+     - 1,838
+     - 1,840
+   * - 2, 4, 5, 6
      - ``clk``
      - 1,838 each
      - 1,838 each
-   * - 3, 6
-     - ``clk``
-     - 1,837 each
-     - 1,837 each
    * - 7
      - ``pclk``
      - 74
@@ -605,6 +610,10 @@ a chain. ``scan_in[n]`` feeds chain ``n`` and ``scan_out[n]`` ends it.
      - 0 for capture, 1 for the first shift
      - both 40 ns
 
+In scan capture the tester pulses ``clk`` and ``pclk`` in separate capture
+cycles, never together, because hold between the two domains is not timed
+in that mode.
+
 ``test_mode`` opens the four unit clock gates (the scaler and the lanes)
 and the three lane SRAM gates, and connects ``rst_n`` and ``presetn`` straight to the flops, bypassing
 their synchronizers, so the tester must hold both resets high during shift
@@ -617,11 +626,12 @@ logic. Both pins must be held at 0 in functional use.
 Every chain of the base was shifted through in a gate-level simulation of
 the final netlist (``make scan-shift``, log in ``build/final/scan_shift``),
 and every chain of the respin in its new order (``make respin-scan-shift``),
-with no error, in the release 1.2 run. The respin's three new flops join
-chains of their own clock (two in chain 0, one in chain 7), so the tester
-must use the chain order that matches the part. Both orders are in the
-hand-off. The chain lengths are those of release 1.0, but the order within
-each chain is new, so test programs of earlier releases do not apply.
+with no error, in the release run of release 1.5. The respin's three new
+flops join chains of their own clock (two in chain 1, one in chain 7), so
+the tester must use the chain order that matches the part. Both orders are
+in the hand-off. Both outlines have the chain lengths of the table. The
+layout of release 1.5 placed every cell anew, so chain lengths and order
+differ from earlier releases, and their test programs do not apply.
 
 What the chip must add
 ----------------------
@@ -750,9 +760,9 @@ returns every lane to service. Software that resets the APB side must
 therefore write ``LANE_OFF`` again.
 
 Scan. The change adds four ``pclk`` flops to chain 7 (79 flops in all)
-and three ``clk`` flops to chains 2 and 3 (1,839 flops each), in the order
-that the hand-off's ``scan_chains.txt`` gives. Chain 0 keeps the two flops
-of the first respin (1,840).
+and three ``clk`` flops, two to chain 2 and one to chain 3 (1,840 flops
+each), in the order that the hand-off's ``scan_chains.txt`` gives. Chain 1
+keeps the two flops of the first respin (1,840).
 
 
 Compact derivative

@@ -379,9 +379,9 @@ Registers
 ---------
 
 APB3, 32-bit registers at word addresses. ``apb_paddr[1:0]`` are ignored.
-An unmapped address reads 0 and ignores writes. Writes to read-only fields
-are ignored. ``apb_pslverr`` is high only for the core-domain accesses
-described under resets.
+An unmapped address reads 0, ignores writes and completes after one wait
+state. Writes to read-only fields are ignored. ``apb_pslverr`` is high
+only for the core-domain accesses described under resets.
 
 .. list-table::
    :header-rows: 1
@@ -396,10 +396,13 @@ described under resets.
      - ``CTRL``
      - RW
      - 0
-     - bit 0 ``ENABLE``: while 0, ``coef_ready`` and ``mask_ready`` stay low
-       at the next beat boundary. Blocks already taken finish. Bits 2:1
-       ``LANE_OFF`` in the second respin only (section Lane isolation);
-       in the base and the first respin they read 0 and ignore writes.
+     - bit 0 ``ENABLE``: while 0, ``coef_ready`` and ``mask_ready`` are low
+       from the next beat on, also within a block or a mask line. Every
+       block whose last beat was taken is coded and sent, and a partly
+       received block waits in the core until ``ENABLE`` is 1 again.
+       Bits 2:1 ``LANE_OFF`` in the second respin only (section Lane
+       isolation); in the base and the first respin they read 0 and
+       ignore writes.
    * - 0x004
      - ``ROI_SHIFT``
      - RW
@@ -416,8 +419,9 @@ described under resets.
      - 0
      - bit 0 ``SATURATED``, bit 1 ``COEF_FRAME``, bit 2 ``MASK_FRAME``
        (sticky, cleared by writing 1); bit 3 reserved for the respin's
-       shift-underrun flag, reads 0; bit 8 ``BUSY``, read-only, high while
-       any block is held in the core
+       shift-underrun flag, reads 0; bit 8 ``BUSY``, read-only, high from
+       the first beat of a block until its last word has left on
+       ``cs_*``, also while the block is only partly received
    * - 0x010
      - ``TILE_COUNT``
      - RO
@@ -432,14 +436,18 @@ described under resets.
        reset, wrapping
 
 A transfer is decoded in its access phase (``apb_psel`` and
-``apb_penable`` high), so an access to ``CTRL``, ``ROI_SHIFT`` or
-``CB_STYLE`` completes after one wait state.
+``apb_penable`` high), so an access to ``CTRL``, ``ROI_SHIFT``,
+``CB_STYLE`` or an unmapped address completes after one wait state.
 
 ``CTRL``, ``ROI_SHIFT`` and ``CB_STYLE`` live in the APB domain and are
-copied to the core. A write reaches the core a few core cycles after the
-APB transfer ends. ``STATUS``, ``TILE_COUNT`` and ``BLOCK_COUNT`` live in
-the core domain. A read of one of them takes a snapshot in the core and
-completes with wait states once the snapshot has crossed. A write of 1 to a
+copied to the core. A write reaches the core at most one ``pclk`` cycle
+plus three ``clk`` cycles after its transfer ends, or four ``pclk`` cycles
+plus three ``clk`` cycles when another configuration write ended less than
+six ``pclk`` cycles before it. A cleared ``ENABLE`` holds both readies low
+from two ``clk`` cycles after the core has taken it. ``STATUS``,
+``TILE_COUNT`` and ``BLOCK_COUNT`` live in the core domain. A read of one
+of them takes a snapshot in the core and completes with wait states once
+the snapshot has crossed. A write of 1 to a
 ``STATUS`` bit clears it in the core, and the transfer completes once the
 clear has been applied.
 
@@ -449,9 +457,9 @@ Where a register access meets core activity, the outcome is:
   tile's first beat applies from the next tile.
 - A ``STATUS`` clear in the same core cycle as a new event on that bit
   leaves the bit set.
-- A snapshot is taken in one core cycle, so the three core registers read
-  in one transfer are consistent with each other, and a count that
-  changes in that cycle shows its old value.
+- A snapshot is taken in one core cycle, so a count that changes in that
+  cycle shows its old value. Every read takes its own snapshot, so reads
+  of two core registers show two different cycles.
 
 Arbitration inside the block has no visible effect on the words, only on
 their order: when several lanes have words for the link in one cycle, the
@@ -481,11 +489,10 @@ for a part whose lane SRAM or state SRAM has failed.
    * - 3
      - lanes 0 and 1 (lane 2 out)
 
-A write reaches the core like every ``CTRL`` write, a few core cycles
-after the APB transfer ends. From the cycle after the core takes the new
-word, no block is admitted to the lane that is out, and the block that is
-admitted in the cycle in which the word is taken still follows the old
-setting. Blocks already admitted to that lane finish and leave as usual.
+A write reaches the core like every ``CTRL`` write (section Registers).
+From the cycle after the core takes the new word, no block is admitted to
+the lane that is out, and the block that is admitted in the cycle in which
+the word is taken still follows the old setting. Blocks already admitted to that lane finish and leave as usual.
 Every block carries the same words whichever lanes are in service, and
 only the order between blocks may change, which is free anyway.
 
@@ -515,19 +522,28 @@ Resets
    * - ``rst_n`` alone
      - All core state is cleared: lanes, mask rooms, blocks in flight,
        status and counters, the tile sequence bit. ``coef_ready``,
-       ``mask_ready`` and ``cs_valid`` are low from the assertion on. On
-       release, the core asks for the configuration and takes no beat
-       until it has arrived.
+       ``mask_ready`` and ``cs_valid`` are low from the assertion on. The
+       core asks for the configuration from the assertion on, and after
+       the release takes no beat until a configuration word has arrived
+       whose request rose after the release. That word carries every write that completed before
+       the release, a write during the reset included.
      - Registers keep their values and are sent again to the core once it
        leaves reset. While the core is in reset, and until the resent
        configuration has arrived there, a ``STATUS``, ``TILE_COUNT`` or
        ``BLOCK_COUNT`` access completes after one wait state with
        ``apb_pslverr`` high and reads 0, and a pending one ends the same
-       way.
+       way, unless the core took its snapshot before the reset. Such an
+       access can end normally with that snapshot, up to about three
+       ``pclk`` cycles after the assertion, because the acknowledge and
+       the reload request cross in separate synchronizers. A read never
+       returns a snapshot taken after the reset for a request that was
+       already pending.
    * - ``presetn`` alone
      - The core keeps its copy of the configuration until the reset
-       values arrive after release. The tile in progress keeps its
-       captured shift and style. Blocks in flight finish.
+       values arrive after release. A write whose word is still crossing
+       when ``presetn`` falls may be lost, and the core then keeps its
+       older copy. The tile in progress keeps its captured shift and
+       style. Blocks in flight finish.
      - Registers return to their reset values. ``apb_pready`` is low
        while the APB side is in reset, so no transfer completes. After
        release the reset values are sent to the core, so ``ENABLE`` is 0

@@ -484,7 +484,8 @@ has crossed back.
      - held data, stable while the request is up, no reset
    * - ``snap_data``
      - ``clk`` to ``pclk``
-     - held data, stable while the acknowledge is up, no reset
+     - held data, stable while the acknowledge is up, loaded only for a
+       request that rose after the core reset, no reset
 
 The held data registers have no reset, in either direction, and only their
 requests and acknowledges are reset. An asynchronous reset on the held
@@ -494,10 +495,32 @@ fall at the very ``clk`` edge that captures the word, and the core could
 take 1000, 0100 or a metastable value. After release the reset values are
 loaded into the held register one cycle before the new request rises.
 
-A core reset alone clears all core state and drops every ready. On release
-the core raises ``reload_req`` and takes no beat until a configuration word
-sent in answer has arrived. While the core is in reset, APB accesses to
-core registers end with ``apb_pslverr``. An APB reset alone returns the
+A core reset alone clears all core state and drops every ready. The core
+holds ``reload_req`` high from the assertion on, and after the release it
+takes no beat until a reload answer (``cfg_data`` bit 11 set) has arrived
+whose request rose after the release. Both request synchronizers read 0
+for two ``clk`` cycles after the release, whatever the APB side holds, so
+the core trusts a request only once it has seen it low after they have
+refilled (``cfg_req_fresh`` and ``snap_req_fresh``, cleared by the core
+reset). A word whose request was already up at the release was loaded
+before it, and may lack a write that completed during the reset. The core
+acknowledges such a word, so that the handshake goes on, and copies it,
+but it cannot end the reload, and nothing reads the copy while
+``cfg_loaded`` is low. The APB side still sees ``reload_req`` and sends a
+fresh answer with the registers as they are. The first word that the core
+runs on therefore carries every write that completed before the release.
+For example, with ``s`` = 7 taken and a 400 ns core reset, a write of 3 to
+``ROI_SHIFT`` that completes during the reset is in the first tile after
+it, and a ``CTRL`` write of 0 in the same place keeps both readies low.
+
+The same rule holds the snapshot crossing. The core answers a snapshot
+request only once it has seen it low after the release, so a request left
+up across a short core reset is never answered. The APB side ends that
+access with ``apb_pslverr`` when it sees ``reload_req``, or normally with
+the snapshot taken before the reset if that acknowledge crossed first, and
+``snap_data`` never changes while the APB side may sample it. While the
+core is in reset, APB accesses to core registers end with
+``apb_pslverr``. An APB reset alone returns the
 registers to their reset values, holds ``apb_pready`` low, and sends the
 reset values to the core after release, so ``ENABLE`` is 0 there from then
 on. Blocks already admitted finish, and the tile in progress keeps its
@@ -1326,11 +1349,26 @@ of the 60 um channel at a 1 um spacing.
 Power grid
 ----------
 
-The grid uses Metal1 rails along the rows, Metal5 horizontal straps over
-the whole core, and TopMetal1 vertical straps that are the block's supply
-pins. The Metal5 straps run over the SRAMs too and reach their Metal4
-supply pins (``VDD!``, ``VDDARRAY!`` and ``VSS!``). TopMetal2 belongs to
-the chip. Signals use Metal1 to Metal5.
+The grid uses Metal1 rails along the rows, Metal4 vertical straps under
+the TopMetal1 straps, Metal5 horizontal straps over the whole core, and
+TopMetal1 vertical straps that are the block's supply pins. The Metal5
+straps run over the SRAMs too and reach their Metal4 supply pins
+(``VDD!``, ``VDDARRAY!`` and ``VSS!``). TopMetal2 belongs to the chip.
+Signals use Metal1 to Metal5.
+
+The Metal4 straps are outside the plan's layers, which give the grid
+Metal5 and TopMetal1 alone. The rails and the Metal5 straps both run
+horizontally, so the grid builder has no crossing at which to join them,
+and a grid without Metal4 left 93 rail pieces unjoined (run record "Power
+grid: rails not joined to the straps"). The straps are 2.2 um wide, one
+under each TopMetal1 strap, 37.8 um apart with the nets alternating, over
+the whole core height outside the SRAMs. They block 570 of the 7,535
+vertical Metal4 tracks (7.6%) in the released outline and 494 of 6,827
+(7.2%) in the compact derivative, the channels between the SRAM strips
+included (``scripts/metal4_share.py`` on the final DEFs of the run record
+"Release 1.5: core reset repair"). The IR drop figures below rest on this
+grid. A grid that joins the rails to Metal5 and TopMetal1 by via stacks
+alone was not built.
 
 Static IR drop must stay within 3% on each rail, which is 36 mV at the
 typical 1.2 V supply, from the chip's pads to every cell. The drops of the
