@@ -77,7 +77,7 @@ $(RESPIN)/respin/$(TOP).def: $(RESPIN)/plan.txt flow/eco_respin.tcl $(RESPIN_BAS
 		RESPIN_THREADS=4 BUILD_DIR=$(BUILD) $(RESPIN_LAYOUT) flow/eco_respin.tcl > $(RESPIN)/respin/respin.log 2>&1 \
 		|| { tail -20 $(RESPIN)/respin/respin.log; exit 1; }
 
-$(RESPIN)/respin/$(TOP).v: $(RESPIN)/respin/$(TOP).def
+$(RESPIN)/respin/$(TOP).v: $(RESPIN)/respin/$(TOP).def ;
 
 $(RESPIN)/respin/$(TOP).gds: $(RESPIN)/respin/$(TOP).def scripts/merge_gds.py
 	$(RESPIN_MERGE) --def $< --out $@ > $(RESPIN)/respin/gds.log 2>&1 || { cat $(RESPIN)/respin/gds.log; rm -f $@; exit 1; }

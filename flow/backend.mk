@@ -59,7 +59,9 @@ $(FINAL)/$(TOP).def: $(BUILD)/stamps/final
 	mkdir -p $(FINAL)
 	$(LAYOUT_ENV) ROUTED_STAGE=$(ROUTED) $(LAYOUT) flow/finish.tcl > $(FINAL)/finish.log 2>&1 || { tail -20 $(FINAL)/finish.log; exit 1; }
 
-$(FINAL)/$(TOP).v $(FINAL)/$(TOP).lef $(FINAL)/$(TOP).sdc $(FINAL)/$(TOP).spef: $(FINAL)/$(TOP).def
+# Files that a stage writes beside its DEF take an empty recipe: without one, make does not look
+# at their dates again after the stage has run, and what reads them is not redone.
+$(FINAL)/$(TOP).v $(FINAL)/$(TOP).lef $(FINAL)/$(TOP).sdc $(FINAL)/$(TOP).spef: $(FINAL)/$(TOP).def ;
 
 # GDS, with the kit's cell and SRAM layouts
 $(FINAL)/$(TOP).gds: $(FINAL)/$(TOP).def scripts/merge_gds.py

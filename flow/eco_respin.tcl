@@ -220,15 +220,27 @@ foreach entry $used {
     if {[string match spare_* [[$scan_data getNet] getName]]} continue
     lappend members $inst
   }
+  # A synchronizer's first stage feeds its second stage alone, on the chain too, so a new flop
+  # never goes between the two. The nearest pclk chain flop can be the APB reset synchronizer's
+  # second stage.
+  set members [lmap inst $members {
+    set source [driver_of [[$inst findITerm SCD] getNet]]
+    if {$source ne "" && [string match *.stage1* [$source getName]]} continue
+    set inst
+  }]
   if {$members eq ""} {
     # Most spare leaves also drive clock gates and other spares, and then any chain flop of the
     # same clock serves.
     set domain [clock_domain [$leaf getName]]
     foreach line $chain_lines {
-      if {[lindex $line 1] eq $domain} { lappend members [$block findInst [lindex $line 3]] }
+      if {[lindex $line 1] ne $domain} continue
+      set inst [$block findInst [lindex $line 3]]
+      if {$inst eq "NULL"} { error "respin: the chain list does not match the database" }
+      set source [driver_of [[$inst findITerm SCD] getNet]]
+      if {$source ne "" && [string match *.stage1* [$source getName]]} continue
+      lappend members $inst
     }
   }
-  if {[lsearch -exact $members NULL] >= 0} { error "respin: the chain list does not match the database" }
   set next [nearest $members [center $spare]]
   if {$next eq ""} { error "respin: no chain flop of the clock of $name" }
   set scan_data [$next findITerm SCD]

@@ -25,7 +25,7 @@ $(HANDOFF_VIEWS)/base/$(TOP).%.sdc: $(FINAL)/$(TOP).def $(MODES_SDC) flow/handof
 $(HANDOFF_VIEWS)/respin/$(TOP).%.sdc: $(RESPIN_DB)/$(TOP).def $(MODES_SDC) flow/handoff.tcl
 	$(call mode_views,$(RESPIN_DB))
 
-$(HANDOFF_VIEWS)/respin/$(TOP).lef: $(HANDOFF_VIEWS)/respin/$(TOP).func.sdc
+$(HANDOFF_VIEWS)/respin/$(TOP).lef: $(HANDOFF_VIEWS)/respin/$(TOP).func.sdc ;
 
 # The view script reads the database and its parasitics from BUILD_DIR/final, so the respin's
 # are linked into a folder of that shape and the base's views stay as they are.
@@ -127,7 +127,7 @@ HANDOFF2_VIEWS := $(HANDOFF_VIEWS)/respin2
 $(HANDOFF2_VIEWS)/$(TOP).%.sdc: $(RESPIN2_DB)/$(TOP).def $(MODES_SDC) flow/handoff.tcl
 	$(call mode_views,$(RESPIN2_DB))
 
-$(HANDOFF2_VIEWS)/$(TOP).lef: $(HANDOFF2_VIEWS)/$(TOP).func.sdc
+$(HANDOFF2_VIEWS)/$(TOP).lef: $(HANDOFF2_VIEWS)/$(TOP).func.sdc ;
 
 $(HANDOFF2_VIEWS)/views/$(TOP).%.lib: $(RESPIN2_DB)/$(TOP).def $(SDC) flow/views.tcl
 	mkdir -p $(HANDOFF2_VIEWS)/final $(HANDOFF2_VIEWS)/views
