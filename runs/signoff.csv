@@ -57,14 +57,14 @@ mortirolo_bpc_respin,core_area_um2,4.21629e+06
 mortirolo_bpc_respin,die_area_um2,4.36179e+06
 mortirolo_bpc_respin,excepted_endpoints,13287
 mortirolo_bpc_respin,exceptions,19
-mortirolo_bpc_respin,hold_slack_ns,0.085765
+mortirolo_bpc_respin,hold_slack_ns,0.085795
 mortirolo_bpc_respin,max_delays_ns,6.667
 mortirolo_bpc_respin,period_ns,6.667
-mortirolo_bpc_respin,power_mw,75.0595
-mortirolo_bpc_respin,setup_slack_ns,0.256121
+mortirolo_bpc_respin,power_mw,75.0593
+mortirolo_bpc_respin,setup_slack_ns,0.256122
 mortirolo_bpc_respin,synth_cells,80042
 mortirolo_bpc_respin,timed_endpoints,131162
-mortirolo_bpc_respin,wire_length_um,4.91705e+06
+mortirolo_bpc_respin,wire_length_um,4.91703e+06
 mortirolo_bpc_respin2,bench_coded_planes_per_coefficient,21.781
 mortirolo_bpc_respin2,bench_cycles_per_coefficient,4.916
 mortirolo_bpc_respin2,bench_cycles_per_coefficient_three_lanes,5.123
@@ -76,11 +76,11 @@ mortirolo_bpc_respin2,core_area_um2,4.21629e+06
 mortirolo_bpc_respin2,die_area_um2,4.36179e+06
 mortirolo_bpc_respin2,excepted_endpoints,13312
 mortirolo_bpc_respin2,exceptions,19
-mortirolo_bpc_respin2,hold_slack_ns,0.085678
+mortirolo_bpc_respin2,hold_slack_ns,0.085735
 mortirolo_bpc_respin2,max_delays_ns,6.667
 mortirolo_bpc_respin2,period_ns,6.667
-mortirolo_bpc_respin2,power_mw,75.0702
-mortirolo_bpc_respin2,setup_slack_ns,0.255913
+mortirolo_bpc_respin2,power_mw,75.0692
+mortirolo_bpc_respin2,setup_slack_ns,0.255768
 mortirolo_bpc_respin2,synth_cells,79583
 mortirolo_bpc_respin2,timed_endpoints,131226
-mortirolo_bpc_respin2,wire_length_um,4.93321e+06
+mortirolo_bpc_respin2,wire_length_um,4.93289e+06
