@@ -1377,7 +1377,8 @@ keeps 0.25% (3 mV) from its feed points to any cell, and the chip 2.75%
 (33 mV) from its pads to the feed points. The feed points are where the
 chip's assumed TopMetal2 straps meet the block's TopMetal1 straps, as
 given in the integration notes (section Power feed), which state the same
-split. Release 1.2 measured 0.099% (1.18 mV) in the released outline.
+split. Release 1.5 measured 0.087% (1.04 mV) in the released outline and
+0.105% (1.26 mV) in the compact derivative.
 Sign-off holds ``ir_drop_pct`` to at most 0.25 on every level, as a goal.
 
 Spare cells

@@ -265,3 +265,45 @@ their end on a release build's GDS of the second respin, which release 1.4
 left unfinished. The other four levels' GDS files of this run differ from
 release 1.4's only in their dates (run record "Release 1.4.1") and were
 not checked again.
+
+Release 1.5
+-----------
+
+Release 1.5 laid out every level again (run record "Release 1.5: core
+reset repair"). The stricter antenna deck ran on the GDS of each level of
+the working build, whose final DEFs are those of the release run (the
+bases ``586d0172`` and ``3bdd43e2``, the first respins ``5f6ca1ba`` and
+``99090128``, the second respin ``44a00ce1``), one after the other on one
+core beside the ``--record`` runs and the release run, each with a work
+folder of its own outside the checkout::
+
+  taskset -c 14 sh scripts/antenna_strict.sh build/final/mortirolo_bpc.gds mortirolo_bpc WORK_DIR
+
+and the same for the other four GDS files.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Markers
+     - Time
+   * - ``mortirolo_bpc``
+     - 0
+     - 23 minutes
+   * - ``mortirolo_bpc_compact``
+     - 0
+     - 23 minutes
+   * - ``mortirolo_bpc_respin``
+     - 0
+     - 28 minutes
+   * - ``mortirolo_bpc_compact_respin``
+     - 0
+     - 26 minutes
+   * - ``mortirolo_bpc_respin2``
+     - 0
+     - 28 minutes
+
+The extra DRC rules did not run on any GDS of release 1.5. One run takes
+two to three hours on one core, and beside the release run it would have
+had to share the memory that the kernel ran out of in release 1.4. They
+stay open for release 1.5.
