@@ -18,15 +18,24 @@ and changes only its clock and its port budgets, which keep their share
 of the shorter period. The abstract equals release 1.1's but for its
 antenna data.
 
-The figures below come from the release 1.2 run (commit a59a1b3), ``make
-signoff SIGNOFF_FLAGS=--release`` on a clean clone. It rebuilt the base
-from synthesis to GDS, ran sign-off on the base and the respin, ran the
-project's own checks and built the hand-off (run record "Release 1.2").
-Its final DEF has a checksum that begins ``56a7202f``, and the hand-off's
-manifest names commit a59a1b3 with a clean tree. Figures of releases 1.0
-and 1.1 come from their release runs (commits 66072b7 and d4bbcd1, run
-records "Release 1.0" and "Release 1.1") and are given for comparison
-only.
+Release 1.5 repairs the register crossing under a core reset alone (the
+interface's section Resets) and lays every level out again from synthesis
+with the settings of release 1.4.1. The outline, pins, macro positions,
+grid, constraints and port budgets are unchanged, and each outline's
+abstract equals release 1.4.1's but for the pins' antenna data
+(``scripts/lef_compare.py``, run record "Release 1.5: core reset repair").
+Placement, clock tree, routing, chain order and parasitics are new, so a
+chip must read the release 1.5 views.
+
+The figures below come from the release run of release 1.5 (commit
+6af2a59), ``make -j2 signoff SIGNOFF_FLAGS=--release`` on a clean clone.
+It rebuilt every level from synthesis to GDS, signed each off, ran the
+project's own checks and built the hand-off (run record "Release 1.5:
+core reset repair"). The flight part's final DEF has a checksum that
+begins ``586d0172``, and the hand-off's manifest names commit 6af2a59 with
+a clean tree. Figures of earlier releases come from their release runs
+and are given for comparison only. The SRAM clock lead of the section
+Clocks was measured in release 1.2 and not again.
 
 Hand-off views
 --------------
@@ -91,13 +100,16 @@ The respin's abstract is equal to the base's, line for line, and so are its
 three mode constraints. Its netlist, parasitics, timing models and chain
 order differ.
 
-Against release 1.1, the abstract of release 1.2 has the same outline, the
+Against release 1.4.1, the abstract of release 1.5 has the same outline,
+pins, shapes and obstructions, and only the antenna data of pins differs
+(``scripts/lef_compare.py`` reports LEF EQUAL BUT FOR ANTENNA DATA on both
+outlines). A chip-level antenna check must read the release 1.5 abstract.
+Against release 1.1, the abstract of release 1.2 had the same outline, the
 same 181 signal pins and 2 supply pins with the same shapes, layers and
 positions, and the same obstructions. Only the antenna data of pins
 differs, because the block was routed again (``scripts/lef_compare.py`` on
 the two final abstracts reports LEF EQUAL BUT FOR ANTENNA DATA). No macro
-moved. A chip-level antenna check must read the release 1.2 abstract.
-Release 1.1's abstract compared the same way with release 1.0's.
+moved. Release 1.1's abstract compared the same way with release 1.0's.
 
 Rebuilding the hand-off
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -105,10 +117,10 @@ Rebuilding the hand-off
 ``make -j2 signoff SIGNOFF_FLAGS=--release`` rebuilds all five levels from
 a clean checkout, signs each off and lays the three hand-off folders. It
 needs the machine to itself, 15 cores and about 30 GB of memory: in the
-release run of release 1.4.1 a whole sign-off run held up to 29.4 GB (the
-first respin's; 28.8 GB the second respin's), a layout stage up to 3.6 GB
-and the machine 29.9 GB of its 48 GB, and all five levels took 160
-minutes (run record "Release 1.4.1"). The two outlines build side by
+release run of release 1.5 a whole sign-off run held up to 28.9 GB (the
+second respin's), a layout stage up to 3.2 GB and the machine 29.9 GB of
+its 48 GB, and all five levels took 172 minutes (run record "Release 1.5:
+core reset repair"). The two outlines build side by
 side, and every whole sign-off run waits for the one sign-off slot
 (``flock`` on ``build/.signoff_slot``) and uses 12 cores (``SIGNOFF_JOBS``),
 so the five runs follow each other while the other outline's layout stages
@@ -344,11 +356,13 @@ analysis took those crossings as ideal sources, 282 for ``VDD`` and 288 for
 ``VSS``, one on every block strap in every row (``[power]`` in
 ``signoff/mortirolo_bpc.power.toml``, written by ``scripts/feed_points.py``).
 
-The release 1.2 run measured a static drop of 1.18 mV on ``VDD`` (0.099%,
-at a cell near the east end) and 1.05 mV on ``VSS`` (0.087%, at the root
-buffer of lane 1's tree) at 1.2 V with these sources, at 150 MHz. Release
-1.1 had 0.65 mV and 0.87 mV at 120 MHz, and release 1.0 1.00 mV and
-1.14 mV (release runs of commits d4bbcd1 and 66072b7). The drops of the
+The release 1.5 run measured a static drop of 1.04 mV on ``VDD`` (0.087%,
+at a cell of lane 1 at (2,068.7, 465.3) um) and 0.99 mV on ``VSS``
+(0.082%, at a cell of lane 0 at (513.9, 597.6) um) at 1.2 V with these
+sources, at 150 MHz. Release 1.2 had 1.18 mV and 1.05 mV on its own
+layout, release 1.1 0.65 mV and 0.87 mV at 120 MHz, and release 1.0
+1.00 mV and 1.14 mV (release runs of commits a59a1b3, d4bbcd1 and
+66072b7). The drops of the
 block and of the chip add up, so the 3% per rail (36 mV) is split between
 them, as in the specification (section Power grid). The block keeps 0.25%
 (3 mV) from the feed points to any cell, and the chip 2.75% (33 mV) from
@@ -359,9 +373,9 @@ again with the real ones.
 Power
 -----
 
-The block draws 74.6 mW on the testbench's workload at the typical corner
-(1.20 V, 25 C) with ``clk`` at 150 MHz, and the respin 74.5 mW. The figure
-comes from sign-off's power check in the release 1.2 run, with the
+The block draws 75.1 mW on the testbench's workload at the typical corner
+(1.20 V, 25 C) with ``clk`` at 150 MHz, and the respin 75.1 mW. The figure
+comes from sign-off's power check in the release 1.5 run, with the
 activity of a zero-delay simulation of the routed netlist over the whole
 workload run (1,684 us at 6.667 ns). The specification's limit is 85 mW at
 the signed-off period.
@@ -373,29 +387,37 @@ the signed-off period.
      - Release 1.0, 120 MHz (mW)
      - Release 1.1, 120 MHz (mW)
      - Release 1.2, 150 MHz (mW)
+     - Release 1.5, 150 MHz (mW)
    * - flops
      - 64.30
      - 26.61
      - 33.11
+     - 33.17
    * - clock network (tree buffers and clock gates)
      - 33.10
      - 18.64
      - 22.32
+     - 22.76
    * - combinational logic
      - 5.91
      - 5.21
      - 6.70
+     - 6.72
    * - SRAMs
      - 9.95
      - 9.95
      - 12.42
+     - 12.43
    * - total
      - 113.25
      - 60.42
      - 74.55
+     - 75.07
 
-The release 1.0 and 1.1 columns are from their release runs (commits
-66072b7 and d4bbcd1). The workload takes 125.5 uJ in release 1.2 and
+The release 1.0, 1.1 and 1.2 columns are from their release runs (commits
+66072b7, d4bbcd1 and a59a1b3). The new layout of release 1.5 costs 0.5 mW,
+most of it in the clock network. The workload takes 126.4 uJ in release
+1.5, 125.5 uJ in release 1.2 and
 127.1 uJ in release 1.1 (60.42 mW over 252,456 cycles of 8.333 ns), so the
 power rises with the clock and the energy a cycle stays within 1.3%.
 
@@ -420,7 +442,7 @@ port registers, the registers that an interface input reaches or that
 drive an interface output (150 on ``clk``, 51 on ``pclk``). Each latency is
 the mean of the early and late arrival, with the ``sg13g2_buf_4`` driver of
 the constraints on the clock pin. ``scripts/clock_latency.tcl`` measured it
-in the hand-off of the release 1.2 run, one corner a session, with the
+in the hand-off of the release 1.5 run, one corner a session, with the
 parasitics of the hand-off views (``base/clock_latency.txt``). The last two
 columns are from sign-off in the same run: its mean arrival over all
 registers and the largest distance of a port register from that mean.
@@ -434,31 +456,30 @@ registers and the largest distance of a port register from that mean.
      - Sign-off mean arrival, ``clk`` / ``pclk`` (ns)
      - Sign-off port skew, ``clk`` / ``pclk`` (ps)
    * - slow
-     - 2.346 / 2.435 / 2.479
-     - 0.512 / 0.516 / 0.519
-     - 2.542 / 0.531
-     - 68 / 7
+     - 2.275 / 2.376 / 2.400
+     - 0.566 / 0.571 / 0.578
+     - 2.436 / 0.589
+     - 62 / 11
    * - typical
-     - 1.490 / 1.563 / 1.581
-     - 0.317 / 0.320 / 0.322
-     - 1.662 / 0.338
-     - 57 / 5
+     - 1.417 / 1.493 / 1.518
+     - 0.353 / 0.357 / 0.360
+     - 1.570 / 0.379
+     - 40 / 7
    * - fast
-     - 1.001 / 1.056 / 1.076
-     - 0.208 / 0.210 / 0.211
-     - 1.148 / 0.229
-     - 52 / 4
+     - 0.930 / 0.984 / 1.005
+     - 0.231 / 0.232 / 0.234
+     - 1.063 / 0.257
+     - 37 / 5
 
-The ``clk`` port registers are about 0.16 ns later than in release 1.1
-(2.280 ns mean at the slow corner in its release run, commit d4bbcd1),
-because the tree was built again with the lane SRAM gates and the SRAMs
-hung on its trunk. The chip must balance its neighbours' clocks to the new
-figures. ``pclk`` is within 6 ps of release 1.1's.
+The ``clk`` port registers are 0.06 ns earlier and the ``pclk`` port
+registers 0.055 ns later than in release 1.2 (2.435 and 0.516 ns mean at
+the slow corner), because release 1.5 built both trees again. The chip
+must balance its neighbours' clocks to the new figures.
 
 Sign-off extracts the wires again with its own rules. Its mean ``clk``
-arrival over all registers is 108 to 110 ps later than the same mean on the
-views' parasitics (2.433, 1.552 and 1.040 ns), and its ``pclk`` arrival 14
-to 18 ps later. The chip should balance to the views that it reads and keep
+arrival over all registers is 76 to 92 ps later than the same mean on the
+views' parasitics (2.360, 1.480 and 0.971 ns), and its ``pclk`` arrival 17
+to 24 ps later. The chip should balance to the views that it reads and keep
 that difference as margin. The timing models also carry the latency as a
 function of the clock pin's slew (``min_clock_tree_path`` and
 ``max_clock_tree_path``). The respin's clock tree is the base's, and its
@@ -518,7 +539,7 @@ and have no hold requirement. In both scan modes every
 port is timed at 40% of the 40 ns tester period (16 ns) on the clock of the
 logic behind it.
 
-Sign-off in the release 1.2 run found these worst slacks over all paths,
+Sign-off in the release 1.5 run found these worst slacks over all paths,
 the port paths included, at 6.667 ns:
 
 .. list-table::
@@ -528,14 +549,17 @@ the port paths included, at 6.667 ns:
      - Base
      - Respin
    * - setup, functional mode, slow corner
-     - +0.274 ns
-     - +0.272 ns
+     - +0.259 ns
+     - +0.256 ns
    * - hold, functional mode, fast corner
-     - +0.077 ns
-     - +0.077 ns
+     - +0.090 ns
+     - +0.090 ns
+   * - hold, scan modes, fast corner
+     - +0.086 ns
+     - +0.086 ns
    * - setup, both scan modes, slow corner
-     - +5.314 ns
-     - +4.108 ns
+     - +5.119 ns
+     - +3.967 ns
 
 Every output comes from a register through a port buffer, and ``cs_ready``
 is registered at the north pins.
@@ -783,7 +807,8 @@ in an existing floorplan.
    :width: 100%
 
    The derivative's final database by unit, drawn by ``make
-   LEVEL=mortirolo_bpc_compact unit-picture`` (``scripts/unit_picture.py``).
+   LEVEL=mortirolo_bpc_compact unit-picture`` (``scripts/unit_picture.py``)
+   from the final DEF of release 1.5 (sha256 begins 3bdd43e2).
    The pins keep their edges and their order along each edge, and the
    macros follow the same placement rules in the smaller core.
 

@@ -54,6 +54,76 @@ records. Each release stays buildable from its commit.
      - 150 MHz
      - 160 min, exit 0
      - "Release 1.4.1"
+   * - 1.5
+     - 6af2a59
+     - the same five, laid out again
+     - 150 MHz
+     - 172 min, exit 0
+     - "Release 1.5: core reset repair"
+
+Release 1.5
+-----------
+
+Release 1.5 repairs the register crossing under a core reset alone. A
+configuration write made while the core was held in reset was missing
+from the first tile after it, because the core took a reload answer that
+the APB side had loaded before the release. A core-register read pending
+at a short core reset could end with a snapshot taken after the reset, and
+in silicon with a torn one. The core now trusts a configuration or
+snapshot request only once it has seen it low after its request
+synchronizers have refilled (specification, Clocks, resets and crossings).
+The register unit bench, now run by ``make units``, has cases for both and
+fails on the RTL before the repair (run record "Core reset crossing of the
+register file").
+
+The repair is in the frozen RTL, so both outlines were laid out again from
+synthesis with the settings of release 1.4.1, and the three respins were
+made again on the new routed bases. Outline, pins, macro positions, grid
+and constraints are unchanged, and each outline's abstract equals release
+1.4.1's but for the pins' antenna data. The respins needed a repeater of
+the style bit in change 1 (15 cells, 18 on the derivative), one cell more
+in change 2 (28) and a complement tap in change 3 (29 cells), and the
+patch script and the scan stitching of the respin layout each had a fault
+that the new layout showed. The interface and integration notes also
+gained the figures and outcomes that they lacked: the write-to-core bound,
+``ENABLE`` and ``BUSY`` within a block, unmapped addresses, a write lost at
+``presetn``, and separate capture pulses in scan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (release run of 6af2a59)
+     - value
+   * - Verdicts
+     - SIGNOFF PASS for all five levels (30, 31, 31, 30 and 31 checks)
+   * - Final DEFs
+     - ``586d0172``, ``5f6ca1ba``, ``44a00ce1``, ``3bdd43e2``,
+       ``99090128``, all new
+   * - Setup, func, slow (flight part, derivative)
+     - +0.259 ns, +0.353 ns (release 1.4.1: +0.274 ns, +0.320 ns)
+   * - Setup of the respins
+     - +0.256 ns (first), +0.256 ns (second), +0.254 ns (derivative's)
+   * - Hold, every mode and corner
+     - +0.086 ns on the flight part, +0.051 ns on the derivative's respin
+   * - Power on the workload, typical
+     - 75.1 mW, 76.2 mW
+   * - IR drop, worst rail
+     - 0.087%, 0.105% (block share 0.25%)
+   * - Time of the release run, five levels
+     - 172 minutes (10,319 s)
+   * - Peak of one whole sign-off run, of the machine
+     - 28.9 GB (second respin), 29.9 GB of 48 GB
+   * - CI on a clean clone
+     - passed in 19 minutes 24 s
+
+Closed: the core reset crossing, the documents' nine gaps, and the grid's
+Metal4 straps, listed as a miss against the plan's layers with the share
+of Metal4 that they take (specification, Power grid).
+
+Left open: every item of the README's open list, each with its record,
+among them the grid's Metal4 straps, the global route's overflowed edges
+of the new layout, and the extra DRC rules, which did not run on the GDS
+of release 1.5.
 
 Release 1.4.1
 -------------

@@ -90,7 +90,8 @@ unless some net other than a port computes it.
      - the cluster's tie-low net, or a tie-high cell nearby
    * - ``loads:q:REG`` (output)
      - every load of the register's output moves to the new cell, but for
-       its own hold multiplexer and scan data pins
+       its own hold multiplexer, scan data pins and a buffer or delay cell
+       that leads to scan data pins alone
 
 Repair and scan stitching leave many register outputs at the kit's fanout
 limit of 8 pins. A source net that is already at the limit is therefore
@@ -98,21 +99,35 @@ replaced by another net of its buffer tree with room for one more load,
 first below it (through buffers, or through pairs of inverters) and then
 below each buffer above it. A net that the new
 cell takes on two pins counts twice. Clock pins are taken as they are,
-because the spare flops already sit on their leaves.
+because the spare flops already sit on their leaves. Where no net of the
+tree has room, the change file must bring a driver of its own (section
+Notes for the base).
 
-Two points need care in the base netlist:
+Four points need care in the base netlist:
 
 - The coder's ``below_sig`` registers have an enable, so their own hold
   multiplexer reads the output too. Those cells keep the ungated value, and
-  only the other loads move to the gate. Scan data pins stay as well. In
-  the release 1.2 base two of the nine hold paths run through a buffer or
-  inverter that also feeds other logic (an inverter that synthesis shares
-  in lane 0, an inverter pair of repair in lane 2). Such a cell stays on
-  the ungated value, and its other loads take a gated copy of its output:
-  one more multiplexer of the same select, forcing 1 instead of 0 behind
-  an odd number of inverters. The patch script adds these copies itself
-  (``lane0_below1_held0`` and so on), so change 1 has 12 cells there
-  instead of 9.
+  only the other loads move to the gate. Scan data pins stay as well, and
+  so does a buffer or delay cell whose output leads to scan data pins
+  alone, such as a hold buffer of repair in front of the next flop of a
+  chain. Behind a gate that cell would force the chain's bit low in shift
+  whenever style bit 3 is set. The equivalence proofs hold ``scan_en`` at
+  0, so only the scan shift run can see such a fault.
+- Some hold paths run through a buffer or inverter that also feeds other
+  logic, for example an inverter that synthesis shares or an inverter pair
+  of repair. Such a cell stays on the ungated value, and its other loads
+  take a gated copy of its output: one more multiplexer of the same
+  select, forcing 1 instead of 0 behind an odd number of inverters. The
+  patch script adds these copies itself (``lane0_below1_held0`` and so
+  on). The release 1.5 base of the flight part has three such cells (two
+  in lane 0, one in lane 2) and the derivative's base six (three in lane
+  0, two in lane 1, one in lane 2).
+- The style flop of a lane already drives two or three loads, and a lane
+  can need six multiplexers (lane 0 of the derivative), which would take
+  it past the fanout limit of 8. Each lane's multiplexers therefore take
+  style bit 3 through a repeater of their own, a spare A21O with ``A2``
+  tied high. Change 1 is 15 cells on the flight part (3 A21O and 12 MUX2)
+  and 18 on the derivative (3 A21O and 15 MUX2).
 - ``STATUS`` bit 3 is read back through an A21O in front of the D pin of
   ``prdata[3]``. It passes the base's value, which is 0 for a ``STATUS``
   read, and ORs in the snapshot bit in the cycle in which a ``STATUS`` read
@@ -136,7 +151,9 @@ right clock (``clk`` in the core, ``pclk`` at the west end), so the clock
 tree gains no sink. A flop without reset in the RTL takes a tie-high cell
 with a load to spare. Each new flop is stitched into the scan chain of the
 nearest flop of its clock, ahead of it, and takes the nearest branch of the
-scan-enable tree that is below the fanout limit of 8. Every net whose pins
+scan-enable tree that is below the fanout limit of 8. A chain flop whose
+scan data comes from a synchronizer's first stage is passed over, so the
+two stages stay next to each other. Every net whose pins
 changed loses its wires, and the global and detailed routers run again on
 those nets only. The script stops if the instance count changes or a net
 that gained loads drives more than 8 pins.
@@ -144,12 +161,15 @@ that gained loads drives more than 8 pins.
 Status on the frozen base
 -------------------------
 
-Release 1.2 froze a new base at 150 MHz: the same RTL but for the lane
-SRAM gates, a clock tree with the single-port SRAMs hung on its trunk, the
-respin reserve and the change 1 clusters, and the pins of release 1.0. The
-release 1.2 run (run record "Release 1.2") built the respin on it with
-``make respin`` and signed it off with the base's placement, base layers,
-clock tree, pins and outline frozen.
+Release 1.5 has new bases. The core registers gained four flops for the
+register crossing under a core reset alone (``cfg_req_fresh``,
+``snap_req_fresh`` and a two-stage fill marker), so both outlines were laid
+out again from synthesis with the settings of release 1.4.1, and the
+respins were made again on the new routed bases (run record "Release 1.5:
+core reset repair"). The checks below are those of the flight part's
+respin, whose final DEF (sha256 begins ``5f6ca1ba``) stands on the base's
+(``586d0172``), from the release run of release 1.5, which built the
+same files.
 
 .. list-table::
    :header-rows: 1
@@ -158,11 +178,13 @@ clock tree, pins and outline frozen.
    * - Check
      - Result
    * - Patch check, both changes
-     - PATCH EQUAL at all 12,941 registers with 39 cells
+     - PATCH EQUAL at all 12,945 registers with 43 cells
    * - Equivalence with the patched RTL, both changes and each alone
-     - EQUIVALENT (exit 0)
-   * - XOR below Metal1 (11 layers), both changes and each alone
-     - empty
+     - EQUIVALENT (exit 0), both changes and each alone
+   * - XOR below Metal1 (11 layers), both changes
+     - empty, 0 differing shapes
+   * - XOR below Metal1, each change alone
+     - empty, 0 differing shapes
    * - Respin testbench
      - 12 of 12 runs pass, 4 of them with a respin case
    * - Scan shift, every chain in the new order
@@ -171,8 +193,8 @@ clock tree, pins and outline frozen.
      - SIGNOFF PASS, 0 changes to placement, base layers, clock tree,
        pins and outline
 
-Timing of the respin's whole sign-off run against the base's, both in the
-release 1.2 run at 6.667 ns:
+Sign-off figures of the respin against the base at 6.667 ns, from the
+release run of release 1.5 (commit 6af2a59):
 
 .. list-table::
    :header-rows: 1
@@ -181,30 +203,49 @@ release 1.2 run at 6.667 ns:
      - Base
      - Respin
    * - setup slack, func, slow
-     - +0.274 ns
-     - +0.272 ns
+     - +0.259 ns
+     - +0.256 ns
    * - setup slack, scan shift and scan capture, slow
-     - +5.314 ns
-     - +4.108 ns
-   * - hold slack, func, fast
-     - +0.077 ns
-     - +0.077 ns
+     - +5.119 ns
+     - +3.967 ns
+   * - hold slack, fast, func and scan modes
+     - +0.090 ns, +0.086 ns
+     - +0.090 ns, +0.086 ns
    * - router violations, DRC markers
      - 0, 0
      - 0, 0
    * - power on the workload, typical corner
-     - 74.6 mW
-     - 74.5 mW
+     - 75.07 mW
+     - 75.06 mW
 
-The respin's worst setup path is the base's, a summary path of lane 0
-(``pass_kind[1]`` to ``u_summary.scan_cleanup[29]``). Every multiplexer of
-change 1 sits within 8.4 um of its nets but one gated copy (50.3 um), and
-the paths through change 1 keep more than the base's worst, because the
-base held them 1.0 ns inside the period (run record "Respin trial at
-150 MHz"). Its scan setup falls to +4.108 ns on change 2's crossing from
-the clear-mask flop (``spare_144_0``, on ``pclk``) to the status flop
-(``spare_225_0``, on ``clk``), which the constraints bound to one core
+The respin's worst setup path now runs through change 1, from lane 0's
+``code_desc_style[3]`` through its repeater (``spare_379_4``, 0.54 ns) and
+the gated copy ``lane0_below1_held0`` (``spare_594_5``, 0.30 ns) to the
+decision FIFO's ``staged[0]``, an endpoint that had +0.607 ns in the base.
+The base's own worst path, a summary path of lane 1 (``scan_none_sig[3]``
+to ``scan_above_sig[14]``), keeps its +0.259 ns. Every multiplexer of
+change 1 sits within 19.4 um of its nets and every repeater within 46 um.
+The respin's scan setup falls to +3.967 ns on change 2's crossing from the
+clear-mask flop (``spare_144_0``, on ``pclk``) to the status flop
+(``spare_152_0``, on ``clk``), which the constraints bound to one core
 period in every mode.
+
+The derivative's respin (final DEF ``99090128`` on the base's
+``3bdd43e2``) gave PATCH EQUAL at 12,945 registers with 46 cells,
+EQUIVALENT for both changes, an empty XOR, 12 passing bench runs and 8
+chains shifted without error. Sign-off's extraction gives it +0.254 ns of
+setup against the base's +0.353 ns, on a path from lane 0's style bit
+through its repeater, and +0.051 ns of hold at the fast corner against
++0.087 ns, on the shift path out of its snapshot flop (section Notes for
+the base).
+
+From release 1.2 to release 1.4.1 the base and the respin were the same
+files (release run of commit a59a1b3, run record "Release 1.2", and each
+later release run). The respin took 39 cells (12 and 27) and signed off at
++0.272 ns of setup against the base's +0.274 ns, through the base's worst
+path, with every change 1 multiplexer within 8.4 um of its nets but one
+gated copy (50.3 um). Its scan setup was +4.108 ns against +5.314 ns, its
+hold +0.077 ns as on the base, and its power 74.5 mW against 74.6 mW.
 
 In release 1.1 (release run of commit d4bbcd1) the respin took 36 cells (9
 and 27) and signed off at +0.379 ns of setup against the base's +1.050 ns,
@@ -219,13 +260,15 @@ Cells
 -----
 
 Every cell of both changes is a spare of the base: ``spare_C_N`` is slot
-``N`` of cluster ``C``. Change 1 uses 12 gates (nine multiplexers and three
-gated copies of shared hold paths), and change 2 uses 24 gates and 3 flops,
-so each stays within 30. The spare flops are stitched in metal into scan
-chain 0 (two) and chain 7 (one). Clusters 594 to 596 are the change 1 clusters
-that the placement puts beside each lane's row-below registers. The
-tables are taken from the layout step's ``cells.txt`` in the release 1.2
-run.
+``N`` of cluster ``C``. On the flight part change 1 uses 15 gates (three
+repeaters, nine multiplexers and three gated copies of shared hold paths),
+and change 2 uses 25 gates and 3 flops, so each stays within 30. The spare
+flops are stitched in metal into scan chain 1 (the status and snapshot
+flops, 1,840 flops) and chain 7 (the clear-mask flop, 75 flops), on the
+derivative as well. Clusters 594 to 596 are the change 1 clusters that the
+placement puts beside each lane's row-below registers (506 to 508 on the
+derivative). The tables are taken from the layout step's ``cells.txt`` in
+the release 1.5 build.
 
 .. list-table::
    :header-rows: 1
@@ -241,18 +284,25 @@ run.
      - 0
      - 0
      - 12
+     - 3
+     - 0
+     - 15
+   * - Vertically causal context, derivative
      - 0
      - 0
-     - 12
-   * - Shift underrun
+     - 15
+     - 3
+     - 0
+     - 18
+   * - Shift underrun, both outlines
      - 2
      - 3
      - 10
-     - 9
+     - 10
      - 3
-     - 27
+     - 28
 
-Change 1:
+Change 1 on the flight part:
 
 .. list-table::
    :header-rows: 1
@@ -261,44 +311,53 @@ Change 1:
    * - Cell of the change
      - Kind
      - Spare used
+   * - ``lane0_style``
+     - A21O
+     - ``spare_379_4``
    * - ``lane0_below0``
      - MUX2
-     - ``spare_594_1``
+     - ``spare_594_4``
    * - ``lane0_below1_held0``
      - MUX2
-     - ``spare_594_0``
+     - ``spare_594_5``
+   * - ``lane0_below1_held1``
+     - MUX2
+     - ``spare_594_3``
    * - ``lane0_below1``
      - MUX2
-     - ``spare_594_2``
+     - ``spare_594_6``
    * - ``lane0_below2``
      - MUX2
-     - ``spare_594_4``
+     - ``spare_594_1``
+   * - ``lane1_style``
+     - A21O
+     - ``spare_202_4``
    * - ``lane1_below0``
      - MUX2
      - ``spare_595_0``
    * - ``lane1_below1``
      - MUX2
-     - ``spare_595_3``
+     - ``spare_595_1``
    * - ``lane1_below2``
      - MUX2
-     - ``spare_595_1``
+     - ``spare_595_5``
+   * - ``lane2_style``
+     - A21O
+     - ``spare_409_4``
    * - ``lane2_below0``
      - MUX2
-     - ``spare_596_1``
+     - ``spare_596_6``
    * - ``lane2_below1_held0``
      - MUX2
-     - ``spare_368_3``
-   * - ``lane2_below1_held1``
-     - MUX2
-     - ``spare_369_3``
+     - ``spare_596_3``
    * - ``lane2_below1``
      - MUX2
-     - ``spare_596_2``
+     - ``spare_409_3``
    * - ``lane2_below2``
      - MUX2
-     - ``spare_596_0``
+     - ``spare_596_4``
 
-Change 2:
+Change 2 on the flight part:
 
 .. list-table::
    :header-rows: 1
@@ -309,100 +368,104 @@ Change 2:
      - Spare used
    * - ``compare0``
      - MUX2
-     - ``spare_389_3``
+     - ``spare_236_3``
    * - ``and1``
      - A21O
-     - ``spare_389_4``
+     - ``spare_236_4``
    * - ``or1``
      - A21O
-     - ``spare_390_4``
+     - ``spare_275_4``
    * - ``compare1``
      - MUX2
-     - ``spare_350_3``
+     - ``spare_275_3``
    * - ``and2``
      - A21O
-     - ``spare_350_4``
+     - ``spare_274_4``
    * - ``or2``
      - A21O
-     - ``spare_349_4``
+     - ``spare_276_4``
    * - ``compare2``
      - MUX2
-     - ``spare_349_3``
+     - ``spare_274_3``
    * - ``and3``
      - A21O
      - ``spare_313_4``
    * - ``or3``
      - A21O
-     - ``spare_388_4``
+     - ``spare_273_4``
    * - ``compare3``
      - MUX2
-     - ``spare_348_3``
+     - ``spare_312_3``
    * - ``idle01``
      - NOR2
-     - ``spare_350_2``
+     - ``spare_275_2``
    * - ``idle``
      - MUX2
-     - ``spare_351_3``
+     - ``spare_276_3``
    * - ``reached``
      - NAND2
-     - ``spare_349_1``
+     - ``spare_274_1``
    * - ``underrun``
      - NOR2
-     - ``spare_351_2``
+     - ``spare_276_2``
+   * - ``fresh``
+     - A21O
+     - ``spare_110_4``
    * - ``take``
      - MUX2
-     - ``spare_535_3``
+     - ``spare_110_3``
    * - ``keep``
      - NAND2
-     - ``spare_535_1``
+     - ``spare_110_1``
    * - ``next``
      - A21O
-     - ``spare_229_4``
+     - ``spare_193_4``
    * - ``status``
      - scan flop
-     - ``spare_225_0``
+     - ``spare_152_0``
    * - ``snap``
      - MUX2
-     - ``spare_145_3``
+     - ``spare_111_3``
    * - ``snapshot``
      - scan flop
-     - ``spare_145_0``
+     - ``spare_111_0``
    * - ``write``
      - MUX2
-     - ``spare_538_3``
+     - ``spare_143_3``
    * - ``clear``
      - MUX2
-     - ``spare_143_3``
+     - ``spare_145_3``
    * - ``hold``
      - MUX2
-     - ``spare_144_3``
+     - ``spare_146_3``
    * - ``mask``
      - scan flop
      - ``spare_144_0``
    * - ``ack_wait``
      - NOR2
-     - ``spare_143_2``
+     - ``spare_149_2``
    * - ``load``
      - A21O
-     - ``spare_143_4``
+     - ``spare_149_4``
    * - ``read``
      - A21O
-     - ``spare_144_4``
+     - ``spare_150_4``
 
-Change 1 is three multiplexers a lane, with ``A1`` on the cluster's tie net,
-so the mux passes ``below_sig`` only while style bit 3 is clear, and a
-gated copy for each buffer or inverter that a hold path shares (one in
-lane 0, two in lane 2).
-``below_sign`` needs no gate, because every context reads it together with
-``below_sig[1]``. The equivalence proof below covers that.
+Change 1 is a repeater and three multiplexers a lane, with ``A1`` on the
+cluster's tie net, so the mux passes ``below_sig`` only while style bit 3
+is clear, and a gated copy for each buffer or inverter that a hold path
+shares. ``below_sign`` needs no gate, because every context reads it
+together with ``below_sig[1]``. The equivalence proof below covers that.
 
 Change 2 has a 4-bit compare of ``bg_msb`` with the descriptor's ``s`` (ten
 cells, least significant bit first) and the dispatch and background test
-(four). The flag takes three gates and a flop: the snapshot take, formed
-from ``snap_ack`` and the synchronized request because the base's own take
-net has no load to spare, and the set and clear. The snapshot bit takes one
-gate and a flop, the clear-mask bit with its ``STATUS`` write decode three
-and a flop, and the read-back three.
+(four). The flag takes four gates and a flop: the snapshot take (``fresh``
+and ``take``) and the set and clear. The base's own take net has no load
+to spare, so the change forms its take from the synchronized request,
+``snap_req_fresh`` and ``snap_ack``, as the base does since release 1.5. A
+snapshot request left up across a core reset is therefore never taken.
+The snapshot bit takes one gate and a flop, the clear-mask bit with its
+``STATUS`` write decode three and a flop, and the read-back three.
 
 Checks
 ------
@@ -483,6 +546,23 @@ base at 150 MHz and were timed by sign-off's own extraction, as finding F1
 asks, until one left +0.272 ns (at least +0.2 ns was required); that base
 was frozen (run record "Respin trial at 150 MHz").
 
+In release 1.5 the repaired RTL was laid out again on both outlines, and
+the three respins were made again on the new bases before any sign-off
+run (run record "Release 1.5: core reset repair"). Three faults showed,
+and each was fixed in the patch script or a change file, not in the
+design. The flight part's first respin failed its scan shift on chain 3
+with 19 errors, because change 1's gate of lane 1's ``below_sig[1]`` had taken over a hold
+buffer (``hold20834``) whose only load is the scan data pin of the scaler
+flop next in the chain. The patch script now leaves such a cell on the
+ungated net. On the derivative the patch script stopped, because lane 0's
+style bit had no net with room for six multiplexers, and change 1 now
+drives each lane's gates through a repeater. On the second respin it
+stopped at ``cfg_start``, whose net drives 8 pins, and change 3 now taps
+its complement. Sign-off's extraction then gave +0.256 ns of setup on the
+first respin and +0.254 ns on the derivative's, above the +0.2 ns that
+the specification asks of a trial (section Respin reserve), and +0.256 ns
+on the second respin.
+
 The release 1.1 trial needed three fixes to the change files and the patch
 script, none to the design. The final base needed four more, described
 above: the ``STATUS`` write decode, the read-back formed from registers,
@@ -509,11 +589,26 @@ Notes for the base
   chain at the nearest chain flop of the same clock, which may sit behind a
   clock gate. Its shift hold then depends on the skew between the two
   leaves. In release 1.1 the snapshot flop joins chain 0 ahead of a summary
-  flop of lane 0, with +0.144 ns of hold at the fast corner.
+  flop of lane 0, with +0.144 ns of hold at the fast corner. In release 1.5
+  the derivative's snapshot flop joins chain 1 ahead of a decision FIFO
+  flop of lane 0, and that shift path is its respin's worst hold (+0.051 ns
+  at the fast corner). A new flop never goes ahead of a chain flop whose
+  scan data comes from a synchronizer's first stage, because the two
+  stages must follow each other on the chain (review finding R11). On the
+  release 1.5 flight base the nearest ``pclk`` chain flop of the
+  clear-mask flop was the APB reset synchronizer's second stage, and the
+  layout script now passes over it (``u_regs.prdata[26]`` takes the flop
+  instead).
 - Register outputs, the scan-enable tree and the shared tie-high nets of
-  flops without reset are built up to 8 loads a branch. The respin finds
-  nets with room in their buffer trees today, but a base whose trees are
-  full everywhere would leave a change without a legal source.
+  flops without reset are built up to 8 loads a branch, and a net at the
+  limit with no buffer tree below it leaves a change without a legal
+  source. This happened twice on the release 1.5 bases, with lane 0's
+  style bit on the derivative (three loads, six multiplexers to add) and
+  with ``cfg_start`` in the register file (8 loads). The change files now
+  bring their own source in such a case. Change 1 repeats each lane's
+  style bit in a spare A21O, and change 3 taps the complement of
+  ``cfg_start``, which synthesis built as a net of its own, with its
+  multiplexers' inputs swapped.
 
 Second respin: lane isolation
 -----------------------------
@@ -541,23 +636,27 @@ database (``build/respin/respin``) instead of the base's:
   the flight part, beside ``build/handoff/``.
 - ``make respin2-change-picture`` draws the change's cells and the routed
   nets that they drive over the layout (``scripts/change_picture.py``).
-  The figure below is its picture of the release 1.4 run.
+  The figure below is its picture of the release 1.5 build.
 
 .. figure:: ../doc/images/respin2_change.png
    :width: 100%
 
    Change 3 on the second respin's routed database, drawn from the final
-   DEF of the release 1.4 run (sha256 begins f1719847). The four ``pclk``
-   flops (red) sit beside the register file at the west edge. Three NAND2
-   repeaters carry ``cfg_data`` bits 13:12 and ``cfg_take`` about 1 mm
-   east, to the decode, the copy's load multiplexers and the three ``clk``
-   copy flops (green) beside the scaler's free flags, west of lane 1's
-   state SRAM, where the six gating multiplexers act on
-   ``half_free_seen``. Blue: the 29 nets that the change drives; orange:
-   the 37 existing nets that it taps or loads.
+   DEF of the release 1.5 build (sha256 begins 44a00ce1). The four ``pclk``
+   flops (red) sit within 170 um of the west edge, beside the register
+   file. Two NAND2 repeaters, about 0.75 mm from the west edge, carry
+   ``cfg_data`` bits 13:12 to the decode at about 1.1 mm, and a third near
+   the decode repeats ``cfg_take`` from the core registers. The three
+   ``clk`` copy flops (green), their load multiplexers and the six gating
+   multiplexers sit around the scaler's free flags (``half_free_seen``) at
+   the west end of lane 1's state SRAM, north of the scaler's main body.
+   Blue: the 29 nets that the change drives. Orange: the 35 existing nets
+   that it taps or loads. Clock and tie nets and nets of more than 32 pins
+   (15 in all) are not drawn.
 
 Change 3 takes 29 cells: 16 MUX2, 2 A21O, 3 NAND2, 1 NOR2 and 7 scan flops,
-4 of them on ``pclk`` leaves. From the layout step's ``cells.txt``:
+4 of them on ``pclk`` leaves. From the layout step's ``cells.txt`` in the
+release 1.5 build:
 
 .. list-table::
    :header-rows: 1
@@ -569,60 +668,61 @@ Change 3 takes 29 cells: 16 MUX2, 2 A21O, 3 NAND2, 1 NOR2 and 7 scan flops,
      - Job
    * - ``hold_off0``, ``hold_off1``
      - MUX2
-     - ``spare_539_3``, ``spare_182_3``
+     - ``spare_184_3``, ``spare_185_3``
      - load of ``ctrl_lane_off`` on a ``CTRL`` write
    * - ``lane_off0``, ``lane_off1``
      - scan flop
-     - ``spare_182_0``, ``spare_538_0``
+     - ``spare_183_0``, ``spare_182_0``
      - ``ctrl_lane_off[1:0]``, on ``pclk``
    * - ``ctrl_read``
      - MUX2
-     - ``spare_534_3``
+     - ``spare_106_3``
      - start of a ``CTRL`` access, from the complement of the start
    * - ``read1``, ``read2``
      - A21O
-     - ``spare_182_4``, ``spare_104_4``
+     - ``spare_146_4``, ``spare_145_4``
      - read-back into ``prdata[2:1]``
    * - ``send0``, ``send1``
      - MUX2
-     - ``spare_183_3``, ``spare_105_3``
-     - load of ``cfg_data[13:12]`` at ``cfg_start``
+     - ``spare_147_3``, ``spare_183_3``
+     - load of ``cfg_data[13:12]`` at ``cfg_start``, from its complement
    * - ``word0``, ``word1``
      - scan flop
-     - ``spare_183_0``, ``spare_104_0``
+     - ``spare_143_0``, ``spare_538_0``
      - ``cfg_data[13:12]``, on ``pclk``, without reset
    * - ``repeat12``, ``repeat13``, ``repeat_take``
      - NAND2
-     - ``spare_268_1``, ``spare_229_1``, ``spare_231_1``
+     - ``spare_229_1``, ``spare_189_1``, ``spare_193_1``
      - inverting repeaters half way along the two data bits and
        ``cfg_take``
    * - ``copy0`` to ``copy2``
      - scan flop
-     - ``spare_350_0``, ``spare_314_0``, ``spare_351_0``
+     - ``spare_275_0``, ``spare_276_0``, ``spare_314_0``
      - ``cfg_lane_out[2:0]``, on ungated ``clk`` leaves beside the
        scaler
    * - ``take0`` to ``take2``
      - MUX2
-     - ``spare_428_3``, ``spare_276_3``, ``spare_391_3``
+     - ``spare_273_3``, ``spare_277_3``, ``spare_390_3``
      - load of the copy at ``cfg_take``
    * - ``decode0``, ``decode1``, ``decode2``
      - MUX2, MUX2, NOR2
-     - ``spare_310_3``, ``spare_272_3``, ``spare_310_2``
+     - ``spare_271_3``, ``spare_233_3``, ``spare_271_2``
      - decode of the inverted data bits
    * - ``lane0_half0`` to ``lane2_half1``
      - MUX2
-     - ``spare_313_3``, ``spare_314_3``, ``spare_315_3``,
-       ``spare_275_3``, ``spare_390_3``, ``spare_352_3``
+     - ``spare_313_3``, ``spare_237_3``, ``spare_314_3``,
+       ``spare_315_3``, ``spare_350_3``, ``spare_351_3``
      - each free flag forced low behind ``half_free_seen`` while its lane
        is out
 
 The taps are the ``CTRL`` address decode, the ``CTRL`` write decode,
-``apb_pwdata[1]`` and ``[2]`` behind their port buffers, ``cfg_start``, and
-the complements of the start of an access and of ``cfg_take``, whose own
-nets are at the fanout limit of 8. The four ``pclk`` flops join chain 7
-and the three copy flops chains 2 and 3. Why the copy sits beside the
-scaler, and the trial that decided it, are in the run record "Trial of
-change 3 on the first respin".
+``apb_pwdata[1]`` and ``[2]`` behind their port buffers, and the
+complements of the start of an access, of ``cfg_start`` and of
+``cfg_take``, whose own nets are at the fanout limit of 8. The four
+``pclk`` flops join chain 7 (79 flops), the copy flops of lanes 0 and 2
+chain 2 and that of lane 1 chain 3 (1,840 flops each). Why the copy sits
+beside the scaler, and the trial that decided it, are in the run record
+"Trial of change 3 on the first respin".
 
 Checks of the second respin, besides those above:
 

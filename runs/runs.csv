@@ -80,3 +80,14 @@ release_1_4,release sign-off of b7f37e8 (five levels; base re-run after an out-o
 release_1_4_1_aceb157,release sign-off of aceb157 (four levels passed; the second respin's targets raced in one parallel make; exit 2),0.272,0,0.077,0,0,1618278,release_1_4_1.rst
 release_1_4_1,release sign-off of 0175e34 (five levels SIGNOFF PASS; exit 0),0.272,0,0.077,0,0,1618278,release_1_4_1.rst
 core_reset_crossing,register unit bench (core reset crossing),,,,,,,core_reset_crossing.rst
+layout_1_5_base,final (layout extraction; flight base with the core reset repair),0.325,0,0.099,3,0,1611610,release_1_5.rst
+layout_1_5_compact,final (layout extraction; derivative with the core reset repair),0.333,0,0.101,2,0,1614050,release_1_5.rst
+respin_1_5_scan_chain_cut,first respin on the new flight base (scan shift failed on chain 3),,,,,,,release_1_5.rst
+respin_1_5_compact_no_source,first respin on the new derivative (patch plan stopped at the fanout limit),,,,,,,release_1_5.rst
+respin2_1_5_no_source,second respin on the new first respin (patch plan stopped at the fanout limit),,,,,,,release_1_5.rst
+respin_1_5_stitch,respins rebuilt with synchronizer stages kept together on the chain,,,,,,,release_1_5.rst
+record_1_5,sign-off --record --only (five levels; flight base figures),0.259,0,0.086,3,0,1611610,release_1_5.rst
+release_1_5_7107627,release sign-off of 7107627 (stopped: record rows stale),,,,,,,release_1_5.rst
+release_1_5_acd4f27,release sign-off of acd4f27 (stopped: scan stitching fault),,,,,,,release_1_5.rst
+antenna_strict_1_5,antenna (stricter deck; release 1.5 GDS of all five levels),,,,,0,,drc_extra.rst
+release_1_5,release sign-off of 6af2a59 (five levels SIGNOFF PASS; exit 0),0.259,0,0.086,3,0,1611614,release_1_5.rst
