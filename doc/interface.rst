@@ -440,11 +440,54 @@ A transfer is decoded in its access phase (``apb_psel`` and
 ``CB_STYLE`` or an unmapped address completes after one wait state.
 
 ``CTRL``, ``ROI_SHIFT`` and ``CB_STYLE`` live in the APB domain and are
-copied to the core. A write reaches the core at most one ``pclk`` cycle
-plus three ``clk`` cycles after its transfer ends, or four ``pclk`` cycles
-plus three ``clk`` cycles when another configuration write ended less than
-six ``pclk`` cycles before it. A cleared ``ENABLE`` holds both readies low
-from two ``clk`` cycles after the core has taken it. ``STATUS``,
+copied to the core. Configuration words cross to the core one at a time.
+A word is crossing from the ``pclk`` edge that loads it until the register
+file has seen the core's acknowledge fall, and the next word is loaded
+only after that, with the registers as they are then. A write therefore
+waits for at most one word that is already crossing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 56 22 22
+
+   * - Bound
+     - ``clk`` 150 MHz
+     - ``clk`` 120 MHz
+   * - A write reaches the core after its transfer ends, when no other
+       word is crossing in the last cycle of the transfer
+     - 1 ``pclk`` + 3 ``clk`` cycles
+     - 1 ``pclk`` + 3 ``clk`` cycles
+   * - A write reaches the core after its transfer ends, otherwise
+     - 7 ``pclk`` + 3 ``clk`` cycles
+     - 9 ``pclk`` + 3 ``clk`` cycles
+   * - A word may still be crossing after a configuration write ends
+     - 12 ``pclk`` cycles
+     - 16 ``pclk`` cycles
+   * - A word may still be crossing after ``presetn`` or ``rst_n`` rises
+     - 23 ``pclk`` cycles
+     - 29 ``pclk`` cycles
+
+No word is crossing once both of the last two bounds have passed for the
+last write and the last reset. The figures follow from the handshake. From
+one word's request to the next takes at most seven ``pclk`` cycles: two
+until the acknowledge is seen, one to drop the request, two until the
+acknowledge is seen low, one to load the next word and one to raise its
+request. At 120 MHz three ``clk`` cycles last as long as one ``pclk``
+cycle, so each edge of the acknowledge can be seen one cycle later, and
+the count is nine. The slowest write has its register update in the very
+cycle that loads another word, and its own word's request rises seven
+(nine) cycles after its transfer ends. That word is then crossing for
+five (seven) more cycles. After a reset up to three words cross: one
+loaded before the register file has seen the core's reload request, the
+reload answer, and one more, because the reload request is still seen
+while the answer is loaded. The first of them has its request up at most
+four ``pclk`` cycles after the reset ends, which gives 4 + 7 + 7 + 5 = 23
+(4 + 9 + 9 + 7 = 29) cycles. While the core waits for its configuration
+after a core reset, a write is either in the word that ends the wait or
+reaches the core within the first two bounds (section Resets).
+
+A cleared ``ENABLE`` holds both readies low from two ``clk`` cycles after
+the core has taken it. ``STATUS``,
 ``TILE_COUNT`` and ``BLOCK_COUNT`` live in the core domain. A read of one
 of them takes a snapshot in the core and completes with wait states once
 the snapshot has crossed. A write of 1 to a
@@ -540,7 +583,7 @@ Resets
        already pending.
    * - ``presetn`` alone
      - The core keeps its copy of the configuration until the reset
-       values arrive after release. A write whose word is still crossing
+       values arrive after release. A write that has not reached the core
        when ``presetn`` falls may be lost, and the core then keeps its
        older copy. The tile in progress keeps its captured shift and
        style. Blocks in flight finish.
